@@ -1,0 +1,557 @@
+Cygnus-DEMOD specification
+==========================
+
+Cygnus-DEMOD is the wideband demodulator of a beam-hopping satellite terminal.
+It takes two double-data-rate sample lanes from the front-end converter,
+recovers symbol timing, finds the start of each superframe, tracks carrier
+phase on the pilot fields and hands derotated symbols to the demapper. It
+handles superframe format 4 of the DVB-S2X superframing annex (ETSI EN 302 307-2,
+Annex E). The block is one flat level, ``cygnus_demod``, in ASAP7 with a 941 ps
+core clock (1.0625 GHz).
+
+This document is the behaviour that the RTL, the reference model and the
+testbench share. Every arithmetic step that changes an output bit is given
+here exactly, so that the model and the RTL agree word for word. The ports and
+registers, with the outcome of requests that meet, are in the interface
+description; the converter's and the SoC's side of the contract is in the
+integration notes.
+
+Data flow
+---------
+
+Samples arrive at 1.0 GS/s on each lane, two samples per symbol. Each lane is
+captured on both edges of its own forwarded clock, packed two samples to a
+word and passed through its own dual-clock FIFO. The core pairs the I and Q
+words and processes one complex sample per core cycle. At 1.0625 GHz this
+leaves one idle cycle in about seventeen, so the core never stalls the lanes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Job
+   * - ``lane_capture`` (2)
+     - ``fwd_clk_i``, ``fwd_clk_q``
+     - captures 12 bits and valid on both edges, packs a rising and the
+       following falling sample into one word
+   * - ``lane_fifo`` (2)
+     - forwarded to core
+     - 8 words, Gray pointers, reset handshake, clock-alive monitor
+   * - ``sample_pairing``
+     - core
+     - pairs I and Q words, flushes both lanes on a fault
+   * - ``interpolator``
+     - core
+     - cubic interpolation of the on-time and mid-point samples
+   * - ``timing_loop``
+     - core
+     - Gardner timing error, proportional-integral filter, NCO
+   * - ``header_detector``
+     - core
+     - ``HEADER_LAGS`` correlators on the start-of-superframe sequence, peak
+       search, superframe counter, header check while locked
+   * - ``pilot_estimator``
+     - core
+     - 36-symbol pilot correlation and CORDIC phase
+   * - ``phase_smoother``
+     - core
+     - smoothed phase and per-symbol phase step for each pilot interval
+   * - ``symbol_buffer``
+     - core
+     - six 256x64 SRAMs as a ring of 1,536 words, writer, reader, drop rule
+   * - ``derotator``
+     - core
+     - phase accumulation and CORDIC rotation of every buffered symbol
+   * - ``symbol_output``
+     - core
+     - 64-bit valid/ready port with a skid register
+   * - ``sequence_store``
+     - core
+     - two 64x256 SRAMs for the current and next dwell, staging register,
+       beam switch
+   * - ``control_registers``
+     - core
+     - configuration and status
+   * - ``register_port``
+     - ``reg_clk`` and core
+     - request/acknowledge port with a four-phase handshake into the core
+   * - ``return_bus_pipe``
+     - core
+     - two register stages on the 256-bit return-link bus
+
+Superframe structure
+--------------------
+
+A superframe holds ``SF_INTERVALS`` pilot intervals of 1,476 symbols, so its
+length is N = 1,476 x ``SF_INTERVALS`` symbols. Format 4 has 415 intervals
+(N = 612,540), which is the reset value. Smaller values (4 at least) serve
+tests and bench equipment.
+
+A symbol's superframe position p (0 to N-1) splits into the interval
+k = p div 1476 and the offset j = p mod 1476. Interval 0 begins with the
+720-symbol header, whose first 270 symbols are the start-of-superframe (SOSF)
+sequence. Every other interval begins with a 36-symbol pilot field. For phase
+tracking the first 36 SOSF symbols serve as the pilot field of interval 0, so
+every interval has a known 36-symbol field at offsets 0 to 35.
+
+Known symbols are given by sequence bits. Bit b stands for the symbol
+c = (1 - 2b)(1 + j), up to scale, so correlating a received symbol y = yI + j yQ
+against it needs only the sums u = yI + yQ and v = yQ - yI:
+
+   y conj(c) = (1 - 2b) (u + j v)
+
+Sequence layout
+~~~~~~~~~~~~~~~
+
+Each dwell's sequences fill one 64x256 SRAM bank. Bit n of word w is bit n of
+the 256-bit word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Words
+     - Content
+   * - 0
+     - SOSF bits 0 to 255 in bits 0 to 255
+   * - 1
+     - SOSF bits 256 to 269 in bits 0 to 13; bits 14 to 255 unused
+   * - 2 to 61
+     - pilot fields 1 to 414, seven to a word: field k is in word
+       2 + (k - 1) div 7, slot s = (k - 1) mod 7, with its bit i in word bit
+       36 s + i; bits 252 to 255 unused
+   * - 62, 63
+     - unused
+
+The pilot field of interval 0 is SOSF bits 0 to 35.
+
+Lanes and alignment
+-------------------
+
+Lane capture
+~~~~~~~~~~~~
+
+Each lane has 12 data bits and a valid bit, centre-aligned to both edges of its
+forwarded clock. A sample taken on a rising edge and the sample on the
+following falling edge form one FIFO word: bits 23 to 12 hold the rising-edge
+sample and bits 11 to 0 the falling-edge one, each as a two's complement
+value.
+
+A write side is armed by the first rising-edge sample with valid high that
+follows a rising-edge sample with valid low, counted from the end of its reset.
+Once armed it writes every word whose two samples both have valid high. Valid
+must therefore rise on a rising-edge sample, on the same sample index on both
+lanes. The converter holds valid low on both lanes for at least 16 samples
+after ``core_rst_n`` rises and after a lane flush (integration notes). A write
+side leaves reset at most three edges of its own clock plus one synchronizer
+resolution after ``core_rst_n`` rises, about 8 ns in the worst case, so the 16
+samples (16 ns) leave a margin of two.
+
+Lane FIFO and reset handshake
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each FIFO holds 8 words. Pointers cross as Gray codes through two-flop
+synchronizers. A word that arrives while the FIFO is full is dropped and sets
+the lane's overflow flag, which stays set until the lane is reset.
+
+The write side is reset from ``core_rst_n`` through a reset synchronizer in
+its own clock domain, and the core can hold it in reset with ``lane_hold``.
+A stopped forwarded clock keeps a synchronously reset write side as it was, so
+the core never trusts it until a handshake completes:
+
+#. The core raises ``lane_hold`` (it comes out of a core reset with it raised)
+   and keeps its read side empty.
+#. The write side reports that it is in reset. The report reaches the core
+   through a synchronizer, and only a running forwarded clock can send it.
+#. The core drops ``lane_hold`` and waits until the write side reports that it
+   has left reset.
+#. The lane is ready, and its read side starts from pointer 0.
+
+Each write side also toggles a clock-alive bit on every rising edge. The core
+declares the lane dead when the synchronized bit has not changed for 64 core
+cycles.
+
+Pairing and flush
+~~~~~~~~~~~~~~~~~
+
+When both lanes are ready and both FIFOs hold a word, the core reads one word
+from each and emits two complex samples on consecutive cycles, the rising-edge
+pair first. While both lanes are ready, a dead lane or an overflow on either
+lane flushes both: the core raises ``lane_hold`` on both, sets the lane-flush
+event, and restarts the stream. A stream restart resets the timing loop, the
+header search and the pilot estimator, drops lock and closes the open dwell.
+Both lanes then repeat the reset handshake and wait for the next rise of valid.
+
+Interpolator and timing loop
+----------------------------
+
+The interpolator, the timing error detector, the loop filter and the NCO form
+one pipeline that advances once for each accepted sample (a sample step) and
+holds while no sample arrives. The loop's behaviour therefore depends only on
+the sample sequence, never on when idle cycles fall. A stream restart clears
+every register of the pipeline to zero, the sample history included.
+
+NCO
+~~~
+
+The NCO holds eta, an unsigned 24-bit fraction of a sample. On each sample
+step n, with eta(n) and the step W(n):
+
+- strobe(n) = eta(n) < W(n)
+- eta(n + 1) = (eta(n) - W(n)) mod 2^24
+- when strobe(n) is set, mu(n) = min(255, eta(n) >> 15)
+
+W(n) = 2^23 + v(n), where v(n) is the loop filter output (below) as it stands
+at step n. The nominal step 2^23 is half a symbol per sample.
+
+A strobe at sample n asks for the on-time interpolant at n + mu/256 samples
+and the mid-point interpolant one sample earlier, at n - 1 + mu/256.
+
+Cubic interpolation
+~~~~~~~~~~~~~~~~~~~
+
+The interpolant between x[m] and x[m + 1] at fraction mu (8 bits) uses the
+cubic convolution kernel with a = -1/2, evaluated in Horner form. With
+a = x[m - 1], b = x[m], c = x[m + 1], d = x[m + 2] (12-bit signed, I and Q
+alike):
+
+- c1 = c - a
+- c2 = 2a - 5b + 4c - d
+- c3 = d - a + 3b - 3c
+- t3 = (c3 mu) >>> 8
+- t2 = ((t3 + c2) mu) >>> 8
+- t1 = ((t2 + c1) mu) >>> 8
+- y2 = t1 + 2b
+- y = sat10(y2 >>> 3)
+
+">>>" is an arithmetic shift right (a floor), and sat10 clips to -512 to 511.
+The on-time interpolant uses m = n, the mid-point one m = n - 1, both with the
+strobe's mu. Both are formed when x[n + 2] arrives. Before the first samples
+after a restart, the history holds zeros.
+
+The on-time interpolants are the symbols; they leave the interpolator as
+10-bit I and Q.
+
+Timing error and loop filter
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For strobe k, with the on-time symbol s(k) and the mid-point symbol h(k), which
+lies between s(k - 1) and s(k):
+
+- e(k) = hI(k) (sI(k) - sI(k - 1)) + hQ(k) (sQ(k) - sQ(k - 1))
+
+e is 22 bits signed. s(-1) after a restart is zero. The loop filter keeps a
+24-bit signed integrator:
+
+- acc(k) = sat24(acc(k - 1) + (e(k) >>> KI_SHIFT))
+- v = sat24((e(k) >>> KP_SHIFT) + acc(k))
+
+KP_SHIFT and KI_SHIFT come from the ``LOOP_GAIN`` register (reset values 2 and
+10). A positive error means that the symbols are sampled late, and it raises W,
+which brings the next strobe earlier.
+
+Loop latency
+~~~~~~~~~~~~
+
+The error of a strobe at sample n changes v from sample step n + 12 onwards:
+W(n + 12) is the first step to include e(k). The completing sample x[n + 2]
+thus reaches the NCO 10 steps after it enters (5 for interpolation, 2 for the
+error, 2 for the loop filter and 1 for the NCO). The earliest sample that the
+error depends on is x[n - 3], through s(k - 1), so every sample reaches the
+NCO update that it causes within 15 sample steps. At the lanes' 1.0 GS/s that
+is 15 ns, or 15.9 core cycles, inside the 16-cycle bound of the architecture.
+An RTL assertion checks the step count.
+
+Header detector
+---------------
+
+Correlation
+~~~~~~~~~~~
+
+Each of the ``HEADER_LAGS`` (L) correlators tests one start position q. Over
+the 270 symbols y(q) to y(q + 269) it accumulates
+
+- X = sum over i of (1 - 2 h_i) u(q + i)
+- Y = sum over i of (1 - 2 h_i) v(q + i)
+
+with h the SOSF bits, u and v as above (11 bits each), X and Y 20 bits signed.
+The metric is M = |X| + |Y|, 21 bits unsigned.
+
+Search schedule
+~~~~~~~~~~~~~~~
+
+The search schedule follows a free-running symbol count t, which starts at 0
+with the first symbol after a stream start (a core reset or a stream restart)
+and keeps running through lock, loss of lock and beam switches. With N from
+``SF_INTERVALS``, the superframe number is s = t div N, and the window offset of
+superframe s is W_s = (s L) mod (270 + L). Within superframe s, passes start at
+t = s N + W_s + m (270 + L) for m = 0, 1, 2 and so on, as long as the pass's
+last symbol, t + L + 268, comes before the first pass of superframe s + 1 at
+(s + 1) N + W_(s+1). A pass runs only if, at its first symbol, a bank is
+current and the detector is searching. Because the schedule is tied to the
+stream and not to the moment a search starts, acquisition does not depend on
+when a register command or a switch arrives, only on which passes it allows.
+
+A pass that starts at t runs correlator j (0 to L - 1) on start position
+t + j. Its last correlator finishes on symbol t + L + 268, and the pass's
+result is the largest metric, the lowest j on a tie. If that metric is at least
+``THRESHOLD``, the detector locks with the header starting at symbol t + j.
+Otherwise the search goes on. The reference model shows for every L from 48 to
+80, with 415 intervals, that each start position is tested within a bounded
+number of superframes, and it prints that number.
+
+Superframe counter and header check
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Once locked, every symbol carries its superframe position p, as interval k and
+offset j. Lock always takes effect within interval 0 of the superframe that was
+found (at position L + 269 - j at the latest), so the first interval boundary
+after lock is interval 1.
+
+While locked, one correlator runs over positions 0 to 269 of every superframe.
+A metric below ``THRESHOLD`` is a missed header. Two consecutive misses drop
+lock, set the lock-lost event and restart the search.
+
+Pilot estimator
+---------------
+
+While a dwell is open (see the symbol buffer), the estimator correlates the 36
+symbols of the known field of every interval: for interval k the field bits are
+g_i, i = 0 to 35 (SOSF bits for k = 0, pilot field k otherwise).
+
+- X = sum over i of (1 - 2 g_i) u_i, Y = sum over i of (1 - 2 g_i) v_i
+  (17 bits signed each)
+
+The field's phase theta is the CORDIC angle of (X, Y) in units of 2^-16 turn:
+
+#. x = X, y = Y, z = 0, all held in 19 bits. If X < 0: x = -X, y = -Y,
+   z = 32768.
+#. For i = 0 to 13: if y >= 0, then x' = x + (y >>> i), y' = y - (x >>> i),
+   z' = z + A_i; otherwise x' = x - (y >>> i), y' = y + (x >>> i),
+   z' = z - A_i. z is taken mod 2^16.
+#. theta = z.
+
+A_i = floor(atan(2^-i) 65536 / (2 pi) + 0.5), that is 8192, 4836, 2555, 1297,
+651, 326, 163, 81, 41, 20, 10, 5, 3, 1.
+
+A field counts as measured only when all 36 of its symbols arrived while the
+dwell was open.
+
+Phase smoother
+--------------
+
+The smoother numbers the intervals of a dwell from i = 0, the first written
+interval, and keeps the measured phases theta_i. All phase arithmetic is
+modulo 2^16, and wrap16 maps a difference to -32768 to 32767.
+
+- d_i = wrap16(theta_(i+1) - theta_i)
+- phi_i = (theta_i + ((d_i - d_(i+1)) >>> 2)) mod 2^16
+- D_i = wrap16(phi_(i+1) - phi_i)
+- delta_i = (D_i x 11367) >>> 16, a signed per-symbol step in units of 2^-24 turn
+
+phi_i is the straight-line fit of theta_i, theta_(i+1) and theta_(i+2),
+evaluated at field i, and delta_i spreads the change to the next field over the
+1,476 symbols of the interval (11367 / 2^16 is 256 / 1476 to 0.003%). Interval
+i therefore needs theta up to theta_(i+3), which is the three-interval wait of
+the buffer. The frequency offset must keep the phase change between fields
+below half a turn, about 169 kHz at 500 Msym/s.
+
+Closing a dwell
+~~~~~~~~~~~~~~~
+
+When a dwell closes, the fields that its last intervals lack are extrapolated
+from the last measured one. With m the last measured field and
+sigma = wrap16(theta_m - theta_(m-1)) (zero if m = 0), theta_(m+r) =
+theta_m + r sigma. If no field was measured, every theta is zero. The smoother
+then gives phi and delta for every written interval of the dwell.
+
+Symbol buffer
+-------------
+
+Writer
+~~~~~~
+
+A dwell opens at the first symbol with offset j = 0 after the detector locks,
+and symbols are written only while a dwell is open. Three consecutive symbols
+form a word, the first in slot 0. Because the interval, the pilot field, the
+SOSF and the header are all multiples of three symbols, every flag applies to
+whole words.
+
+.. list-table:: Word layout, in the buffer and at ``sym_data``
+   :header-rows: 1
+
+   * - Bits
+     - Content
+   * - 20 s + 19 to 20 s + 10
+     - I of slot s (s = 0, 1, 2)
+   * - 20 s + 9 to 20 s
+     - Q of slot s
+   * - 60
+     - pilot: a word of a pilot field (k > 0, j < 36)
+   * - 61
+     - start of superframe: the word at position 0
+   * - 62
+     - first word of the dwell
+   * - 63
+     - dwell end: the last word of the dwell that reaches the output
+
+The dwell closes when the detector loses lock, when the stream restarts, or
+when a beam switch is accepted. A lost lock or a restart closes it at once, and
+a partly filled word is discarded. An accepted switch closes it at the next
+word boundary, after the word in progress has been written. The dwell's last
+interval is the one in which it closed.
+
+The ring holds 1,536 words in six banks of 256 (bank = address div 256). If
+the ring is full when a word completes, the word is dropped, the drop count
+goes up by one, and the writer drops every further word until the next
+interval boundary. At that boundary it resumes if there is room, and otherwise
+drops the next interval too. The dropped words of an interval are therefore
+always its tail, and an interval is kept as its first n words.
+
+Reader and derotation
+~~~~~~~~~~~~~~~~~~~~~
+
+The reader takes the intervals in order, each once the smoother has given its
+phi and delta, and reads the interval's kept words. Each symbol at offset j of
+interval i is rotated by the angle
+
+- a_0 = phi_i x 256, a_(j+1) = (a_j + delta_i) mod 2^24
+
+taken as alpha = (-(a_j >> 8)) mod 2^16, in 2^-16 turn. The rotation is a
+CORDIC in rotation mode:
+
+#. x = yI, y = yQ in 12 bits. If alpha lies in 16384 to 49151 (more than a
+   quarter turn either way), x = -x, y = -y and alpha = (alpha - 32768)
+   mod 2^16. alpha is then taken as signed.
+#. For i = 0 to 11: if alpha >= 0, then x' = x - (y >>> i),
+   y' = y + (x >>> i), alpha' = alpha - A_i; otherwise x' = x + (y >>> i),
+   y' = y - (x >>> i), alpha' = alpha + A_i.
+#. I = sat10((x x 311) >>> 9), Q = sat10((y x 311) >>> 9), which removes the
+   CORDIC gain (311 / 512 = 0.6074).
+
+The flags pass unchanged, and the dwell-end flag is added to the last word that
+the dwell sends.
+
+Backpressure
+~~~~~~~~~~~~
+
+Three pilot intervals are 1,476 words. When interval i becomes readable the
+ring also holds the 12 pilot words of interval i + 3 and the few words that
+arrive while the estimate is formed, which leaves about 46 free slots. The
+prefetch, the derotator pipeline and the output skid register hold further
+words, and together they cover ``sym_ready`` held low for 300 cycles without a
+drop. Beyond that the drop rule applies, and output resumes at the next pilot
+field.
+
+Sequence store and beam switch
+------------------------------
+
+One bank is current and the other is next. After reset no bank is current and
+the detector is idle. The register port writes only the next bank, through a
+256-bit staging register that is filled by eight 32-bit writes and committed to
+a word address. A load-complete command arms the next bank. A commit clears
+the armed state, so a bank must be armed again after any change.
+
+A rising edge on ``beam_switch``, registered at the pin, asks for a switch. If
+the next bank is armed, the switch is accepted: the open dwell closes at the
+next word boundary, the banks swap, the new next bank is unarmed, and the
+search restarts on the new current bank. If the next bank is not armed, the
+strobe is ignored and sets the switch-ignored event. An activate command does
+the same as an accepted switch while the detector is not locked, for start-up
+and for a terminal that does not hop; while locked, or with the next bank
+unarmed, it is ignored and sets the switch-ignored event.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Setup / hold uncertainty
+     - Reaches
+   * - ``core_clk``
+     - 0.941 ns
+     - 25 / 8 ps
+     - all core units, eight SRAMs, the return bus
+   * - ``fwd_clk_i``, ``fwd_clk_q``
+     - 2.0 ns, both edges
+     - 50 / 8 ps
+     - own lane capture and FIFO write side
+   * - ``reg_clk``
+     - 8.0 ns
+     - 200 / 8 ps
+     - register port
+   * - ``scan_clk``
+     - 10.0 ns
+     - 25 / 8 ps
+     - every flop in shift mode
+
+In the ``func`` mode ``scan_mode`` and ``scan_en`` are 0. In the ``shift``
+mode both are 1, and a clock multiplexer behind each of the four functional
+clock ports selects ``scan_clk``. Clock gates are ASAP7 ICG cells with their
+test enable on ``scan_en``.
+
+ASAP7's scan flops have no asynchronous reset. Flops that need a reset have a
+synchronous one, and data registers that a valid bit qualifies have none. The
+reset synchronizers alone assert asynchronously, and ``scan_mode`` holds them
+inactive. Each unit registers its domain's synchronized reset once more.
+
+.. list-table:: A reset of one domain alone
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``core_rst_n``
+     - Resets every core unit and, through the lane reset synchronizers, both
+       lanes' capture and write sides. Registers return to their reset values;
+       no bank is current and none is armed, though the SRAM contents stay. The
+       register handshake is cleared on both sides; an access that the master
+       still holds is performed once after the core leaves reset, as a new one.
+   * - ``reg_rst_n``
+     - Resets the register port. An access in progress is abandoned; the core
+       side clears its half of the handshake and accepts nothing until the
+       register side shows its request cleared. Core state is unchanged.
+
+Register handshake
+~~~~~~~~~~~~~~~~~~
+
+The register side and the core exchange a request level and an acknowledge
+level, each through a two-flop synchronizer, in a four-phase handshake. The
+register side raises its request when the master requests and neither reset is
+active, and holds the address, write flag and data stable. The core performs
+the access once when it sees the request, raises its acknowledge, and drops it
+when the request falls. The register side raises ``reg_ack`` with the read data
+when it sees the acknowledge, drops its request, and takes a new request only
+after the master has dropped ``reg_req`` and the acknowledge has fallen.
+
+After any reset each side first waits for the other side's level to read 0:
+the core for the request, the register side for the acknowledge. A core reset
+also reaches the register side through a reset synchronizer that asserts at
+once, so a pulse of any length drops the request there. A stale level left by
+a short reset of either side can therefore never start a second access.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Macro
+     - Size
+     - Job
+   * - ``u_symbol_buffer/u_bank[0..5]``
+     - ``fakeram_256x64``
+     - 16.72 x 42.0 um
+     - symbol ring, three pilot intervals
+   * - ``u_sequence_store/u_dwell[0..1]``
+     - ``fakeram7_64x256``
+     - 33.25 x 46.8 um
+     - header and pilot sequences, current and next dwell
+
+Each SRAM sits behind a wrapper (``sram_256x64``, ``sram_64x256``). Both
+macros are single-port. Read data is undefined while ``ce_in`` is low, so the
+wrappers hold it in a register. Both have a typical timing view only, so every
+figure that rests on them is an estimate.
