@@ -141,11 +141,22 @@ A write side is armed by the first rising-edge sample with valid high that
 follows a rising-edge sample with valid low, counted from the end of its reset.
 Once armed it writes every word whose two samples both have valid high. Valid
 must therefore rise on a rising-edge sample, on the same sample index on both
-lanes. The converter holds valid low on both lanes for at least 16 samples
-after ``core_rst_n`` rises and after a lane flush (integration notes). A write
-side leaves reset at most three edges of its own clock plus one synchronizer
-resolution after ``core_rst_n`` rises, about 8 ns in the worst case, so the 16
-samples (16 ns) leave a margin of two.
+lanes. An armed write side that sees valid low on any sample, on either edge,
+sets its fault flag, exactly as an overflow does, and the core flushes both
+lanes.
+A converter that pauses or restarts a lane thus always realigns both.
+
+The converter holds valid low on both lanes for at least 64 samples after
+``core_rst_n`` rises and whenever it restarts the lanes (integration notes).
+The write side cannot leave reset before the reset handshake below has run:
+the core leaves its own reset (three core edges), the write side reports that
+it is in reset (three edges of its clock), the core sees the report (two core
+cycles) and releases ``lane_hold``, and the write side leaves reset (three
+more edges of its clock). With one synchronizer resolution time on each
+crossing this is at most about 17 ns, so 64 samples (64 ns) leave a margin of
+more than three. If valid rose before a write side left reset, that lane would
+never arm, the other lane would overflow, and the flush would wait for the next
+restart of the converter.
 
 Lane FIFO and reset handshake
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -181,6 +192,12 @@ lane flushes both: the core raises ``lane_hold`` on both, sets the lane-flush
 event, and restarts the stream. A stream restart resets the timing loop, the
 header search and the pilot estimator, drops lock and closes the open dwell.
 Both lanes then repeat the reset handshake and wait for the next rise of valid.
+
+The converter cannot see a flush, so the SoC restarts both lanes when it reads
+the lane-flush event, and the converter restarts them whenever one of its
+forwarded clocks has stopped. A restart holds valid low on both lanes for at
+least 64 samples, counted from the moment both forwarded clocks run, and the
+valid-low samples themselves cause a flush if none has happened yet.
 
 Interpolator and timing loop
 ----------------------------
@@ -243,12 +260,19 @@ lies between s(k - 1) and s(k):
 e is 22 bits signed. s(-1) after a restart is zero. The loop filter keeps a
 24-bit signed integrator:
 
-- acc(k) = sat24(acc(k - 1) + (e(k) >>> KI_SHIFT))
-- v = sat24((e(k) >>> KP_SHIFT) + acc(k))
+- acc(k) = clamp(acc(k - 1) + (e(k) >>> KI_SHIFT))
+- v = clamp((e(k) >>> KP_SHIFT) + acc(k))
 
-KP_SHIFT and KI_SHIFT come from the ``LOOP_GAIN`` register (reset values 2 and
-10). A positive error means that the symbols are sampled late, and it raises W,
-which brings the next strobe earlier.
+where clamp limits a value to -2^21 to 2^21 - 1. W therefore stays between
+0.375 and 0.625, strobes are at most three samples apart, and the loop can
+never stop its own strobes. While W is above one half, two strobes can fall on
+consecutive samples (when eta(n) < 2v), so the interpolator spaces its symbol
+outputs by a small queue, which the lanes' idle cycles drain.
+
+KP_SHIFT and KI_SHIFT come from the ``LOOP_GAIN`` register (reset values 0 and
+8, which settle the loop in about 200 symbols). A positive error means that the
+symbols are sampled late, and it raises W, which brings the next strobe
+earlier.
 
 Loop latency
 ~~~~~~~~~~~~
@@ -256,11 +280,16 @@ Loop latency
 The error of a strobe at sample n changes v from sample step n + 12 onwards:
 W(n + 12) is the first step to include e(k). The completing sample x[n + 2]
 thus reaches the NCO 10 steps after it enters (5 for interpolation, 2 for the
-error, 2 for the loop filter and 1 for the NCO). The earliest sample that the
-error depends on is x[n - 3], through s(k - 1), so every sample reaches the
-NCO update that it causes within 15 sample steps. At the lanes' 1.0 GS/s that
-is 15 ns, or 15.9 core cycles, inside the 16-cycle bound of the architecture.
-An RTL assertion checks the step count.
+error, 2 for the loop filter and 1 for the NCO).
+
+A sample x[m] first takes part in the interpolants of the first strobe n at or
+after m - 2, and because strobes are at most three samples apart, n is at most
+m. The NCO update that the sample causes therefore comes at most 12 sample
+steps after it enters. Samples reach the core in pairs, one pair per 2 ns, so
+12 steps take at most 13 ns plus one cycle of read jitter, which is 15 core
+cycles, inside the 16-cycle bound of the architecture. An RTL assertion checks
+the step count of every strobe, and a second one the cycle count while the
+lanes run.
 
 Header detector
 ---------------
@@ -280,17 +309,26 @@ The metric is M = |X| + |Y|, 21 bits unsigned.
 Search schedule
 ~~~~~~~~~~~~~~~
 
-The search schedule follows a free-running symbol count t, which starts at 0
-with the first symbol after a stream start (a core reset or a stream restart)
-and keeps running through lock, loss of lock and beam switches. With N from
-``SF_INTERVALS``, the superframe number is s = t div N, and the window offset of
-superframe s is W_s = (s L) mod (270 + L). Within superframe s, passes start at
-t = s N + W_s + m (270 + L) for m = 0, 1, 2 and so on, as long as the pass's
-last symbol, t + L + 268, comes before the first pass of superframe s + 1 at
-(s + 1) N + W_(s+1). A pass runs only if, at its first symbol, a bank is
-current and the detector is searching. Because the schedule is tied to the
-stream and not to the moment a search starts, acquisition does not depend on
-when a register command or a switch arrives, only on which passes it allows.
+Passes follow a free-running symbol count t, which starts at 0 with the first
+symbol after a stream start (a core reset or a stream restart) and keeps
+running through lock, loss of lock and beam switches. With N from
+``SF_INTERVALS``, P = 270 + L and M = N div P, the superframe number is
+s = t div N and the window offset of superframe s is W_s = (s L) mod N. Symbol
+t is a pass candidate when k = ((t mod N) - W_s) mod N is a multiple of P
+below M P, so each superframe has M candidates, P symbols apart around the
+superframe circle. A candidate starts a pass only if the previous pass has
+finished (a pass occupies L + 269 symbols), a bank is current and the detector
+is searching; otherwise it is skipped. A candidate is skipped only where the
+moved grid of one superframe meets the end of the previous one.
+
+Each superframe the windows move by L, so a start position that a window
+missed is reached after at most a few superframes, and the stretch that the M
+windows leave at the superframe's end is reached last. The reference model
+tests every start position of every L from 48 to 80 at 415 and at 4
+intervals: each is tested within 12 superframes (11 at L = 64). Because the
+schedule is tied to the stream and not to the moment a search starts,
+acquisition does not depend on when a register command or a switch arrives,
+only on which passes it allows.
 
 A pass that starts at t runs correlator j (0 to L - 1) on start position
 t + j. Its last correlator finishes on symbol t + L + 268, and the pass's
@@ -345,16 +383,17 @@ interval, and keeps the measured phases theta_i. All phase arithmetic is
 modulo 2^16, and wrap16 maps a difference to -32768 to 32767.
 
 - d_i = wrap16(theta_(i+1) - theta_i)
-- phi_i = (theta_i + ((d_i - d_(i+1)) >>> 2)) mod 2^16
-- D_i = wrap16(phi_(i+1) - phi_i)
-- delta_i = (D_i x 11367) >>> 16, a signed per-symbol step in units of 2^-24 turn
+- phi_i = (theta_i + (((d_i - d_(i+1)) x 10923) >>> 16)) mod 2^16
+- delta_i = ((d_i + d_(i+1)) x 5683) >>> 16, a signed per-symbol step in units
+  of 2^-24 turn
 
-phi_i is the straight-line fit of theta_i, theta_(i+1) and theta_(i+2),
-evaluated at field i, and delta_i spreads the change to the next field over the
-1,476 symbols of the interval (11367 / 2^16 is 256 / 1476 to 0.003%). Interval
-i therefore needs theta up to theta_(i+3), which is the three-interval wait of
-the buffer. The frequency offset must keep the phase change between fields
-below half a turn, about 169 kHz at 500 Msym/s.
+phi_i and the slope (d_i + d_(i+1)) / 2 are the least-squares line through
+theta_i, theta_(i+1) and theta_(i+2), evaluated at field i (10923 / 2^16 is
+1/6, and 5683 / 2^16 is 128 / 1476 to 0.01%). Interval i therefore needs theta
+up to theta_(i+2), and its first symbol waits two intervals and one pilot field
+(2,988 symbols) plus processing, well inside the architecture's bound of
+4,428 symbols plus 32 cycles. The frequency offset must keep the phase change
+between fields below half a turn, about 169 kHz at 500 Msym/s.
 
 Closing a dwell
 ~~~~~~~~~~~~~~~
@@ -415,7 +454,11 @@ The reader takes the intervals in order, each once the smoother has given its
 phi and delta, and reads the interval's kept words. Each symbol at offset j of
 interval i is rotated by the angle
 
-- a_0 = phi_i x 256, a_(j+1) = (a_j + delta_i) mod 2^24
+- a_0 = (phi_i x 256 - ((35 x delta_i) >>> 1)) mod 2^24
+- a_(j+1) = (a_j + delta_i) mod 2^24
+
+A field's phase belongs to its centre, offset 17.5, so a_0 steps back from it
+by 17.5 symbols.
 
 taken as alpha = (-(a_j >> 8)) mod 2^16, in 2^-16 turn. The rotation is a
 CORDIC in rotation mode:
@@ -435,13 +478,25 @@ the dwell sends.
 Backpressure
 ~~~~~~~~~~~~
 
-Three pilot intervals are 1,476 words. When interval i becomes readable the
-ring also holds the 12 pilot words of interval i + 3 and the few words that
-arrive while the estimate is formed, which leaves about 46 free slots. The
-prefetch, the derotator pipeline and the output skid register hold further
-words, and together they cover ``sym_ready`` held low for 300 cycles without a
-drop. Beyond that the drop rule applies, and output resumes at the next pilot
-field.
+When interval i becomes readable the ring holds intervals i and i + 1 (984
+words), the 12 pilot words of interval i + 2 and the few words that arrive
+while the estimate is formed, about 1,000 words in all, which leaves about 536
+free slots. At one word per 6.4 cycles they last about 3,400 cycles, so
+``sym_ready`` may be held low for up to 300 cycles at a time without loss, as
+long as it is high on average for at least a quarter of the cycles in any
+window of 1,000 cycles (the output drains up to one word a cycle). A longer
+stall fills the ring, the drop rule applies, and output resumes at the next
+pilot field.
+
+Output port
+~~~~~~~~~~~
+
+``sym_valid`` stays high until its word is taken (``sym_valid`` and
+``sym_ready`` high on one edge), and ``sym_data`` holds its value while a word
+waits and while ``sym_valid`` is low. The return-link bus has no reset and
+follows ``return_in`` two cycles later in the functional mode, also during a
+core reset. Its stages are scan flops, so in the shift mode they carry chain
+data.
 
 Sequence store and beam switch
 ------------------------------
@@ -460,6 +515,20 @@ strobe is ignored and sets the switch-ignored event. An activate command does
 the same as an accepted switch while the detector is not locked, for start-up
 and for a terminal that does not hop; while locked, or with the next bank
 unarmed, it is ignored and sets the switch-ignored event.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+- A register write and a ``beam_switch`` edge that reach the sequence store in
+  the same cycle: the write acts first, so an arm in that cycle lets the switch
+  be accepted.
+- One ``SEQ_COMMAND`` write with both bits set: the arm acts before the
+  activate.
+- A ``beam_switch`` edge while a switch is pending is ignored and sets no event.
+- An event that is set in the cycle in which software clears it stays set, and
+  a word dropped in the cycle in which ``DROP_COUNT`` is cleared leaves it at 1.
+- A buffer write and a read of the same bank in one cycle: the write goes
+  first and the read follows a cycle later, which the prefetch hides.
 
 Clocks, modes and resets
 ------------------------
@@ -498,6 +567,12 @@ synchronous one, and data registers that a valid bit qualifies have none. The
 reset synchronizers alone assert asynchronously, and ``scan_mode`` holds them
 inactive. Each unit registers its domain's synchronized reset once more.
 
+A synchronous reset acts only two edges after the reset pin falls, so the port
+handshakes are also gated by the synchronizer outputs, which fall at once:
+``sym_valid`` and ``reg_ack`` go low, and the lane write sides stop writing, as
+soon as the reset behind them is asserted. No port accepts a transfer while
+the logic behind it is in reset.
+
 .. list-table:: A reset of one domain alone
    :header-rows: 1
 
@@ -506,9 +581,12 @@ inactive. Each unit registers its domain's synchronized reset once more.
    * - ``core_rst_n``
      - Resets every core unit and, through the lane reset synchronizers, both
        lanes' capture and write sides. Registers return to their reset values;
-       no bank is current and none is armed, though the SRAM contents stay. The
-       register handshake is cleared on both sides; an access that the master
-       still holds is performed once after the core leaves reset, as a new one.
+       no bank is current and none is armed, though the SRAM contents stay.
+       The core-reset event is set. The register handshake is cleared on both
+       sides; an access that the master still holds is performed once after
+       the core leaves reset, as a new one. Software that sees the core-reset
+       event loads and arms the sequences again, because such a repeated
+       access may have armed a bank whose contents are stale.
    * - ``reg_rst_n``
      - Resets the register port. An access in progress is abandoned; the core
        side clears its half of the handshake and accepts nothing until the
