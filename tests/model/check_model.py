@@ -1,0 +1,181 @@
+#!/usr/bin/env python3
+"""Runs every bench case through the model and checks what each must show."""
+
+import argparse
+import pathlib
+import sys
+
+import numpy as np
+
+import make_cases
+from demod import DWELL_END, FIELD, FIRST, INTERVAL, PILOT, FrontEnd
+
+CASES = pathlib.Path(__file__).resolve().parents[1] / "cases"
+SETTLED = 300
+RING_WORDS = 1536
+CYCLES_PER_WORD = 3 * 2 * 1.0625
+READ_OUT = 500
+TIMING_EVM_DB = -18.0
+OUTPUT_EVM_DB = -15.0
+WORDS_PER_INTERVAL = INTERVAL // 3
+
+failures = []
+
+
+def check(condition, message):
+    print(("ok    " if condition else "FAIL  ") + message)
+    if not condition:
+        failures.append(message)
+
+
+def timing_evm(samples, sent, loop_gain):
+    """Worst EVM over 100-symbol blocks after the loop has had SETTLED symbols,
+    each block with its own gain and phase, in dB."""
+    front = FrontEnd(loop_gain & 0x1F, loop_gain >> 8).run(*samples)
+    received = np.array(front["i"]) + 1j * np.array(front["q"])
+    worst = None
+    for shift in range(-2, 3):
+        blocks = []
+        for start in range(SETTLED, len(received) - 100, 100):
+            if start + shift < 0:
+                continue
+            r = received[start:start + 100]
+            s = sent[start + shift:start + shift + 100]
+            gain = np.vdot(s, r) / np.vdot(s, s)
+            blocks.append(np.mean(np.abs(r - gain * s) ** 2) / np.mean(np.abs(gain * s) ** 2))
+        figure = 10 * np.log10(max(blocks))
+        worst = figure if worst is None else min(worst, figure)
+    return worst
+
+
+def unpack(word):
+    symbols = []
+    for slot in range(3):
+        i = (word >> (20 * slot + 10)) & 0x3FF
+        q = (word >> (20 * slot)) & 0x3FF
+        symbols.append(complex(i - 1024 if i >= 512 else i, q - 1024 if q >= 512 else q))
+    return symbols
+
+
+def output_evm(words):
+    """EVM of the derotated symbols against the nearest QPSK point, in dB."""
+    symbols = np.array([symbol for word in words for symbol in unpack(word)])
+    scale = np.mean(np.abs(symbols.real) + np.abs(symbols.imag)) / 2
+    ideal = scale * (np.sign(symbols.real) + 1j * np.sign(symbols.imag))
+    return 10 * np.log10(np.mean(np.abs(symbols - ideal) ** 2) / np.mean(np.abs(ideal) ** 2))
+
+
+def check_block(name, number, words, marks, readable):
+    label = f"{name} dwell {number}"
+    check(0 < readable < len(words), f"{label}: {len(words)} words, {readable} read before the dwell closed")
+    if not words:
+        return
+    check(words[0] & FIRST and words[0] & PILOT and not any(word & FIRST for word in words[1:]),
+          f"{label}: first-word flag on the first word only, which opens a pilot field")
+    pilots = sum(1 for word in words if word & PILOT)
+    check(pilots % (FIELD // 3) == 0, f"{label}: pilot words come in whole fields ({pilots})")
+    ends = [index for index, word in enumerate(words) if word & DWELL_END]
+    check(ends == [len(words) - 1], f"{label}: dwell-end flag on the last word only")
+    check(readable % WORDS_PER_INTERVAL == 0, f"{label}: whole intervals read before the close")
+    figure = output_evm(words)
+    check(figure < OUTPUT_EVM_DB, f"{label}: derotated symbols {figure:.1f} dB from QPSK")
+
+
+def symbol_rate(run):
+    """Output symbols per microsecond of lane time over the workload's intervals."""
+    result = run.stream(run.segments[0])
+    (dwell,) = result["dwells"]
+    ready = [dwell.ready_symbol(index) for index in range(dwell.intervals)]
+    ready = [symbol for symbol in ready if symbol is not None]
+    steps = result["front"]["step"]
+    span = steps[ready[-1]] - steps[ready[0]]
+    return 1000.0 * (len(ready) - 1) * INTERVAL / span, len(ready)
+
+
+def ring_slack(run):
+    """Free ring slots when each sym_ready stall starts, and the words that
+    arrive during it at the nominal rate.
+
+    The intervals that became readable at least READ_OUT symbols before the
+    stall count as read, and the rest as still held, so the free figure is
+    the lowest that the design can see."""
+    result = run.stream(run.segments[0])
+    (dwell,) = result["dwells"]
+    steps = result["front"]["step"]
+    figures = []
+    for kind, sample, _, cycles in run.events:
+        if kind != make_cases.READY_LOW:
+            continue
+        symbol = next(t for t, step in enumerate(steps) if step + 2 >= sample)
+        written = sum(1 for word in dwell.words if word["t"] + 2 <= symbol)
+        read = sum(1 for word in dwell.words
+                   if dwell.ready_symbol(word["index"]) is not None
+                   and dwell.ready_symbol(word["index"]) <= symbol - READ_OUT)
+        figures.append((cycles, RING_WORDS - written + read, cycles / CYCLES_PER_WORD))
+    return figures
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--lags", type=int, default=64)
+    parser.add_argument("--cases", default=str(CASES), help="folder of the runs to compare")
+    args = parser.parse_args()
+
+    for make in make_cases.RUNS:
+        name = make.__name__
+        try:
+            run = make(args.lags)
+        except RuntimeError as error:
+            check(False, f"{name}: {error}")
+            continue
+        check(True, f"{name}: lock at the placed headers {run.headers}")
+        check(not any(entry[0] == "lost" for log in run.logs for entry in log), f"{name}: lock never lost")
+
+        # vectors on disk
+        folder = pathlib.Path(args.cases) / name
+        files = make_cases.case_files(run)
+        on_disk = sorted(path.name for path in folder.glob("*")) if folder.is_dir() else []
+        check(on_disk == sorted(files), f"{name}: files {on_disk}")
+        for file_name, text in files.items():
+            path = folder / file_name
+            check(path.is_file() and path.read_text() == text, f"{name}: {file_name} matches the model")
+            check(len(text) < 1 << 20, f"{name}: {file_name} is {len(text)} bytes")
+
+        # timing loop
+        for index, (samples, sent) in enumerate(zip(run.segments, run.transmitted)):
+            figure = timing_evm(samples, sent, run.loop_gain)
+            check(figure < TIMING_EVM_DB, f"{name}: segment {index} symbols after {SETTLED}: worst {figure:.1f} dB")
+
+        for number, (words, marks, readable) in enumerate(run.blocks):
+            check_block(name, number, words, marks, readable)
+
+        # detector margins
+        passes = [entry for log in run.logs for entry in log if entry[0] in ("lock", "miss")]
+        locked = min(entry[3] for entry in passes if entry[0] == "lock")
+        missed = max(entry[3] for entry in passes if entry[0] == "miss")
+        check(missed < make_cases.THRESHOLD <= locked,
+              f"{name}: pass peaks {missed} without a header, {locked} at a header, threshold {make_cases.THRESHOLD}")
+
+        check(run.loop_gain == make_cases.LOOP_GAIN, f"{name}: LOOP_GAIN {run.loop_gain:#06x}, its reset value")
+
+        if name == "backpressure":
+            figures = ring_slack(run)
+            check([cycles for cycles, _, _ in figures] == [make_cases.SHORT_STALL, make_cases.LONG_STALL],
+                  f"{name}: stalls of {[cycles for cycles, _, _ in figures]} cycles")
+            for cycles, free, arriving in figures:
+                drops = cycles == make_cases.LONG_STALL
+                check((arriving > free) == drops,
+                      f"{name}: {cycles}-cycle stall, {free} free slots, {arriving:.0f} words arrive, "
+                      + ("must drop" if drops else "must not drop"))
+
+        if name == "workload":
+            rate, intervals = symbol_rate(run)
+            check(intervals >= 4 and abs(rate - 500) < 5,
+                  f"{name}: {rate:.1f} Msym/s over {intervals} intervals of output")
+
+    print(f"{len(failures)} failures")
+    sys.exit(1 if failures else 0)
+
+
+if __name__ == "__main__":
+    main()
