@@ -311,24 +311,21 @@ Search schedule
 
 Passes follow a free-running symbol count t, which starts at 0 with the first
 symbol after a stream start (a core reset or a stream restart) and keeps
-running through lock, loss of lock and beam switches. With N from
-``SF_INTERVALS``, P = 270 + L and M = N div P, the superframe number is
-s = t div N and the window offset of superframe s is W_s = (s L) mod N. Symbol
-t is a pass candidate when k = ((t mod N) - W_s) mod N is a multiple of P
-below M P, so each superframe has M candidates, P symbols apart around the
-superframe circle. A candidate starts a pass only if the previous pass has
-finished (a pass occupies L + 269 symbols), a bank is current and the detector
-is searching; otherwise it is skipped. A candidate is skipped only where the
-moved grid of one superframe meets the end of the previous one.
+running through lock, loss of lock and beam switches. The count is cut into
+search frames of N + L symbols, with N from ``SF_INTERVALS``. With P = 270 + L,
+a pass starts at every frame position k = t mod (N + L) that is a multiple of
+P and leaves room for a whole pass before N (k + P <= N), provided a bank is
+current and the detector is searching. Passes never overlap, and the last L
+symbols of every frame are idle.
 
-Each superframe the windows move by L, so a start position that a window
-missed is reached after at most a few superframes, and the stretch that the M
-windows leave at the superframe's end is reached last. The reference model
-tests every start position of every L from 48 to 80 at 415 and at 4
-intervals: each is tested within 12 superframes (11 at L = 64). Because the
-schedule is tied to the stream and not to the moment a search starts,
-acquisition does not depend on when a register command or a switch arrives,
-only on which passes it allows.
+Because a frame is L symbols longer than a superframe, the header moves by L
+against the pass grid from one frame to the next, and the L start positions
+that a pass tests slide over the 270-symbol gaps between passes and over the
+longer gap at the frame's end. The reference model tests every start position
+for every L from 48 to 80, at 415 and at 4 intervals: each is tested within 13
+frames (12 at L = 64 with 415 intervals). Because the schedule is tied to the
+stream and not to the moment a search starts, acquisition does not depend on
+when a register command or a switch arrives, only on which passes it allows.
 
 A pass that starts at t runs correlator j (0 to L - 1) on start position
 t + j. Its last correlator finishes on symbol t + L + 268, and the pass's
