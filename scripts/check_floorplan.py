@@ -1,0 +1,418 @@
+#!/usr/bin/env python3
+"""Holds the floorplan, the placed design and the scan chains to the floorplan and scan targets."""
+
+import argparse
+import fnmatch
+import glob
+import os
+import re
+import sys
+
+
+def read_settings(path):
+    settings = {}
+    for line in open(path):
+        match = re.match(r'\s*set\s+(\w+)\s+(.*?)\s*$', line)
+        if match:
+            value = match.group(2)
+            if value.startswith('{') and value.endswith('}'):
+                value = value[1:-1]
+            settings[match.group(1)] = value
+    return settings
+
+
+def read_lef_sizes(paths):
+    sizes = {}
+    name = None
+    for path in paths:
+        for line in open(path):
+            words = line.split()
+            if len(words) >= 2 and words[0] == 'MACRO':
+                name = words[1]
+                sizes[name] = {'class': '', 'size': None}
+            elif name and words[:1] == ['CLASS']:
+                sizes[name]['class'] = ' '.join(words[1:]).rstrip(' ;')
+            elif name and words[:1] == ['SIZE'] and len(words) >= 4:
+                sizes[name]['size'] = (float(words[1]), float(words[3]))
+            elif name and words[:2] == ['END', name]:
+                name = None
+    return sizes
+
+
+def def_section(text, name):
+    match = re.search(r'^%s\b.*?;(.*?)^END %s' % (name, name), text, re.S | re.M)
+    return match.group(1) if match else ''
+
+
+class Def:
+    def __init__(self, path):
+        text = open(path).read()
+        self.dbu = float(re.search(r'UNITS DISTANCE MICRONS (\d+)', text).group(1))
+        die = re.search(r'DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)', text)
+        self.die = [int(value) / self.dbu for value in die.groups()]
+
+        self.rows = []
+        for match in re.finditer(r'^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)', text, re.M):
+            x, y, count_x, count_y, step_x, _ = (int(value) for value in match.groups())
+            self.rows.append((x / self.dbu, y / self.dbu, (x + count_x * step_x) / self.dbu, y / self.dbu))
+
+        self.components = {}
+        for entry in def_section(text, 'COMPONENTS').split(';'):
+            match = re.search(r'-\s+(\S+)\s+(\S+)', entry)
+            if not match:
+                continue
+            place = re.search(r'\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)', entry)
+            self.components[match.group(1)] = {
+                'master': match.group(2),
+                'status': place.group(1) if place else 'UNPLACED',
+                'x': int(place.group(2)) / self.dbu if place else None,
+                'y': int(place.group(3)) / self.dbu if place else None,
+                'orient': place.group(4) if place else None,
+            }
+
+        self.pins = {}
+        for entry in def_section(text, 'PINS').split(';'):
+            match = re.search(r'-\s+(\S+)\s+\+\s+NET', entry)
+            if not match:
+                continue
+            layers = re.findall(r'\+\s+LAYER\s+(\S+)', entry)
+            place = re.search(r'\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)', entry)
+            self.pins[match.group(1)] = {
+                'layers': layers,
+                'x': int(place.group(2)) / self.dbu if place else None,
+                'y': int(place.group(3)) / self.dbu if place else None,
+            }
+
+        self.blockages = []
+        for match in re.finditer(r'PLACEMENT\s+\+\s+PARTIAL\s+(\S+)\s+RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)',
+                                 def_section(text, 'BLOCKAGES')):
+            density = float(match.group(1))
+            box = [int(value) / self.dbu for value in match.groups()[1:]]
+            self.blockages.append((density, box))
+
+        special = def_section(text, 'SPECIALNETS')
+        self.special_layers = set(re.findall(r'(?:ROUTED|NEW)\s+(\S+)', special))
+        self.special_vias = set(re.findall(r'\)\s+(VIA\w+|\w+_VIA\w*)', special))
+        self.signal_layers = set(re.findall(r'(?:ROUTED|NEW)\s+(\S+)', def_section(text, 'NETS')))
+
+    def core(self, margin):
+        return (self.die[0] + margin, self.die[1] + margin, self.die[2] - margin, self.die[3] - margin)
+
+
+class Checker:
+    def __init__(self):
+        self.passed = 0
+        self.failed = 0
+
+    def check(self, name, ok, detail):
+        print('%s %s: %s' % ('PASS' if ok else 'FAIL', name, detail))
+        if ok:
+            self.passed += 1
+        else:
+            self.failed += 1
+
+
+ORIENT_MY = 'FN'
+ORIENT_R0 = 'N'
+LAYER_ORDER = ['M1', 'M2', 'M3', 'M4', 'M5', 'M6', 'M7', 'M8', 'M9', 'Pad']
+
+
+def layer_index(name):
+    return LAYER_ORDER.index(name) if name in LAYER_ORDER else len(LAYER_ORDER)
+
+
+def box_of(component, sizes):
+    width, height = sizes[component['master']]['size']
+    if component['orient'] in ('W', 'E', 'FW', 'FE'):
+        width, height = height, width
+    return (component['x'], component['y'], component['x'] + width, component['y'] + height)
+
+
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def on_grid(value, origin, step):
+    steps = (value - origin) / step
+    return abs(steps - round(steps)) < 1e-6
+
+
+def check_floorplan(checker, floorplan, sizes, settings):
+    core = floorplan.core(float(settings['core_margin']))
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    cell_area = 0.0
+    macro_area = 0.0
+    for component in floorplan.components.values():
+        lef = sizes.get(component['master'])
+        if lef is None or lef['size'] is None:
+            checker.check('start_utilization', False, 'no LEF size for %s' % component['master'])
+            return
+        area = lef['size'][0] * lef['size'][1]
+        if lef['class'].startswith('BLOCK'):
+            macro_area += area
+        elif 'WELLTAP' not in lef['class'] and 'ENDCAP' not in lef['class']:
+            cell_area += area
+    outside = [row for row in floorplan.rows if row[0] < core[0] - 1e-6 or row[2] > core[2] + 1e-6
+               or row[1] < core[1] - 1e-6 or row[3] + float(settings['row_height']) > core[3] + 1e-6]
+    checker.check('rows_in_core', floorplan.rows and not outside, '%d rows inside the core' % len(floorplan.rows))
+    utilization = (cell_area + macro_area) / core_area
+    target = float(settings['start_utilization'])
+    checker.check('start_utilization', abs(utilization - target) <= 0.02,
+                  '%.2f%% of the core (cells %.0f um2, macros %.0f um2), target %.0f%% +- 2'
+                  % (100 * utilization, cell_area, macro_area, 100 * target))
+
+    die = floorplan.die
+    aspect = (die[2] - die[0]) / (die[3] - die[1])
+    checker.check('die_aspect', abs(aspect - float(settings['die_aspect'])) <= 0.05,
+                  'die %.3f x %.3f um, %.3f:1' % (die[2] - die[0], die[3] - die[1], aspect))
+
+    halo = float(settings['macro_halo'])
+    blocked = []
+    for name, component in floorplan.components.items():
+        if not sizes[component['master']]['class'].startswith('BLOCK'):
+            continue
+        box = box_of(component, sizes)
+        keep_out = (box[0] - halo + 1e-3, box[1] - halo + 1e-3, box[2] + halo - 1e-3, box[3] + halo - 1e-3)
+        rows = [row for row in floorplan.rows if overlaps(keep_out, (row[0], row[1], row[2], row[1] + float(settings['row_height'])))]
+        if rows:
+            blocked.append(name)
+    checker.check('macro_halo', not blocked, 'no row within %.2f um of an SRAM' % halo if not blocked
+                  else 'rows inside the halo of %s' % ', '.join(blocked))
+
+    density = float(settings['channel_max_density'])
+    channels = [box for value, box in floorplan.blockages if abs(value - density) < 1e-6]
+    checker.check('channel_density_caps', len(channels) == 2,
+                  '%d placement blockages of %.0f%% in the floorplan, 2 expected' % (len(channels), density))
+
+
+def check_macros(checker, placed, sizes, settings):
+    core = placed.core(float(settings['core_margin']))
+    scale = (core[2] - core[0]) / float(settings['region_core_width'])
+    site_width = float(settings['site_width'])
+    row_height = float(settings['row_height'])
+    groups = [
+        ('buffer', settings['buffer_sram'], 6, settings['buffer_region'], float(settings['buffer_channel'])),
+        ('sequence', settings['sequence_sram'], 2, settings['sequence_region'], float(settings['sequence_channel'])),
+    ]
+    for label, master, count, region, channel in groups:
+        found = {name: component for name, component in placed.components.items() if component['master'] == master}
+        if len(found) != count:
+            checker.check('%s_srams' % label, False, '%d %s found, %d expected' % (len(found), master, count))
+            continue
+        low, high = (core[0] + scale * float(value) for value in region.split())
+        boxes = {name: box_of(component, sizes) for name, component in found.items()}
+        outside = [name for name, box in boxes.items() if box[0] < low - 0.5 or box[2] > high + 0.5]
+        checker.check('%s_region' % label, not outside,
+                      'x %.1f to %.1f um' % (low, high) if not outside else 'outside x %.1f to %.1f: %s' % (low, high, outside))
+
+        off_grid = [name for name, component in found.items()
+                    if component['status'] != 'FIXED'
+                    or not on_grid(component['x'], core[0], site_width)
+                    or not on_grid(component['y'], core[1], row_height)]
+        checker.check('%s_grid' % label, not off_grid, 'fixed, on sites and rows' if not off_grid else 'off grid or not fixed: %s' % off_grid)
+
+        middle = (low + high) / 2
+        west = [name for name, box in boxes.items() if box[2] <= middle]
+        east = [name for name, box in boxes.items() if box[0] >= middle]
+        wrong = [name for name in west if found[name]['orient'] != ORIENT_MY]
+        wrong += [name for name in east if found[name]['orient'] != ORIENT_R0]
+        gap = min(boxes[name][0] for name in east) - max(boxes[name][2] for name in west) if west and east else 0
+        ok = len(west) == len(east) == count // 2 and not wrong and gap >= channel
+        checker.check('%s_orientation' % label, ok,
+                      'pin edges face a %.2f um channel (at least %.1f)' % (gap, channel) if ok
+                      else 'west %d, east %d, wrong orientation %s, channel %.2f um' % (len(west), len(east), wrong, gap))
+        if label == 'sequence':
+            lifted = [name for name, box in boxes.items() if abs(box[1] - core[1]) > 1e-6]
+            checker.check('sequence_south_edge', not lifted, 'on the south edge of the core' if not lifted else 'not on the south edge: %s' % lifted)
+
+    halo = float(settings['macro_halo'])
+    macros = [box_of(component, sizes) for component in placed.components.values()
+              if sizes[component['master']]['class'].startswith('BLOCK')]
+    intruders = []
+    for name, component in placed.components.items():
+        lef = sizes[component['master']]
+        if lef['class'].startswith('BLOCK') or component['x'] is None:
+            continue
+        box = box_of(component, sizes)
+        for macro in macros:
+            if overlaps(box, (macro[0] - halo + 1e-3, macro[1] - halo + 1e-3, macro[2] + halo - 1e-3, macro[3] + halo - 1e-3)):
+                intruders.append(name)
+                break
+    checker.check('halo_keep_out', not intruders, 'no cell within %.2f um of an SRAM' % halo if not intruders
+                  else '%d cells inside SRAM halos, such as %s' % (len(intruders), intruders[:3]))
+
+
+def check_pins(checker, placed, settings):
+    die = placed.die
+    width = die[2] - die[0]
+    height = die[3] - die[1]
+    core = placed.core(float(settings['core_margin']))
+    scale = (core[2] - core[0]) / float(settings['region_core_width'])
+
+    def side(pin):
+        if pin['x'] is None:
+            return 'unplaced'
+        distances = {'west': pin['x'] - die[0], 'east': die[2] - pin['x'], 'south': pin['y'] - die[1], 'north': die[3] - pin['y']}
+        edge = min(distances, key=distances.get)
+        return edge if distances[edge] < 0.5 else 'inside'
+
+    plan = [
+        (['lane_*', 'fwd_clk_*'], 'west'),
+        (['sym_*'], 'east'),
+        (['return_in*'], 'north'),
+        (['return_out*', 'reg_*', 'beam_switch', 'core_clk', 'core_rst_n', 'scan_*'], 'south'),
+        (['VDD', 'VSS'], None),
+    ]
+    misplaced = []
+    unplanned = []
+    for name, pin in placed.pins.items():
+        expected = [edge for patterns, edge in plan if any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns)]
+        if not expected:
+            unplanned.append(name)
+        elif expected[0] and side(pin) != expected[0]:
+            misplaced.append('%s on %s' % (name, side(pin)))
+    checker.check('pin_sides', not misplaced and not unplanned,
+                  'all %d pins on their planned side' % len(placed.pins) if not misplaced and not unplanned
+                  else 'misplaced %s, not in the plan %s' % (misplaced[:5], unplanned[:5]))
+
+    lane_pins = [pin for name, pin in placed.pins.items() if fnmatch.fnmatchcase(name, 'lane_*') or name.startswith('fwd_clk_')]
+    outside = [pin for pin in lane_pins if pin['y'] is None or not (die[1] + height / 3 <= pin['y'] <= die[1] + 2 * height / 3)]
+    checker.check('lane_pins_middle_third', lane_pins and not outside, '%d lane pins within y %.1f to %.1f um'
+                  % (len(lane_pins), die[1] + height / 3, die[1] + 2 * height / 3))
+
+    for lane in ('i', 'q'):
+        clock = placed.pins.get('fwd_clk_%s' % lane)
+        data = [pin['y'] for name, pin in placed.pins.items()
+                if (name.startswith('lane_%s_data[' % lane) or name == 'lane_%s_valid' % lane) and pin['y'] is not None]
+        below = len([y for y in data if clock and y < clock['y']])
+        ok = clock is not None and len(data) == 13 and below in (6, 7)
+        span = max(data) - min(data) if data else 0
+        checker.check('lane_%s_clock_centred' % lane, ok, '%d of 13 data pins below fwd_clk_%s, group %.2f um tall' % (below, lane, span))
+
+    middle = (die[0] + die[2]) / 2
+    far = [name for name in ('core_clk', 'core_rst_n') if name not in placed.pins or placed.pins[name]['x'] is None
+           or abs(placed.pins[name]['x'] - middle) > 0.02 * width]
+    checker.check('core_clock_middle', not far, 'core_clk and core_rst_n within 2% of the middle of the south edge'
+                  if not far else 'away from the middle: %s' % far)
+
+    low, high = (core[0] + scale * float(value) for value in settings['return_channel'].split())
+    strays = [name for name, pin in placed.pins.items() if name.startswith('return_') and not (low - 0.5 <= pin['x'] <= high + 0.5)]
+    checker.check('return_bus_channel', not strays, 'return bus pins within x %.1f to %.1f um' % (low, high) if not strays
+                  else '%d return bus pins outside x %.1f to %.1f um' % (len(strays), low, high))
+
+
+def check_layers(checker, placed, settings):
+    top = settings['top_routing_layer']
+    limit = layer_index(top)
+    used = set()
+    for pin in placed.pins.values():
+        used.update(pin['layers'])
+    used.update(placed.special_layers)
+    used.update(placed.signal_layers)
+    above = sorted(layer for layer in used if layer_index(layer) > limit)
+    via_above = sorted(via for via in placed.special_vias if re.search(r'(M8|M9|V7|V8)', via))
+    supply_pins = set(placed.pins.get('VDD', {}).get('layers', [])) | set(placed.pins.get('VSS', {}).get('layers', []))
+    settings_top = [settings['signal_layers'].split('-')[-1], settings['clock_layers'].split('-')[-1], top]
+    ok = not above and not via_above and supply_pins == {top} and all(layer == 'M7' for layer in settings_top)
+    checker.check('routing_layers', ok, 'pins, grid and routing on %s and below, supply pins on %s, flow routes up to %s'
+                  % (top, ', '.join(sorted(supply_pins)), ', '.join(settings_top)) if ok
+                  else 'above %s: layers %s, vias %s; supply pins on %s; flow settings %s' % (top, above, via_above, sorted(supply_pins), settings_top))
+
+
+def check_chains(checker, placed, chain_path, settings):
+    count = int(settings['scan_chain_count'])
+    chains = []
+    for line in open(chain_path):
+        if line.startswith('#') or not line.strip():
+            continue
+        words = line.split()
+        if words[0] == 'chain':
+            chains.append({'index': int(words[1]), 'scan_in': words[2], 'scan_out': words[3],
+                           'flops': int(words[5]), 'latches': int(words[7]), 'elements': []})
+        elif chains and len(words) == 4:
+            chains[-1]['elements'].append(words)
+        else:
+            checker.check('chain_file', False, 'line not understood: %s' % line.strip())
+            return
+    ports_ok = [chain['index'] for chain in chains] == list(range(count)) and all(
+        chain['scan_in'] == '%s[%d]' % (settings['scan_in_port'], chain['index'])
+        and chain['scan_out'] == '%s[%d]' % (settings['scan_out_port'], chain['index']) for chain in chains)
+    checker.check('chain_count', ports_ok, '%d chains, scan_in[k] to scan_out[k]' % len(chains))
+    if not chains:
+        return
+
+    lengths = [len([element for element in chain['elements'] if element[3] != 'latch']) for chain in chains]
+    headers = all(length == chain['flops'] for length, chain in zip(lengths, chains))
+    spread = max(lengths) - min(lengths)
+    allowed = max(count, 0.02 * sum(lengths) / len(lengths))
+    checker.check('chain_balance', headers and spread <= allowed,
+                  'lengths %d to %d flops (spread allowed %.0f)' % (min(lengths), max(lengths), allowed))
+
+    placed_flops = {name.replace('\\', '') for name, component in placed.components.items() if component['master'].startswith('SDF')}
+    chained = [element[0] for chain in chains for element in chain['elements'] if element[3] != 'latch']
+    missing = placed_flops - set(chained)
+    extra = set(chained) - placed_flops
+    twice = len(chained) - len(set(chained))
+    checker.check('chain_coverage', not missing and not extra and not twice,
+                  'every one of %d scan flops once' % len(placed_flops) if not missing and not extra and not twice
+                  else '%d scan flops missing (such as %s), %d unknown, %d twice' % (len(missing), sorted(missing)[:2], len(extra), twice))
+
+    faults = []
+    for chain in chains:
+        previous = None
+        latch_seen = False
+        for name, master, clock, edge in chain['elements']:
+            if edge == 'latch':
+                latch_seen = True
+                continue
+            if previous and (clock, edge) != previous:
+                if not latch_seen:
+                    faults.append('chain %d changes from %s to %s at %s without a lockup latch' % (chain['index'], previous, (clock, edge), name))
+                if previous[1] == 'rise' and edge == 'fall':
+                    faults.append('chain %d passes from a rising to a falling edge at %s' % (chain['index'], name))
+            previous = (clock, edge)
+            latch_seen = False
+        last = chain['elements'][-1][0] if chain['elements'] else ''
+        if fnmatch.fnmatchcase(last, settings['sync_first_stage_pattern']):
+            faults.append('chain %d ends on synchronizer stage %s' % (chain['index'], last))
+        if any(fnmatch.fnmatchcase(element[0], settings['reset_sync_pattern']) for element in chain['elements']):
+            faults.append('chain %d holds a reset synchronizer' % chain['index'])
+    checker.check('chain_domains', not faults, 'clocks and edges change only at lockup latches, no chain ends on a synchronizer'
+                  if not faults else '; '.join(faults[:3]))
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument('--settings', default='flow/settings.tcl')
+    parser.add_argument('--floorplan', default='build/floorplan/cygnus_demod.def')
+    parser.add_argument('--placed', default='build/place/cygnus_demod.def')
+    parser.add_argument('--chains', default='build/place/scan_chains.txt')
+    parser.add_argument('--lef-dir', default=os.path.join(os.environ.get('FLOW_HOME', '/opt/orfs/flow'), 'platforms/asap7/lef'))
+    args = parser.parse_args()
+
+    missing = [path for path in (args.settings, args.floorplan, args.placed, args.chains) if not os.path.isfile(path)]
+    lefs = sorted(glob.glob(os.path.join(args.lef_dir, '*.lef')))
+    if missing or not lefs:
+        print('FAIL inputs: missing %s' % (missing or args.lef_dir))
+        print('0 passed, 1 failed')
+        return 1
+
+    settings = read_settings(args.settings)
+    sizes = read_lef_sizes(lefs)
+    checker = Checker()
+    try:
+        floorplan = Def(args.floorplan)
+        placed = Def(args.placed)
+        check_floorplan(checker, floorplan, sizes, settings)
+        check_macros(checker, placed, sizes, settings)
+        check_pins(checker, placed, settings)
+        check_layers(checker, placed, settings)
+        check_chains(checker, placed, args.chains, settings)
+    except (KeyError, ValueError, AttributeError, IndexError, TypeError) as error:
+        checker.check('inputs', False, 'could not be read: %r' % error)
+    print('%d passed, %d failed' % (checker.passed, checker.failed))
+    return 1 if checker.failed else 0
+
+
+if __name__ == '__main__':
+    sys.exit(main())
