@@ -87,7 +87,7 @@
   "timescale": "1ns/1ps"
  },
  "spec": "doc/specification.rst",
- "model": "tests/model/cygnus_model.py",
+ "model": "tests/model/demod.py",
  "macros": [
   "fakeram_256x64",
   "fakeram7_64x256"
