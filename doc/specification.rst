@@ -442,7 +442,11 @@ the ring is full when a word completes, the word is dropped, the drop count
 goes up by one, and the writer drops every further word until the next
 interval boundary. At that boundary it resumes if there is room, and otherwise
 drops the next interval too. The dropped words of an interval are therefore
-always its tail, and an interval is kept as its first n words.
+always its tail, and an interval is kept as its first n words. The writer also
+keeps a record of up to eight intervals that wait to be read, and an interval
+that would be the ninth is dropped whole, in the same way. The first-word flag
+belongs to word 0 of the dwell, so if that word is dropped no output word
+carries it.
 
 Reader and derotation
 ~~~~~~~~~~~~~~~~~~~~~
