@@ -85,6 +85,7 @@ module cygnus_demod #(
   logic        lane_i_overflow;
   logic        lane_i_dead;
   logic        lane_i_flush;
+  logic        lane_i_fault;
 
   lane_capture u_lane_capture_i (
     .clk       (fwd_clk_i_m),
@@ -92,7 +93,8 @@ module cygnus_demod #(
     .data_in   (lane_i_data),
     .valid_in  (lane_i_valid),
     .wr_en     (lane_i_wr_en),
-    .wr_word   (lane_i_wr_word)
+    .wr_word   (lane_i_wr_word),
+    .fault     (lane_i_fault)
   );
 
   lane_fifo u_lane_fifo_i (
@@ -100,6 +102,7 @@ module cygnus_demod #(
     .wr_rst_n  (lane_i_rst_n),
     .wr_en     (lane_i_wr_en),
     .wr_word   (lane_i_wr_word),
+    .wr_fault  (lane_i_fault),
     .rd_clk    (core_clk_m),
     .rd_rst_n  (core_rst_n_sync),
     .scan_en   (scan_en),
@@ -123,6 +126,7 @@ module cygnus_demod #(
   logic        lane_q_overflow;
   logic        lane_q_dead;
   logic        lane_q_flush;
+  logic        lane_q_fault;
 
   lane_capture u_lane_capture_q (
     .clk       (fwd_clk_q_m),
@@ -130,7 +134,8 @@ module cygnus_demod #(
     .data_in   (lane_q_data),
     .valid_in  (lane_q_valid),
     .wr_en     (lane_q_wr_en),
-    .wr_word   (lane_q_wr_word)
+    .wr_word   (lane_q_wr_word),
+    .fault     (lane_q_fault)
   );
 
   lane_fifo u_lane_fifo_q (
@@ -138,6 +143,7 @@ module cygnus_demod #(
     .wr_rst_n  (lane_q_rst_n),
     .wr_en     (lane_q_wr_en),
     .wr_word   (lane_q_wr_word),
+    .wr_fault  (lane_q_fault),
     .rd_clk    (core_clk_m),
     .rd_rst_n  (core_rst_n_sync),
     .scan_en   (scan_en),
@@ -160,6 +166,7 @@ module cygnus_demod #(
   sample_pairing u_sample_pairing (
     .clk            (core_clk_m),
     .rst_n          (core_rst_n_sync),
+    .scan_en        (scan_en),
     .i_ready        (lane_i_ready),
     .i_rd_valid     (lane_i_rd_valid),
     .i_rd_word      (lane_i_rd_word),
@@ -224,6 +231,7 @@ module cygnus_demod #(
     .scan_en        (scan_en),
     .restart        (stream_restart),
     .smp_valid      (smp_valid),
+    .lanes_running  (lane_i_ready & lane_q_ready),
     .kp_shift       (cfg_kp_shift),
     .ki_shift       (cfg_ki_shift),
     .ted_valid      (ted_valid),
@@ -255,12 +263,13 @@ module cygnus_demod #(
   // Register requests in the core domain
   logic         creg_valid;
   logic         creg_write;
-  logic [11:0]  creg_addr;
+  logic [11:2]  creg_addr;
   logic [31:0]  creg_wdata;
   logic         creg_done;
   logic [31:0]  creg_rdata;
   logic         stage_write;
   logic [2:0]   stage_index;
+  logic [31:0]  stage_rdata;
   logic         seq_commit;
   logic [5:0]   seq_commit_addr;
   logic         seq_arm;
@@ -306,16 +315,15 @@ module cygnus_demod #(
 
   // Pilot estimation and smoothing
   logic        dwell_open;
+  logic        dwell_accept;
+  logic [5:0]  close_intervals;
   logic        est_valid;
   logic [15:0] est_phase;
-  logic        est_idle;
+  logic        est_close;
   logic        desc_valid;
-  logic [15:0] desc_phase;
-  logic [23:0] desc_step;
-  logic        desc_ready;
-  logic        close_valid;
-  logic [8:0]  close_intervals;
-  logic        close_done;
+  logic [5:0]  desc_index;
+  logic [23:0] desc_phase;
+  logic [13:0] desc_step;
 
   pilot_estimator u_pilot_estimator (
     .clk            (core_clk_m),
@@ -328,7 +336,8 @@ module cygnus_demod #(
     .pos_locked     (pos_locked),
     .pos_interval   (pos_interval),
     .pos_offset     (pos_offset),
-    .dwell_open     (dwell_open),
+    .dwell_accept   (dwell_accept),
+    .dwell_closed   (dwell_closed),
     .seq_req        (seq_pil_req),
     .seq_addr       (seq_pil_addr),
     .seq_gnt        (seq_pil_gnt),
@@ -336,35 +345,34 @@ module cygnus_demod #(
     .seq_rd_data    (seq_rd_data),
     .est_valid      (est_valid),
     .est_phase      (est_phase),
-    .est_idle       (est_idle)
+    .est_close      (est_close)
   );
 
   phase_smoother u_phase_smoother (
     .clk             (core_clk_m),
     .rst_n           (core_rst_n_sync),
+    .scan_en         (scan_en),
     .est_valid       (est_valid),
     .est_phase       (est_phase),
-    .est_idle        (est_idle),
-    .close_valid     (close_valid),
+    .est_close       (est_close),
     .close_intervals (close_intervals),
-    .close_done      (close_done),
     .desc_valid      (desc_valid),
+    .desc_index      (desc_index),
     .desc_phase      (desc_phase),
-    .desc_step       (desc_step),
-    .desc_ready      (desc_ready)
+    .desc_step       (desc_step)
   );
 
   // Symbol buffer, derotation and output
   logic        drop_event;
   logic        rot_valid;
+  logic        rot_ready;
   logic [63:0] rot_word;
   logic        rot_first;
-  logic [15:0] rot_phase;
-  logic [23:0] rot_step;
-  logic        rot_credit;
+  logic [23:0] rot_phase;
+  logic [13:0] rot_step;
   logic        out_valid;
-  logic [63:0] out_word;
   logic        out_ready;
+  logic [63:0] out_word;
 
   symbol_buffer u_symbol_buffer (
     .clk             (core_clk_m),
@@ -380,42 +388,43 @@ module cygnus_demod #(
     .switch_pending  (seq_switch_pending),
     .dwell_open      (dwell_open),
     .dwell_closed    (dwell_closed),
-    .close_valid     (close_valid),
+    .dwell_accept    (dwell_accept),
     .close_intervals (close_intervals),
-    .close_done      (close_done),
+    .drop_event      (drop_event),
     .desc_valid      (desc_valid),
+    .desc_index      (desc_index),
     .desc_phase      (desc_phase),
     .desc_step       (desc_step),
-    .desc_ready      (desc_ready),
-    .drop_event      (drop_event),
     .rot_valid       (rot_valid),
+    .rot_ready       (rot_ready),
     .rot_word        (rot_word),
     .rot_first       (rot_first),
     .rot_phase       (rot_phase),
-    .rot_step        (rot_step),
-    .rot_credit      (rot_credit)
+    .rot_step        (rot_step)
   );
 
   derotator u_derotator (
     .clk        (core_clk_m),
     .rst_n      (core_rst_n_sync),
+    .scan_en    (scan_en),
     .in_valid   (rot_valid),
+    .in_ready   (rot_ready),
     .in_word    (rot_word),
     .in_first   (rot_first),
     .in_phase   (rot_phase),
     .in_step    (rot_step),
-    .in_credit  (rot_credit),
     .out_valid  (out_valid),
-    .out_word   (out_word),
-    .out_ready  (out_ready)
+    .out_ready  (out_ready),
+    .out_word   (out_word)
   );
 
   symbol_output u_symbol_output (
     .clk        (core_clk_m),
     .rst_n      (core_rst_n_sync),
+    .scan_en    (scan_en),
     .in_valid   (out_valid),
-    .in_word    (out_word),
     .in_ready   (out_ready),
+    .in_word    (out_word),
     .sym_data   (sym_data),
     .sym_valid  (sym_valid),
     .sym_ready  (sym_ready)
@@ -429,6 +438,7 @@ module cygnus_demod #(
     .stage_write     (stage_write),
     .stage_index     (stage_index),
     .stage_data      (creg_wdata),
+    .stage_rdata     (stage_rdata),
     .commit          (seq_commit),
     .commit_addr     (seq_commit_addr),
     .arm             (seq_arm),
@@ -459,6 +469,7 @@ module cygnus_demod #(
     .reg_clk        (reg_clk_m),
     .reg_rst_n      (reg_rst_n_sync),
     .core_rst_n_reg (core_rst_n_reg),
+    .scan_en        (scan_en),
     .reg_req        (reg_req),
     .reg_write      (reg_write),
     .reg_addr       (reg_addr),
@@ -479,6 +490,7 @@ module cygnus_demod #(
   control_registers #(.LAGS(HEADER_LAGS)) u_control_registers (
     .clk             (core_clk_m),
     .rst_n           (core_rst_n_sync),
+    .scan_en         (scan_en),
     .creg_valid      (creg_valid),
     .creg_write      (creg_write),
     .creg_addr       (creg_addr),
@@ -491,6 +503,7 @@ module cygnus_demod #(
     .cfg_ki_shift    (cfg_ki_shift),
     .stage_write     (stage_write),
     .stage_index     (stage_index),
+    .stage_rdata     (stage_rdata),
     .seq_commit      (seq_commit),
     .seq_commit_addr (seq_commit_addr),
     .seq_arm         (seq_arm),
