@@ -1,0 +1,21 @@
+# Tool command lines for the Makefile; variables only, so the Makefile keeps its own default goal
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# Synthesis: writes build/synth/cygnus_demod.v, its reports and the stages folder for equivalence
+SYNTH_INPUTS = design.json $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk
+SYNTH_RUN = gatesyn tools/synth.tcl build/synth constraints/func.sdc $(RTL_FILES)
+
+# Place and route: one Tcl script of OpenROAD commands on 8 threads
+PNR_RUN = laypnr -no_splash -threads 8 -exit
+
+# Equivalence with the RTL, guided by the synthesis stages: $(EQ_RUN) NETLIST, exit 0 only for a proof
+EQ_RUN = tools/equivalence.sh build/eq build/synth/stages
+
+# Simulation
+SIM_RUN = poppy sim
+
+# Checks of our own: the simulator without timing on the kit's cell models, and the router's timer
+CHECK_THREADS ?= 4
+CHECK_SIM_RUN = poppy sim -nospecify --threads $(CHECK_THREADS)
+CHECK_PNR_RUN = laypnr -no_splash -threads $(CHECK_THREADS) -exit
