@@ -57,8 +57,8 @@ proc swap_scan_flops {} {
 # Flops are grouped by functional clock and edge. Each group that launches on the falling edge
 # starts a chain of its own, followed by the rising-edge flops of its clock, so that no chain passes
 # from a rising to a falling edge. The largest group is cut in order of location into the rest of
-# the length. A DLLx1 lockup latch separates groups, and a chain never ends on the first stage of a
-# synchronizer.
+# the length. A DLLx1 lockup latch separates groups. The first stage of a synchronizer is always
+# followed by its own second stage, because a first stage may feed nothing else.
 proc stitch_scan_chains {chain_file} {
   set db [ord::get_db]
   set block [ord::get_db_block]
@@ -139,6 +139,10 @@ proc stitch_scan_chains {chain_file} {
     if {$index == $::scan_chain_count - 1} {
       set room [expr {[llength $main] - $start}]
     }
+    set cut [expr {$start + $room - 1}]
+    if {$room > 0 && $cut < [llength $main] - 1 && [string match $::sync_first_stage_pattern [[lindex $main $cut] getName]]} {
+      incr room
+    }
     if {$room > 0} {
       lappend chain [list $main_key [lrange $main $start [expr {$start + $room - 1}]]]
       incr start $room
@@ -156,15 +160,6 @@ proc stitch_scan_chains {chain_file} {
   set latch_master [$db findMaster $::lockup_latch]
   for {set index 0} {$index < $::scan_chain_count} {incr index} {
     set chain [lindex $chains $index]
-    set last [lindex $chain end 1 end]
-    if {[string match $::sync_first_stage_pattern [$last getName]]} {
-      set segment [lindex $chain end 1]
-      set swap_index [lsearch -not -glob [lmap inst $segment {$inst getName}] $::sync_first_stage_pattern]
-      set segment [lreplace $segment end end [lindex $segment $swap_index]]
-      set segment [lreplace $segment $swap_index $swap_index $last]
-      lset chain end 1 $segment
-    }
-
     set scan_in [[$block findBTerm "${::scan_in_port}\[$index\]"] getNet]
     set previous $scan_in
     set previous_key ""
@@ -243,6 +238,33 @@ proc shortest_chain {chains} {
 }
 
 # Serpentine over horizontal bands of 20 rows, so that a cut of the order is a compact region
+# Each synchronizer's first stage directly ahead of its second stage
+proc pair_synchronizers {insts} {
+  set by_name [dict create]
+  foreach inst $insts {
+    dict set by_name [$inst getName] $inst
+  }
+  set placed [dict create]
+  set paired {}
+  foreach inst $insts {
+    set name [$inst getName]
+    if {[dict exists $placed $name]} {
+      continue
+    }
+    lappend paired $inst
+    dict set placed $name 1
+    if {[string match $::sync_first_stage_pattern $name]} {
+      set partner [string map {.meta .sync} $name]
+      if {![dict exists $by_name $partner]} {
+        error "scan: $name has no second stage $partner in its clock group"
+      }
+      lappend paired [dict get $by_name $partner]
+      dict set placed $partner 1
+    }
+  }
+  return $paired
+}
+
 proc order_by_location {insts dbu} {
   set band [expr {round(20 * $::row_height * $dbu)}]
   set keyed {}
@@ -256,7 +278,7 @@ proc order_by_location {insts dbu} {
   foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
     lappend ordered [lindex $item 2]
   }
-  return $ordered
+  return [pair_synchronizers $ordered]
 }
 
 proc place_near {inst neighbour} {
