@@ -1,0 +1,64 @@
+#!/usr/bin/env python3
+"""Four-state reset simulation of the RTL and of a layout netlist: no control output unknown once reset has acted."""
+
+import argparse
+import glob
+import json
+import os
+import shlex
+import sys
+
+import check_common
+
+
+def simulate(sim, files, log, timeout):
+    status = check_common.run_tool(shlex.split(sim) + ['--top', 'reset_xcheck_tb'] + files + ['scripts/reset_xcheck_tb.sv'],
+                              log, timeout)
+    line = check_common.verdict_line(log, 'reset_xcheck')
+    if status is None:
+        return False, 'no end after %d s' % timeout
+    if status != 0 or not line or not line.startswith('PASS'):
+        return False, line.split(': ', 1)[1] if line else 'the simulator ended with %d and no verdict, see %s' % (status, log)
+    return True, line.split(': ', 1)[1]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument('--root', default='.', help='folder that holds the RTL files of design.json')
+    parser.add_argument('--netlist', help='layout netlist (default: written from the latest stage)')
+    parser.add_argument('--no-netlist', action='store_true', help='simulate the RTL alone')
+    parser.add_argument('--models', default='build/checks/models/asap7_cells.v')
+    parser.add_argument('--sim', required=True, help="the simulator's command line")
+    parser.add_argument('--out', default='build/checks/reset_xcheck')
+    parser.add_argument('--timeout', type=int, default=1800)
+    args = parser.parse_args()
+
+    rtl = [os.path.join(args.root, path) for path in json.load(open('design.json'))['files']]
+    srams = sorted(glob.glob('tb/models/*.sv'))
+    views = [('RTL', rtl)]
+    if not args.no_netlist:
+        stage = check_common.latest_stage()
+        netlist = args.netlist or (stage and os.path.join('build/checks', stage, 'cygnus_demod.v'))
+        views.append((netlist, [netlist]))
+
+    results = []
+    for name, files in views:
+        missing = [path for path in [args.models] + srams + files if not path or not os.path.isfile(path)]
+        if missing or not srams:
+            results.append((name, False, 'missing %s' % (missing or 'SRAM models in tb/models')))
+            continue
+        log = os.path.join(args.out, '%s.log' % ('rtl' if name == 'RTL' else 'netlist'))
+        ok, detail = simulate(args.sim, [args.models] + srams + files, log, args.timeout)
+        results.append((name, ok, detail))
+        print('reset_xcheck: %s %s: %s' % (name, 'passes' if ok else 'fails', detail))
+
+    failed = [name for name, ok, _ in results if not ok]
+    names = ' and '.join(name for name, _, _ in results)
+    if failed:
+        return check_common.verdict('reset_xcheck', False, '%s: %s' % (
+            ' and '.join(failed), '; '.join(detail for name, ok, detail in results if not ok)))
+    return check_common.verdict('reset_xcheck', True, '%s: %s' % (names, results[-1][2]))
+
+
+if __name__ == '__main__':
+    sys.exit(main())
