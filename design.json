@@ -82,7 +82,10 @@
    "+test=lane_stop",
    "+test=beam_switch",
    "+test=backpressure",
-   "+test=reg_reset"
+   "+test=reg_reset",
+   "+test=lane_restart",
+   "+test=record_limit",
+   "+test=scan_clock"
   ],
   "timescale": "1ns/1ps"
  },

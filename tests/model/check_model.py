@@ -13,7 +13,10 @@ from demod import DWELL_END, FIELD, FIRST, INTERVAL, PILOT, FrontEnd
 CASES = pathlib.Path(__file__).resolve().parents[1] / "cases"
 SETTLED = 300
 RING_WORDS = 1536
-CYCLES_PER_WORD = 3 * 2 * 1.0625
+RECORDS = 8
+CYCLES_PER_SYMBOL = 2 * 1.0625
+CYCLES_PER_WORD = 3 * CYCLES_PER_SYMBOL
+RECORD_MARGIN = 10
 READ_OUT = 500
 TIMING_EVM_DB = -18.0
 OUTPUT_EVM_DB = -15.0
@@ -115,6 +118,64 @@ def ring_slack(run):
     return figures
 
 
+def record_fill(run):
+    """Records waiting and free ring slots at each interval start during the
+    sym_ready trickle, by the drop rule, with one word leaving every
+    TRICKLE_PERIOD cycles while its interval is readable.
+
+    As in ring_slack, the intervals that became readable at least READ_OUT
+    symbols before the trickle count as read, and the rest as held."""
+    result = run.stream(run.segments[0])
+    (dwell,) = result["dwells"]
+    steps = result["front"]["step"]
+    sample, cycles = next((event[1], event[3]) for event in run.events if event[0] == make_cases.READY_TRICKLE)
+    start = next(t for t, step in enumerate(steps) if step + 2 >= sample)
+    end = start + cycles / CYCLES_PER_SYMBOL
+    spacing = make_cases.TRICKLE_PERIOD / CYCLES_PER_SYMBOL
+
+    records = []  # [interval, kept words, words read]
+    used = 0
+    dropping = False
+    leave = start
+    figures = []
+    for word in dwell.words:
+        t = word["t"] + 2
+        if t < start:
+            ready = dwell.ready_symbol(word["index"])
+            if ready is None or ready > start - READ_OUT:
+                if not records or records[-1][0] != word["index"]:
+                    records.append([word["index"], 0, 0])
+                records[-1][1] += 1
+                used += 1
+            continue
+        if t >= end:
+            break
+
+        # words that leave before this one arrives
+        while leave <= t:
+            if records:
+                head = records[0]
+                ready = dwell.ready_symbol(head[0])
+                if ready is not None and ready <= leave and head[2] < head[1]:
+                    head[2] += 1
+                    used -= 1
+                if head[2] == head[1] and (len(records) > 1 or head[0] != word["index"]):
+                    records.pop(0)
+            leave += spacing
+
+        if word["j"] == 0:
+            figures.append((word["index"], len(records), RING_WORDS - used))
+            dropping = len(records) == RECORDS or used == RING_WORDS
+            if not dropping:
+                records.append([word["index"], 0, 0])
+        elif used == RING_WORDS:
+            dropping = True
+        if not dropping:
+            records[-1][1] += 1
+            used += 1
+    return figures
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--lags", type=int, default=64)
@@ -167,6 +228,14 @@ def main():
                 check((arriving > free) == drops,
                       f"{name}: {cycles}-cycle stall, {free} free slots, {arriving:.0f} words arrive, "
                       + ("must drop" if drops else "must not drop"))
+
+        if name == "record_limit":
+            figures = record_fill(run)
+            for index, waiting, free in figures:
+                print(f"      interval {index} starts with {waiting} records waiting and {free} free ring slots")
+            limited = [(index, free) for index, waiting, free in figures if waiting == RECORDS and free >= RECORD_MARGIN]
+            check(bool(limited), f"{name}: an interval finds {RECORDS} records waiting and at least {RECORD_MARGIN} "
+                  f"free ring slots, so only the record limit drops it ({limited})")
 
         if name == "workload":
             rate, intervals = symbol_rate(run)
