@@ -316,7 +316,10 @@ search frames of N + L symbols, with N from ``SF_INTERVALS``. With P = 270 + L,
 a pass starts at every frame position k = t mod (N + L) that is a multiple of
 P and leaves room for a whole pass before N (k + P <= N), provided a bank is
 current and the detector is searching. Passes never overlap, and the last L
-symbols of every frame are idle.
+symbols of every frame are idle. After a bank swap the detector reloads the 270
+SOSF bits from the new bank, and a pass whose first symbol arrives within the
+seven cycles of that reload (at most three symbols) is skipped. The reference
+model does not skip it, so the bench places the new dwell's header elsewhere.
 
 Because a frame is L symbols longer than a superframe, the header moves by L
 against the pass grid from one frame to the next, and the L start positions
@@ -520,12 +523,13 @@ unarmed, it is ignored and sets the switch-ignored event.
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
 
-- A register write and a ``beam_switch`` edge that reach the sequence store in
-  the same cycle: the write acts first, so an arm in that cycle lets the switch
-  be accepted.
+- A ``beam_switch`` edge and a register write that reach the sequence store in
+  the same cycle: the edge is judged first, against the state before the write,
+  so an arm in that cycle does not let that switch be accepted.
 - One ``SEQ_COMMAND`` write with both bits set: the arm acts before the
   activate.
-- A ``beam_switch`` edge while a switch is pending is ignored and sets no event.
+- A ``beam_switch`` edge while a switch is pending is ignored and sets the
+  switch-ignored event.
 - An event that is set in the cycle in which software clears it stays set, and
   a word dropped in the cycle in which ``DROP_COUNT`` is cleared leaves it at 1.
 - A buffer write and a read of the same bank in one cycle: the write goes

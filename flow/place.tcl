@@ -208,6 +208,13 @@ foreach net {VDD VSS} {
 save_stage 3_repaired
 file copy -force $out/3_repaired.odb $out/$design.odb
 file copy -force $out/3_repaired.def $out/$design.def
+write_verilog $out/$design.v
+
+# Constraints: every endpoint timed, every clock where it belongs. A name that matches nothing has
+# already been printed as a warning by read_sdc, which the Makefile turns into a failure.
+if {![check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks]} {
+  error "place: the constraints leave endpoints, clocks or loops unchecked"
+}
 
 # Timing at the slow corner
 estimate_parasitics -placement
