@@ -9,11 +9,18 @@ Cygnus-DEMOD specification describes the fixed design. The changed plan was
 reviewed again in the same way, and that review found three more cases
 (S1 to S3), which were fixed as well.
 
-The last column names the check that covers each case: a run of the
-top-level testbench (``+test=NAME``), the reference model's search coverage
-check, an assertion in the RTL, or a layout run. When this table was written
-the testbench and the model check were still being written, and no run named
-here had been made. The layout runs are marked as not run yet.
+The specification was then reviewed in the same way, by a reviewer who had no
+part in it and got only the requirements, the specification, the interface
+description and the integration notes. That review found fourteen cases
+(D1 to D14). The specification was changed wherever a fix was needed and
+reviewed again. Some fixes of the earlier reviews were replaced then, and
+their rows say so.
+
+The last column names what covers each case: a run of the top-level testbench
+(``+test=NAME``), a check of the reference model, an assertion in the RTL,
+one of the project's own scripts, or a layout run from the run records. It
+names the check, not its result. Layout checks that have no run yet are
+marked so.
 
 .. list-table::
    :header-rows: 1
@@ -35,7 +42,7 @@ here had been made. The layout runs are marked as not run yet.
        reset, and the converter holds valid low after a core reset. The core
        keeps a lane's read side empty until its reset handshake completes.
      - ``core_reset`` at lane phase offsets of 200, 1,000 and 1,800 ps, with
-       every output word compared with the model
+       every output word compared with the model's
    * - R2
      - ``fwd_clk_q`` stops. The I FIFO fills within 16 ns and drops words.
        If the core reset pulses while the clock is stopped, the Q write
@@ -46,7 +53,8 @@ here had been made. The layout runs are marked as not run yet.
        complete, a clock-alive bit checked over 64 core cycles, a flush of
        both lanes with the ``lane_flush`` and ``lane_overflow`` events, and a
        full FIFO that drops the incoming word and sets the overflow flag.
-     - ``lane_stop``, with a stop alone and a stop with a core reset pulse
+     - ``lane_stop``, with a stop of 1 us alone and one with a core reset
+       pulse while the clock is stopped
    * - R3
      - Header passes of 270 + L symbols run back to back and move across the
        superframe by N mod (270 + L) each superframe. At L = 62 and
@@ -54,9 +62,9 @@ here had been made. The layout runs are marked as not run yet.
        never tried (65% at L = 58).
      - serious
      - Passes follow a free-running symbol count modulo the superframe
-       length, and the window offset moves by L each superframe, which tests
-       every start position for any L from 48 to 80.
-     - model search coverage check for every L from 48 to 80, and
+       length, and the window offset moves by L each superframe. This
+       schedule still missed positions and was replaced after D1.
+     - ``tests/model/search_coverage.py`` for every L from 48 to 80, and
        ``acquire_offset``
    * - R4
      - A beam switch after pilot field K leaves the old dwell's tail waiting
@@ -69,7 +77,8 @@ here had been made. The layout runs are marked as not run yet.
        drains and its last word carries the dwell-end flag. The buffer writes
        only while a dwell is open, which needs lock.
      - ``beam_switch`` (old dwell's tail, dwell-end flag, first words of the
-       new dwell), and the latency assertion in the symbol buffer
+       new dwell), ``lane_stop`` and ``lane_restart`` (tail cut by a flush),
+       and the processing-budget assertion in the symbol buffer
    * - R5
      - A strobe after 30 of the 64 words of the next dwell's load makes the
        half-loaded bank current, and the rest of the load goes into the old
@@ -91,27 +100,29 @@ here had been made. The layout runs are marked as not run yet.
        registers, which the SoC balances to. Port flops are LVT, at their
        pins and within 30 ps of the mean, and the budgets include clock to
        pin.
-     - first clock tree (port flops against the mean, ``return_out`` and
-       ``sym_*`` slack at SS), not run yet
+     - ``scripts/clock_report.py`` (port registers against the mean) from
+       the first clock tree on. Runs cts-3 (-14 to +13 ps) and full-3 (-5 to
+       +14 ps). Sign-off's timing check on full-2 passed functional setup and
+       hold at every corner
    * - R7
      - A sample that feeds only a mid-point interpolant cannot form its
        error until the next input arrives 2 to 4 cycles later, so a 14-cycle
        pipeline takes 16 to 18 cycles against the 16-cycle bound.
      - moderate
      - The bound counts from every sample. The sample that completes an
-       error reaches the NCO in 10 sample steps (5, 2, 2 and 1), and the
-       earliest sample that the error depends on reaches it in 15, which is
-       15.9 core cycles at 1.0 GS/s.
-     - step-count assertion in the interpolator and timing loop, and
-       ``rate_offset``
+       error reaches the NCO in 10 sample steps (5, 2, 2 and 1). The count
+       from the earliest sample was changed after D3.
+     - the timing loop's step-count and cycle-count assertions in every
+       bench run, and ``rate_offset``
    * - R8
      - A stage with 760 ps of logic needs 960 ps once the RVT scan flops'
        95 ps clock to output and 37 ps setup, 25 ps of uncertainty and 5%
        OCV are added, against a 941 ps period and before any skew.
      - moderate
      - About 700 ps of logic per stage, with at most 40 ps of local skew.
-     - placement timing at SS, worst slack within 47 ps of the period, not
-       run yet
+     - placement timing at SS. full-3 placed with a worst slack of 0 ps, and
+       so did the placements at 64, 66 and 70 lags (run record "Setting
+       HEADER_LAGS from placed cell counts")
    * - R9
      - A superframe that starts in slot 1 of a word puts every pilot field
        in slot 1, and a flag that covers a whole word marks one or two wrong
@@ -129,9 +140,10 @@ here had been made. The layout runs are marked as not run yet.
      - moderate
      - No loss for up to 300 cycles. Beyond that the writer drops whole
        words to the end of the interval, counts them in ``DROP_COUNT``, sets
-       ``words_dropped``, and output resumes at the next pilot field.
-     - ``backpressure`` (300 cycles without loss, 2,000 cycles with the count
-       and the resumption)
+       ``words_dropped``, and output resumes at the next pilot field. The
+       condition between stalls came with D7.
+     - ``backpressure`` (300 cycles without loss, 5,000 cycles with the count
+       and the resumption), ``record_limit``
    * - R11
      - With data delay minus clock insertion at +120 ps the capture flops
        have -23 ps of setup slack, and the stated lower end of -180 ps is
@@ -140,26 +152,29 @@ here had been made. The layout runs are marked as not run yet.
      - The capture window is -150 to +100 ps, derived from the flops' setup
        and hold, the 50 and 8 ps uncertainties and 5% OCV. The per-lane
        spread check uses it.
-     - routed per-lane clock and data spread table at SS and FF, not run yet
+     - ``scripts/lane_spread.py`` on the routed layout. full-3 gave 101 to
+       108 ps of capture latency and 5.0 ps of spread at SS. The table of
+       data arrival against clock has no run record yet
    * - S1
      - Valid is held low only four samples after a core reset. With the
        lanes' clocks far apart, one write side leaves reset after valid has
        risen, never sees the rise and stays stopped while the other lane
        runs.
      - serious
-     - Valid is held low for at least 16 samples, twice the 8 ns in which a
-       write side leaves reset in the worst case. The runs use exactly that
-       minimum across lane phases.
-     - ``core_reset`` (16 samples at 200, 1,000 and 1,800 ps), and
-       ``lane_stop`` (restart with 16 samples)
+     - Valid is held low for at least 64 samples after a core reset and at
+       every restart, counted from when both forwarded clocks run. The reset
+       handshake takes at most about 17 ns, so the margin is more than three
+       (raised from 16 samples after D5).
+     - ``core_reset`` (exactly 64 samples at lane phases of 200, 1,000 and
+       1,800 ps), and ``lane_stop`` (restart with 64 samples)
    * - S2
      - A lane flush loses symbols, but the detector stayed locked and the
        symbol positions ran on across the gap.
      - serious
      - Every flush restarts the stream. Lock drops and the open dwell closes
        at once with extrapolated estimates, its last word flagged.
-     - ``lane_stop`` (flush event, cut tail with its dwell-end flag,
-       reacquired output)
+     - ``lane_stop`` and ``lane_restart`` (flush event, cut tail with its
+       dwell-end flag, reacquired output)
    * - S3
      - A short reset of one domain leaves the other side's handshake state
        looking like a new request, and the core performs the last register
@@ -170,4 +185,146 @@ here had been made. The layout runs are marked as not run yet.
        side through a reset synchronizer that asserts at once.
      - ``reg_reset`` (one-cycle resets of each domain at each phase of the
        handshake, an access in the first cycle after each), and
-       ``core_reset``
+       ``core_reset`` (an access in the first ``reg_clk`` cycle after each
+       reset)
+   * - D1
+     - The schedule of R3, with the window offset moved by L each superframe
+       and a pass only where it ends before the next superframe's first pass,
+       never tests 228 start positions (5,676 to 5,903) at L = 64 with 4
+       intervals, and at 415 intervals 28 of the 33 lag counts leave
+       positions untested. The next version, passes back to back with a
+       put-back at every superframe boundary, still left a range of
+       positions untested in the reference model's coverage check.
+     - serious
+     - Passes run in search frames of N + L symbols, one at every multiple
+       of 270 + L that leaves room for a whole pass before N. The header
+       then moves by L against the passes from one frame to the next.
+     - ``tests/model/search_coverage.py`` (every position tested for every L
+       from 48 to 80, at 415 and 4 intervals, within 13 frames and within 12
+       at L = 64 with 415 intervals). It exits with 1 on passes back to back,
+       the failing case of R3. ``acquire_offset``
+   * - D2
+     - Interval i was derotated between the phases of fields i and i + 1, so
+       its first symbol waited for field i + 3, which is 4,463 symbols plus
+       processing against the architecture's 4,428 symbols plus 32 cycles.
+     - serious
+     - Phase and slope come from the least-squares line through fields i to
+       i + 2, so interval i waits 2,988 symbols plus processing.
+     - processing-budget assertions in the pilot estimator, the smoother,
+       the symbol buffer and the derotator, and the word comparison in every
+       bench run
+   * - D3
+     - With W below one half, strobes fall three samples apart, and the
+       earliest sample of an error entered 16 sample steps (17 to 18 core
+       cycles) before the NCO update that it caused.
+     - serious
+     - The bound counts from each sample to the first update that it
+       causes, at most 12 sample steps or 15 core cycles with the pairing's
+       read jitter. v is clamped to plus or minus 2^21, so strobes are at
+       most three samples apart.
+     - the timing loop's two assertions (update at sample step n + 12, at
+       most 16 cycles from the earliest sample) in every bench run, and
+       ``rate_offset``
+   * - D4
+     - A field's phase belongs to its centre (offset 17.5), but derotation
+       applied it from the field's first symbol. That is a constant bias of
+       0.6 to 2.0 degrees at 50 to 160 kHz of frequency offset.
+     - moderate
+     - The first angle of an interval steps back 17.5 symbols from the
+       field's phase.
+     - the word comparison in every bench run, ``rate_offset`` having the
+       largest frequency offset, and ``tests/model/check_model.py``
+       (derotated output within -15 dB of QPSK)
+   * - D5
+     - With 16 samples of valid low after ``core_rst_n``, the margin was
+       almost gone once the ``lane_hold`` handshake is counted, which takes
+       about 13.6 to 17 ns.
+     - moderate
+     - 64 samples after a core reset and at every converter restart, counted
+       from when both forwarded clocks run (integration notes).
+     - ``core_reset`` (exactly 64 samples at lane phases of 200, 1,000 and
+       1,800 ps), ``lane_stop`` and ``lane_restart``
+   * - D6
+     - A forwarded clock that stops for less than 64 core cycles, before the
+       other FIFO fills, raises no fault, and I and Q stay misaligned for
+       good.
+     - moderate
+     - An armed write side that sees valid low on any sample sets its fault
+       flag, and the core flushes both lanes. The converter restarts both
+       lanes after any clock stop, and the valid-low samples of the restart
+       cause the flush.
+     - ``lane_restart`` (one lane drops valid for two samples, each lane in
+       turn, then both together). No run stops a clock for less than 64
+       cycles
+   * - D7
+     - The promise of 300 cycles without loss set no condition on the time
+       between stalls, so stalls of 300 cycles close together could fill the
+       ring.
+     - moderate
+     - With the two-interval wait the ring has about 536 free slots.
+       ``sym_ready`` may be low for 300 cycles at a time while it is high for
+       at least a quarter of the cycles in any 1,000.
+     - ``backpressure`` (300 cycles at the first word of an interval, no
+       drop), ``record_limit``, and ``tests/model/check_model.py`` (free
+       ring slots at each stall)
+   * - D8
+     - A ``SEQ_COMMAND`` held through a core reset in the middle of a bank
+       load is performed again after the reset and arms a bank whose
+       contents are stale, and nothing shows it.
+     - moderate
+     - ``EVENTS`` bit 5 (``core_reset``) resets to 1, and software loads and
+       arms the banks again when it finds it set.
+     - ``core_reset`` (the bench checks the event after each reset and
+       clears it)
+   * - D9
+     - ``sym_valid`` and ``reg_ack`` stayed high for up to two edges after
+       their reset asserted, because their flops have a synchronous reset.
+     - moderate
+     - Both are gated by the outputs of the reset synchronizers, which
+       assert at once.
+     - ``core_reset`` and ``reg_reset`` (the bench fails on ``sym_valid`` or
+       ``reg_ack`` high while a reset is asserted), and the four-state reset
+       check ``scripts/reset_xcheck.py``
+   * - D10
+     - The core-clock port budgets hold only when the SoC times the ports
+       from the mean clock arrival at our registers, not from the
+       ``core_clk`` pin.
+     - moderate
+     - None. It is the block's convention, stated in the integration notes
+       and used by sign-off. The port registers' offset from the mean is
+       measured from the first clock tree on.
+     - ``scripts/clock_report.py``. Runs cts-3 and full-3 (within 30 ps of
+       the mean, see R6)
+   * - D11
+     - The specification had no floorplan, clock tree or power grid section,
+       and the M8 pitch that the IR-drop analysis assumes was left open.
+     - moderate
+     - The floorplan, the grid and the trees are in the flow's scripts and
+       the integration notes. The notes state the M7 supply straps and what
+       the SoC's M8 grid must do.
+     - ``scripts/check_floorplan.py`` in CI. Static IR drop not run yet
+   * - D12
+     - The smoother's phase and slope were not the least-squares fit that
+       the specification claimed.
+     - minor
+     - Weights of 1/6 (10923 / 2^16) and 128 / 1476 (5683 / 2^16).
+     - the word comparison in every bench run
+   * - D13
+     - At v = -2^23 the NCO step W is zero, and the loop stops its own
+       strobes.
+     - minor
+     - The clamp of v to plus or minus 2^21 of D3 keeps W between 0.375 and
+       0.625.
+     - No run drives the loop to the clamp. Every run compares the loop's
+       symbols with the model, which clamps in the same way
+   * - D14
+     - The specification and the interface description disagreed on several
+       requests that meet on one register, bank or resource.
+     - minor
+     - The interface description gives the specification's outcomes, and
+       what the RTL does where the specification is silent.
+     - ``beam_switch`` (strobes with the next bank unarmed and during a
+       load, activate while locked) and ``reg_reset``. The cases within one
+       core cycle (an edge against a command, arm with activate in one
+       write, an event against its clear, a drop against a ``DROP_COUNT``
+       clear) have no run

@@ -20,31 +20,35 @@ the falling-edge sample after it. After its reset, a lane's write side waits
 for valid to be low on a rising-edge sample and then high on a later one, and
 it starts with that pair. The converter must therefore keep these rules:
 
-#. Valid is low on both lanes for at least 16 samples after ``core_rst_n``
-   rises, and again after a lane flush.
+#. Valid is low on both lanes for at least 64 samples after ``core_rst_n``
+   rises and at every restart of the lanes, counted from the moment both
+   forwarded clocks run.
 #. Valid rises on a rising-edge sample, at the same sample index on both
    lanes.
-#. Valid then stays high on both lanes while the stream runs. A pair that
-   contains a low valid is discarded by its lane.
+#. Valid then stays high on both lanes while the stream runs. An armed write
+   side that sees valid low on any sample, on either edge, sets its fault
+   flag, and the core flushes both lanes.
 
-The 16 samples come from the reset path of the write side. After
-``core_rst_n`` rises, the write side leaves reset through three flops on its
-forwarded clock: the two flops of its reset synchronizer and the reset
-register of the capture unit. Three rising edges at 500 MHz take up to 6 ns,
-and a first flop that resolves late costs one more edge, so the write side is
-out of reset at most about 8 ns after ``core_rst_n`` rises. Sixteen samples
-last 16 ns at 1.0 GS/s, which leaves a margin of two. If valid rose earlier,
-one lane could leave reset with valid already high and would never start,
-while the other lane ran.
+The 64 samples come from the reset handshake of the write side, which the core
+runs after its own reset and after every flush. The write side cannot leave
+reset before four steps have run: the core leaves its own reset (three core
+edges), the write side reports that it is in reset (three edges of its
+forwarded clock), the core sees the report (two core cycles) and releases
+``lane_hold``, and the write side leaves reset (three more edges of its
+clock). With one synchronizer resolution time on each crossing this takes at
+most about 17 ns, and 64 samples last 64 ns, which leaves a margin of more
+than three. The steps on the forwarded clock need that clock, so the count
+starts only when both clocks run. If valid rose before a write side left
+reset, that lane would never arm, the other lane would overflow, and the
+flush would wait for the next restart of the converter.
 
-The block has no output that tells the converter of a flush. Software sees
-the ``lane_flush`` event, and the converter must then drop valid on both
-lanes and raise it again by the rules above. Until valid rises again the
-stream stays stopped. *Open:* the specification counts the 16 samples from
-the flush, which the converter cannot see, and after a flush the write side
-leaves reset only after the core has released its lane hold. The point from
-which the 16 samples count after a flush, in particular after a stopped
-forwarded clock restarts, is not settled yet.
+The block has no output that tells the converter of a flush, so the SoC
+restarts both lanes when it reads the ``lane_flush`` event. The converter
+drops valid on both lanes and raises it again by the rules above, and until
+then the stream stays stopped. The converter also restarts both lanes on its
+own whenever one of its forwarded clocks has stopped. A pause of one lane is
+a restart too. Its first valid-low sample makes the armed write side fault,
+and the core flushes both lanes, so a restart always realigns I and Q.
 
 Port timing
 -----------
@@ -55,7 +59,10 @@ flops to the same arrival, so the insertion delay of our tree (at most 350 ps,
 with at most 80 ps of skew) cancels between the two sides. What a port flop
 still pays is its own offset from the mean, which is held within 30 ps, and
 5% OCV on the part of its clock path that it does not share with the mean.
-The offset is measured on the first clock tree, which has not been run yet.
+The offset is measured from the first clock tree on. In run full-3, after its
+ECO round, the port registers lay between -5 and +14 ps of the mean at the
+slow corner (run record "Routed timing, the ECO round and the first sign-off
+of timing").
 
 .. list-table:: Core-clock ports at the slow corner (941 ps period, 25 ps
    setup uncertainty)
@@ -92,26 +99,32 @@ with the clock centre-aligned, so a bit may change only between 200 ps after
 one edge and 200 ps before the next. Both forwarded clocks run at 500 MHz
 with an unknown phase between them. Inside the block each forwarded clock
 reaches its lane's capture flops within 150 ps with 20 ps of spread, and the
-13 pin-to-flop delays of a lane match within 30 ps. The routed spread table at
-SS and FF has not been made yet.
+13 pin-to-flop delays of a lane match within 30 ps. In full-3 the forwarded
+clocks reached their capture flops in 101 to 108 ps with 5.0 ps of spread at
+the slow corner. The per-lane table of pin-to-flop delays and data arrival
+against clock at SS and FF has no run record yet.
 
 Power
 -----
 
-The block's supply pins (``VDD`` and ``VSS``) are its M7 straps. The SoC's M8
-grid runs over the block and feeds these straps where it crosses them. The
-static IR-drop limit is 2.5% per rail, from the M7 pins to every cell and SRAM
-pin, with the pins fed from M8 at the pitch below and 2.0 mW taken for each of
-the eight SRAMs. The SRAM power is an estimate, because the macros have a
-typical timing view only.
+The block's supply pins (``VDD`` and ``VSS``) are its M7 straps. They run
+vertically over the whole height of the core, each 0.544 um wide, and ``VDD``
+and ``VSS`` alternate 5.4 um apart, so each net has a strap every 10.8 um. The
+centre of the first strap lies 2.0 um from the west edge of the core. Under them the block
+has M5 and M6 straps at a 5.4 um pitch, over the SRAMs too, and M1 and M2
+rails along the rows.
 
-The drop in the SoC's own grid down to our M7 pins adds to ours. The 2.5% is
-the block's share of the chip's limit, and the SoC must budget its own drop to
-the pins on top of it.
-
-*Open:* the M8 feed pitch has not been fixed yet. It will be the pitch that
-the block's IR-drop analysis assumes, and the SoC's M8 grid must feed the M7
-straps at that pitch or closer.
+The SoC's M8 grid runs across the block and lands on the M7 straps where it
+crosses them. The static IR-drop limit is 2.5% per rail, from the M7 pins to
+every cell and SRAM pin, with 2.0 mW taken for each of the eight SRAMs. The
+analysis feeds each net over its whole M7 pins, so it assumes that the SoC's
+M8 lands on every ``VDD`` and every ``VSS`` strap, and it leaves out the drop
+along a strap between two M8 landings. The SoC chooses its M8 pitch and counts
+that drop, with the drop in its own grid down to our M7 pins, in its share of
+the chip's limit. The 2.5% is the block's share only. The SRAM power is an
+estimate, because the macros have a typical timing view only. The static drop
+has not been analysed yet, because it needs the workload's power on the
+routed layout.
 
 Register port
 -------------
@@ -129,9 +142,11 @@ An access normally takes a few ``reg_clk`` cycles, because the request and
 the acknowledge each cross a two-flop synchronizer. A write to ``SEQ_COMMIT``
 or ``SEQ_COMMAND`` while a beam switch is pending waits for the open dwell to
 close, and the bridge must not time it out. ``reg_rst_n`` and ``core_rst_n``
-may be applied alone and at any time. The bridge should hold ``reg_req`` low
-while ``reg_rst_n`` is low, because the handling of a request held through
-that reset is still open in the interface description.
+may be applied alone and at any time. A request that the bridge holds through
+a reset of either domain is taken again as a new access once the reset has
+ended, so the bridge must drop ``reg_req`` during a reset if a repeated write
+would matter. After a core reset software finds the ``core_reset`` event set
+in ``EVENTS``, and it then loads and arms the sequence banks again.
 
 Scan
 ----

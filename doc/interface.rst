@@ -7,16 +7,17 @@ symbol port and the return-link bus, and the register clock runs the
 register port on the south edge. The behaviour behind the ports is the one
 that the Cygnus-DEMOD specification defines. This description gives what is
 seen at the pins: the ports, the registers, and the outcome wherever two
-requests meet on one register, bank or resource. Points that the specification does not settle
-yet are marked *Open* and listed at the end, and a check must not depend on
-them until they are settled.
+requests meet on one register, bank or resource. Where the specification
+says nothing, it gives what the RTL does.
 
 Ports
 -----
 
 Budgets on core-clock ports count from the mean clock arrival at the block's
 registers (Cygnus-DEMOD integration notes, section Port timing). Every output
-is driven from a register.
+is driven from a register. ``sym_valid`` and ``reg_ack`` also pass an AND gate
+with the reset synchronizers behind them, so that they fall as soon as a reset
+asserts.
 
 .. list-table::
    :header-rows: 1
@@ -71,7 +72,7 @@ is driven from a register.
      - 1
      - ``core_clk``
      - 425 ps output delay
-     - ``sym_data`` holds a word
+     - ``sym_data`` holds a word, until the word is taken
    * - ``sym_ready``
      - in
      - 1
@@ -176,47 +177,70 @@ A lane delivers one sample on every edge of its forwarded clock. The
 rising-edge sample and the falling-edge sample after it travel together, so
 the lane accepts samples in pairs. The write side arms on the first
 rising-edge sample with valid high that follows a rising-edge sample with
-valid low after its reset. From then on it keeps every pair whose two samples
-both have valid high and discards any other pair whole. The rules that the
-converter must keep on valid are in the integration notes (section
-Converter).
+valid low after its reset. From then on it keeps every pair, and valid must
+stay high on both samples of each. An armed write side that sees valid low on
+any sample, on either edge, sets its fault flag as an overflow does, and the
+core flushes both lanes (section Lane faults). The rules that the converter
+must keep on valid are in the integration notes (section Converter).
 
 Symbol port
 ~~~~~~~~~~~
 
 A word moves to the demapper on every ``core_clk`` edge at which ``sym_valid``
-and ``sym_ready`` are both high. With ``sym_ready`` high the port keeps up
-with the lanes, which is 500 Msym/s averaged over three pilot intervals or
-more, and a symbol leaves at most 4,428 symbols plus 32 core cycles after the
-interpolator produced it. The 4,428 symbols are the three-interval wait of the
-phase smoother. Whether ``sym_valid`` may fall before its word has been taken
-is *Open 1*.
+and ``sym_ready`` are both high. Once ``sym_valid`` is high it stays high until
+its word has been taken, and ``sym_data`` holds its value while a word waits
+and while ``sym_valid`` is low. ``sym_data`` changes only at an edge that loads
+a new word, and ``sym_valid`` is high after that edge. The one exception is the
+start of a core reset. ``sym_valid`` falls as soon as ``core_rst_n`` falls, but
+``sym_data`` can still load a word at each of the next two ``core_clk`` edges,
+because the registered resets of the port and of the derotator ahead of it act
+an edge later. From then on it holds until the first word after the reset.
 
-``sym_ready`` may be held low for up to 300 core cycles at any point without
-the loss of a word. If it stays low longer, the buffer fills and drops whole
-words by the drop rule of the specification (section Symbol buffer, Writer).
-Every dropped word counts in ``DROP_COUNT`` and sets ``words_dropped``, and the
-output continues with the next kept word, which is always at the start of a
-pilot interval.
+With ``sym_ready`` high the port keeps up with the lanes, which is 500 Msym/s
+averaged over three pilot intervals or more. A symbol leaves at most 4,428
+symbols plus 32 core cycles after the interpolator produced it, which is the
+architecture's bound. The longest wait is that of an interval's first symbol,
+which needs the pilot field two intervals later (2,988 symbols) and the
+processing after it.
+
+``sym_ready`` may be held low for up to 300 core cycles at a time without the
+loss of a word, as long as it is high for at least a quarter of the cycles in
+any window of 1,000 cycles. A longer stall fills the buffer, which then drops
+words by the drop rule of the specification (section Symbol buffer, Writer):
+the tail of an interval, whole intervals, and any interval that would be the
+ninth waiting to be read. Every dropped word counts in ``DROP_COUNT`` and sets
+``words_dropped``, and the output continues with the next kept word, which is
+always the first word of an interval.
 
 Return bus
 ~~~~~~~~~~
 
-``return_out`` equals ``return_in`` of two core cycles earlier. The two stages
-hold data only and see no other signal of the block. Whether the relation
-must also hold while the core is in reset is *Open 2*.
+``return_out`` equals ``return_in`` of two core cycles earlier in the ``func``
+mode, also while the core is in reset, because the two stages have no reset.
+They hold data only and see no other signal of the block. In the ``shift``
+mode they are scan flops and carry chain data.
 
 Register port
 ~~~~~~~~~~~~~
 
 The master raises ``reg_req`` with ``reg_write``, ``reg_addr`` and
 ``reg_wdata`` and holds all four until it sees ``reg_ack``. The core performs
-the access exactly once, and ``reg_ack`` then rises with ``reg_rdata``. The
-master drops ``reg_req`` after it has seen ``reg_ack``, and the port takes the
-next request only after ``reg_req`` has been seen low and the core's
-acknowledge has fallen. The port carries one access at a time, so two
-accesses never meet inside the block. When ``reg_ack`` falls, and what
-``reg_rdata`` shows after a write or while ``reg_ack`` is low, is *Open 3*.
+the access exactly once, and ``reg_ack`` then rises, with ``reg_rdata`` loaded
+on the same ``reg_clk`` edge. The master drops ``reg_req`` after it has seen
+``reg_ack``. ``reg_ack`` stays high until the first ``reg_clk`` edge that
+samples ``reg_req`` low and falls after that edge. The port takes the next
+request once ``reg_ack`` is low and the core's acknowledge has been seen low,
+which can take another ``reg_clk`` cycle or two, so the master may raise
+``reg_req`` again as soon as ``reg_ack`` has fallen. The port carries one
+access at a time, so two accesses never meet inside the block.
+
+``reg_rdata`` is loaded at every access, write or read, and holds until the
+next access completes, through the fall of ``reg_ack`` and through a reset of
+either domain. Neither reset clears it, so it is unknown after power-up until
+the first access. After a write it shows the value that the register held just
+before the write, as a read in the same core cycle would have returned it.
+``SEQ_COMMIT``, ``SEQ_COMMAND`` and unmapped addresses give 0. For example, a
+write of 1 to ``DROP_COUNT`` returns the count that it cleared.
 
 The request and the acknowledge each cross between ``reg_clk`` and
 ``core_clk`` through a two-flop synchronizer. The core cycle in which an
@@ -228,9 +252,9 @@ Registers
 ---------
 
 Addresses are byte addresses. ``reg_addr[1:0]`` is ignored, an unmapped
-address reads 0, and a write to it is ignored. Reset values apply after a
-core reset. A register port reset changes no register. Whether the bits of a
-register that the table does not list read 0 is *Open 4*.
+address reads 0, and a write to it is ignored. Bits that the table does not
+list read 0, and writes to them are ignored. Reset values apply after a core
+reset. A register port reset changes no register.
 
 .. list-table::
    :header-rows: 1
@@ -252,13 +276,13 @@ register that the table does not list read 0 is *Open 4*.
      - ``STATUS``
      - RO
      - [5:0], see below
-     - see below
+     - 0
      - live state
    * - 0x008
      - ``EVENTS``
      - RO, write 1 to clear
-     - [4:0], see below
-     - 0
+     - [5:0], see below
+     - 32'h0000_0020
      - sticky events, a written 1 clears its bit
    * - 0x00C
      - ``DROP_COUNT``
@@ -271,8 +295,9 @@ register that the table does not list read 0 is *Open 4*.
      - RW
      - [8:0]
      - 415
-     - pilot intervals per superframe. A write below 4 stores 4 and one above
-       415 stores 415 (*Open 5*)
+     - pilot intervals per superframe. A write takes ``reg_wdata[8:0]`` and
+       stores 4 for a value below 4 and 415 for one above 415, so a write of
+       32'h0000_0200 stores 4
    * - 0x014
      - ``THRESHOLD``
      - RW
@@ -283,7 +308,7 @@ register that the table does not list read 0 is *Open 4*.
      - ``LOOP_GAIN``
      - RW
      - [4:0] ``KP_SHIFT``, [12:8] ``KI_SHIFT``
-     - 2 and 10 (32'h0000_0A02)
+     - 0 and 8 (32'h0000_0800)
      - shifts of the timing loop filter
    * - 0x01C
      - ``HEADER_LAGS``
@@ -313,9 +338,11 @@ register that the table does not list read 0 is *Open 4*.
        256-bit word
 
 ``SF_INTERVALS``, ``THRESHOLD`` and ``LOOP_GAIN`` drive the datapath directly.
-``SF_INTERVALS`` must be written before the stream starts, since the search
-schedule and the superframe counter depend on it. The sample step or symbol at
-which a change of ``THRESHOLD`` or ``LOOP_GAIN`` first acts is *Open 6*.
+``THRESHOLD`` is compared at each pass result and each header check, so a new
+value acts on the first decision after the write. A new ``LOOP_GAIN`` acts from
+the next timing error. ``SF_INTERVALS`` acts at once on the search frames and
+the superframe counter. Software sets it before the stream starts, because a
+change while the stream runs moves the symbol positions until the next lock.
 
 .. list-table:: ``STATUS`` fields
    :header-rows: 1
@@ -335,8 +362,9 @@ which a change of ``THRESHOLD`` or ``LOOP_GAIN`` first acts is *Open 6*.
      - a sequence bank is current
    * - 2
      - ``current_bank``
-     - *Open 7*
-     - which SRAM bank (0 or 1) is current
+     - 0
+     - which SRAM bank (0 or 1) is current. It reads 0 while ``bank_valid``
+       is 0
    * - 3
      - ``next_armed``
      - 0
@@ -362,8 +390,9 @@ which a change of ``THRESHOLD`` or ``LOOP_GAIN`` first acts is *Open 6*.
      - a lane flush, which also restarts the stream
    * - 1
      - ``lane_overflow``
-     - either lane's overflow flag. The flag stays set until that lane is
-       reset, so a clear while it is set does not hold
+     - either lane's fault flag, which an overflow or valid low on an armed
+       write side sets. The flag stays set until that lane is reset, so a
+       clear while it is set does not hold
    * - 2
      - ``switch_ignored``
      - a ``beam_switch`` edge or an activate command that was ignored
@@ -372,7 +401,12 @@ which a change of ``THRESHOLD`` or ``LOOP_GAIN`` first acts is *Open 6*.
      - a word dropped by the buffer
    * - 4
      - ``lock_lost``
-     - two missed headers in a row, which drop lock (*Open 8*)
+     - two missed headers in a row, which drop lock. A loss of lock by a
+       stream restart or a bank swap does not set it
+   * - 5
+     - ``core_reset``
+     - a core reset. It is 1 after the reset, and software clears it by
+       writing 1
 
 Loading a sequence bank
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -385,13 +419,17 @@ other words follow in the same way, in the bank layout of the specification
 and 2. Writing 1 to ``SEQ_COMMAND`` then arms the bank. At start-up, with no
 bank current and the detector idle, writing 2 to ``SEQ_COMMAND`` makes the
 armed bank current and starts the search. A terminal that hops instead
-strobes ``beam_switch``. After a core reset bank 0 is the next bank and
-neither bank is armed. The SRAM contents survive the reset but must be armed
-again before use.
+strobes ``beam_switch``.
 
-Whether ``SEQ_COMMIT`` leaves the staging register as it was is *Open 9*. A
-loader that writes all eight ``STAGE`` registers before every commit does not
-depend on it.
+``SEQ_COMMIT`` leaves the staging register as it was, so a loader needs to
+rewrite only the ``STAGE`` registers that differ from the previous word. A
+core reset clears the staging register.
+
+After a core reset bank 0 is the next bank and neither bank is armed. The SRAM
+contents survive the reset but must be armed again before use. Software that
+finds ``core_reset`` set in ``EVENTS`` loads and arms the sequences again,
+because an access held through the reset is performed again after it (section
+Resets) and may have armed a bank whose contents are stale.
 
 Beam switch and activate
 ------------------------
@@ -403,6 +441,13 @@ stays high until it has closed. The banks then swap, the new next bank is
 unarmed, lock drops and the search restarts on the new current bank. With no
 dwell open the banks swap at once. An activate command does the same when the
 detector is not locked, and no dwell is open then.
+
+``beam_switch`` is registered at the pin on every ``core_clk`` edge, and an
+edge is a sample of 1 after a sample of 0. The strobe must therefore stay high
+for at least one core cycle, and low for at least one core cycle before the
+next edge. There is no other spacing rule. An edge that comes while
+``switch_pending`` is high is ignored, and so is one that comes after the swap
+but before the new next bank has been armed. Both set ``switch_ignored``.
 
 .. list-table::
    :header-rows: 1
@@ -425,10 +470,13 @@ detector is not locked, and no dwell is open then.
    * - activate while not locked, next bank armed
      - the banks swap at once and the search starts on the new current bank
    * - a second ``beam_switch`` edge while ``switch_pending`` is high
-     - *Open 10*
+     - ignored, sets ``switch_ignored``. The pending switch goes on
 
 Requests that meet
 ------------------
+
+A sequence command reaches the sequence store in the core cycle after the
+register port presents it, and that is the cycle meant below for commands.
 
 .. list-table::
    :header-rows: 1
@@ -449,24 +497,35 @@ Requests that meet
    * - ``STAGEn`` write while ``switch_pending`` is high
      - performed at once, since the staging register is not a bank
    * - ``SEQ_COMMAND`` with both bits set
-     - *Open 11*
-   * - ``SEQ_COMMAND`` arm, ``SEQ_COMMIT`` or activate performed in the same
-       core cycle as a ``beam_switch`` edge is taken
-     - *Open 12*
+     - the arm acts first and the activate after it, so the activate finds
+       the bank armed. While the detector is not locked the banks swap.
+       While it is locked the bank stays armed and the activate is ignored
+       with ``switch_ignored``
+   * - ``SEQ_COMMAND`` arm, ``SEQ_COMMIT`` or activate in the same core
+       cycle as a ``beam_switch`` edge
+     - the edge is judged first, against the state before the command. The
+       command waits that cycle, or until the swap if the edge was accepted,
+       and then acts on the state that it finds. An arm therefore does not
+       let that edge be accepted. The edge is ignored with
+       ``switch_ignored``, and the bank is armed a cycle later. A commit
+       against an edge that finds the bank armed writes the new next bank
+       after the swap. An activate alone finds the next bank unarmed either
+       way and is ignored with ``switch_ignored``
    * - any other register write in the same core cycle as a ``beam_switch``
        edge
      - order free. The write touches no state that the switch reads or
        changes, except the ``EVENTS`` case below
    * - ``EVENTS`` clear of a bit in the same cycle as the event that sets it,
        or a ``DROP_COUNT`` clear in the same cycle as a drop
-     - *Open 13*
+     - the event stays set, and ``DROP_COUNT`` reads 1 after the clear
    * - ``STATUS`` or ``EVENTS`` read in the same cycle as a change
-     - *Open 12*
+     - the read returns the value before the change, and the next read
+       shows it
    * - symbol buffer write and read of the same SRAM bank in one cycle
-     - order free at the ports. The writer never overwrites a word that has
-       not been read, so only the timing of the output moves, inside the
-       latency bound. The write is served first and the read a cycle later
-       (*Open 14*)
+     - the write goes first and the read a cycle later, which the reader's
+       two-word prefetch hides. Only the timing of the output can move, inside
+       the latency bound, and the writer never overwrites a word that has not
+       been read
    * - ``SEQ_COMMIT`` write and a sequence read
      - never on one bank. The register port writes only the next bank, the
        header detector and the pilot estimator read only the current one, and
@@ -479,7 +538,9 @@ Resets
 ------
 
 Each reset acts on its own domain. No port accepts a transfer while the logic
-behind it is in reset.
+behind it is in reset. ``sym_valid`` falls as soon as ``core_rst_n`` asserts,
+and ``reg_ack`` as soon as either reset asserts, without waiting for a clock
+edge, because both are gated by the outputs of the reset synchronizers.
 
 .. list-table::
    :header-rows: 1
@@ -490,84 +551,53 @@ behind it is in reset.
      - After release
    * - ``core_rst_n`` alone
      - ``sym_valid`` is 0 and ``sym_ready`` is ignored. Both lanes' write
-       sides are in reset and discard samples. ``beam_switch`` is ignored.
-       The register port takes no request and ``reg_ack`` stays low, and an
-       access in progress is dropped on both sides. Every register and
-       ``STATUS`` field returns to its reset value, and the SRAM contents
-       stay
+       sides are in reset and discard samples. ``beam_switch`` edges are
+       ignored. ``return_out`` keeps following ``return_in``. The register
+       port takes no request and ``reg_ack`` is 0, and an access in progress
+       is dropped on both sides. Every register and ``STATUS`` field returns
+       to its reset value, ``EVENTS`` to 32'h0000_0020, and the SRAM
+       contents stay
      - each lane repeats its reset handshake and waits for valid to rise
        (``lanes_running`` reads 0 until both are ready). A request that the
        master still holds, or raises in the first ``reg_clk`` cycle after
        the release, is performed once after the core has left reset, as a
        new access. For example, a ``SEQ_COMMIT`` held through the reset
-       writes the reset staging register (all zeros) into bank 0
+       writes the reset staging register (all zeros) into bank 0. A
+       ``beam_switch`` held high through the reset is no edge and must fall
+       and rise again. A rise counts only if the pin register first samples
+       it high at the third ``core_clk`` edge after ``core_rst_n`` rises or
+       later (the fourth if the reset synchronizer resolves late)
    * - ``reg_rst_n`` alone
      - ``reg_ack`` is 0. The access in progress is abandoned and has been
-       performed once or not at all. The core side clears its half of the
+       performed once or not at all. An access that the core has already
+       started runs to its end there. The core side clears its half of the
        handshake. The datapath, the lanes and every register keep running
-       and keep their values
+       and keep their values, and so does ``reg_rdata``
      - the port waits until the core's acknowledge reads 0 and then takes
        the next request. An access raised in the first ``reg_clk`` cycle
-       after the release is performed once. Whether a ``reg_req`` held
-       through the reset is taken as a new access is *Open 15*
+       after the release is performed once. A ``reg_req`` held through the
+       reset is taken as a new access, even if the abandoned one was
+       performed, so the master must drop ``reg_req`` during a register port
+       reset if a repeat would matter
 
 A core reset pulse of any length clears the register side's request, because
 it reaches the register side through a reset synchronizer that asserts at
 once. After either reset each side waits for the other side's level to read
 0 before it acts, so a level left by a short reset never starts a second
-access.
+access. Only a request that the master itself still holds is taken again.
 
 Lane faults
 ~~~~~~~~~~~
 
 While both lanes are running, a lane whose forwarded clock stops for 64 core
-cycles, or a lane FIFO that overflows, flushes both lanes. The flush sets
-``lane_flush`` (and ``lane_overflow`` for an overflow) and restarts the stream.
-Lock drops, a partly filled word is discarded, and the open dwell closes at
-once. Its tail drains with extrapolated phase estimates, and its last word
+cycles, a lane FIFO that overflows, or an armed write side that sees valid low
+flushes both lanes. The flush sets ``lane_flush`` and restarts the stream. An
+overflow or a lost valid also sets ``lane_overflow``. When one clock stops
+while the other runs, the running lane's FIFO fills within 16 ns, and its
+overflow makes the flush well before the 64 cycles have passed. Lock drops, a partly filled word is discarded, and the open dwell closes
+at once. Its tail drains with extrapolated phase estimates, and its last word
 carries the dwell-end flag. Both lanes then repeat the reset handshake and
-wait for valid to fall and rise again (integration notes, section
-Converter). If a forwarded clock is stopped while the core leaves reset, that
-lane never becomes ready, ``lanes_running`` stays 0 and no flush is made. The
-stream starts once the clock runs and valid rises.
-
-Open points
------------
-
-The specification does not settle these yet.
-
-#. Whether ``sym_valid``, once high, stays high with ``sym_data`` unchanged
-   until the word has been taken.
-#. Whether ``return_out`` keeps following ``return_in`` while the core is in
-   reset. The two stages have no reset.
-#. When ``reg_ack`` falls (after ``reg_req`` falls, or after one cycle), and
-   the value of ``reg_rdata`` after a write and while ``reg_ack`` is low.
-#. Whether register bits not listed in the map read 0 and ignore writes.
-#. Whether the ``SF_INTERVALS`` clamp compares ``reg_wdata[8:0]`` or the whole
-   of ``reg_wdata`` (a write of 32'h0000_0200 stores 4 in one reading and 415
-   in the other).
-#. The sample step or symbol at which a live change of ``THRESHOLD`` or
-   ``LOOP_GAIN`` first takes effect, and what a change of ``SF_INTERVALS``
-   does to a running stream.
-#. The value of ``current_bank`` while ``bank_valid`` is 0.
-#. Whether a loss of lock by a stream restart or a bank swap also sets
-   ``lock_lost``.
-#. Whether ``SEQ_COMMIT`` keeps or clears the staging register.
-#. The outcome of a second ``beam_switch`` edge while a switch is pending,
-   the shortest time between two edges, and whether a ``beam_switch`` held
-   high through a core reset counts as an edge after the release.
-#. The order of arm and activate in one ``SEQ_COMMAND`` write with both bits
-   set.
-#. The order in the core of a register access and a ``beam_switch`` edge, or
-   any other event, in the same core cycle. This covers arm against a strobe
-   that finds the bank unarmed, ``SEQ_COMMIT`` against a strobe that finds it
-   armed, activate against a strobe, and a ``STATUS`` read against the change
-   it reports.
-#. Whether a set or a clear wins when an ``EVENTS`` bit is set and cleared in
-   the same cycle, and whether a drop in the cycle of a ``DROP_COUNT`` clear is
-   counted.
-#. The buffer's rule that a write goes before a read of the same bank, which
-   is not yet in the specification.
-#. Whether a ``reg_req`` still held when ``reg_rst_n`` is released is taken as
-   a new access, which may perform a write a second time, or ignored until it
-   falls.
+wait for valid to fall and rise again (integration notes, section Converter).
+If a forwarded clock is stopped while the core leaves reset, that lane never
+becomes ready, ``lanes_running`` stays 0 and no flush is made. The stream
+starts once the clock runs and valid rises.
