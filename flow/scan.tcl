@@ -244,23 +244,30 @@ proc pair_synchronizers {insts} {
   foreach inst $insts {
     dict set by_name [$inst getName] $inst
   }
-  set placed [dict create]
-  set paired {}
+  set partners [dict create]
   foreach inst $insts {
     set name [$inst getName]
-    if {[dict exists $placed $name]} {
-      continue
-    }
-    lappend paired $inst
-    dict set placed $name 1
     if {[string match $::sync_first_stage_pattern $name]} {
       set partner [string map {.meta .sync} $name]
       if {![dict exists $by_name $partner]} {
         error "scan: $name has no second stage $partner in its clock group"
       }
-      lappend paired [dict get $by_name $partner]
-      dict set placed $partner 1
+      dict set partners $partner 1
     }
+  }
+  set paired {}
+  foreach inst $insts {
+    set name [$inst getName]
+    if {[dict exists $partners $name]} {
+      continue
+    }
+    lappend paired $inst
+    if {[string match $::sync_first_stage_pattern $name]} {
+      lappend paired [dict get $by_name [string map {.meta .sync} $name]]
+    }
+  }
+  if {[llength $paired] != [llength $insts]} {
+    error "scan: pairing the synchronizers changed the group from [llength $insts] to [llength $paired] flops"
   }
   return $paired
 }
