@@ -33,7 +33,8 @@ module symbol_output (
 
   assign in_ready  = ~skid_valid;
   assign port_free = ~sym_valid | sym_ready;
-  assign load_port = port_free & (skid_valid | in_valid);
+  // No load while the reset behind the port is asserted, so sym_data holds while sym_valid is forced low
+  assign load_port = port_free & (skid_valid | in_valid) & rst_n;
   assign load_skid = ~port_free & in_valid & ~skid_valid;
 
   always_ff @(posedge clk) begin
