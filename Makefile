@@ -1,4 +1,4 @@
-# Cygnus-DEMOD from RTL to the placed database
+# Cygnus-DEMOD from RTL to the routed layout
 #
 # A stage runs again only when the content of its inputs changes. build/STAGE/inputs.sha256 holds
 # the hash that the stage last ran on, and a later stage counts that file among its inputs.
@@ -6,7 +6,7 @@
 include tools/tools.mk
 include flow/flow.mk
 
-.PHONY: all synth floorplan place cts route finish picture check-floorplan check-floorplan-bad
+.PHONY: all synth floorplan place cts route finish eco picture check-floorplan check-floorplan-bad
 
 all: place
 
@@ -47,9 +47,17 @@ floorplan: synth
 place: floorplan
 	$(call stage,place,$(PLACE_INPUTS),$(PLACE_RESULT),$(PNR_RUN) flow/place.tcl)
 
-cts route finish:
-	@echo "$@: this stage is not written yet"
-	@exit 1
+cts: place
+	$(call stage,cts,$(CTS_INPUTS),$(CTS_RESULT),$(PNR_RUN) flow/cts.tcl)
+
+route: cts
+	$(call stage,route,$(ROUTE_INPUTS),$(ROUTE_RESULT),$(PNR_RUN) flow/route.tcl)
+
+finish: route
+	$(call stage,finish,$(FINISH_INPUTS),$(FINISH_RESULT),$(FINISH_RUN))
+
+eco: finish
+	$(call stage,eco,$(ECO_INPUTS),$(ECO_RESULT),$(PNR_RUN) flow/eco.tcl && $(GDS_RUN) build/eco/cygnus_demod.def build/eco/cygnus_demod.gds)
 
 # Picture and checks of the placed design
 picture: place
@@ -60,3 +68,140 @@ check-floorplan: place
 
 check-floorplan-bad: place
 	sh scripts/check_floorplan_bad.sh
+
+# Checks of our own
+#
+# Each check reads the latest stage that has a database and builds nothing of the flow, so it runs
+# after the stage. CHECK_STAGE, CHECK_DB, CHECK_DEF, CHECK_NETLIST and CHECK_CHAINS point it
+# elsewhere. A -bad target gives its check a faulty copy of its input and passes only when the
+# check fails there, for the expected cause.
+
+CHECK_STAGE ?= $(lastword $(foreach stage,place cts route finish eco,$(if $(wildcard build/$(stage)/cygnus_demod.odb),$(stage))))
+CHECK_DB ?= build/$(CHECK_STAGE)/cygnus_demod.odb
+CHECK_DEF ?= build/$(CHECK_STAGE)/cygnus_demod.def
+CHECK_NETLIST ?= build/checks/$(CHECK_STAGE)/cygnus_demod.v
+CHECK_MODELS = build/checks/models/asap7_cells.v
+CHECK_BAD = build/checks/bad
+OWN_CHECKS = check-scan-shift check-reset-xcheck check-clock-report check-lane-spread check-vt-share
+
+.PHONY: own-checks own-checks-bad $(OWN_CHECKS) $(OWN_CHECKS:=-bad)
+
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "FAIL own-checks:$$failed"; exit 1; fi; \
+	echo "PASS own-checks: $(OWN_CHECKS) on $(CHECK_STAGE)"
+
+own-checks-bad:
+	@failed=""; \
+	for check in $(OWN_CHECKS:=-bad); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "FAIL own-checks-bad:$$failed"; exit 1; fi; \
+	echo "PASS own-checks-bad: every check failed on its faulty input"
+
+$(CHECK_NETLIST): $(CHECK_DB) scripts/write_netlist.tcl scripts/read_layout.tcl
+	@mkdir -p $(@D)
+	@CHECK_DB=$< CHECK_NETLIST=$@ $(CHECK_PNR_RUN) scripts/write_netlist.tcl > $(@D)/write_netlist.log 2>&1 \
+	  || { echo "FAIL netlist: $@ not written, see $(@D)/write_netlist.log"; exit 1; }
+
+$(CHECK_MODELS): scripts/sim_models.py
+	@python3 scripts/sim_models.py --output $@
+
+# Scan shift through all chains
+check-scan-shift: $(CHECK_NETLIST) $(CHECK_MODELS)
+	@python3 scripts/scan_shift.py --database $(CHECK_DB) --netlist $(CHECK_NETLIST) $(if $(CHECK_CHAINS),--chains $(CHECK_CHAINS)) \
+	  --models $(CHECK_MODELS) --sim "$(CHECK_SIM_RUN)" --log build/checks/$(CHECK_STAGE)/scan_shift.log
+
+check-scan-shift-bad: $(CHECK_NETLIST) $(CHECK_MODELS)
+	@mkdir -p $(CHECK_BAD)
+	@python3 scripts/scan_fault.py $(CHECK_NETLIST) $(CHECK_BAD)/scan_swapped.v $(if $(CHECK_CHAINS),--chains $(CHECK_CHAINS))
+	@sh scripts/expect_fail.sh scan_shift 'of chain 5\b' $(CHECK_BAD)/scan_shift.log \
+	  python3 scripts/scan_shift.py --database $(CHECK_DB) --netlist $(CHECK_BAD)/scan_swapped.v \
+	  $(if $(CHECK_CHAINS),--chains $(CHECK_CHAINS)) --models $(CHECK_MODELS) --sim "$(CHECK_SIM_RUN)" \
+	  --log $(CHECK_BAD)/scan_shift_sim.log
+
+# Four-state reset simulation of the RTL and the netlist
+check-reset-xcheck: $(CHECK_NETLIST) $(CHECK_MODELS)
+	@python3 scripts/reset_xcheck.py --netlist $(CHECK_NETLIST) --models $(CHECK_MODELS) --sim "$(CHECK_SIM_RUN)" \
+	  --out build/checks/$(CHECK_STAGE)/reset_xcheck
+
+check-reset-xcheck-bad: $(CHECK_MODELS)
+	@mkdir -p $(CHECK_BAD)
+	@python3 scripts/reset_fault.py rtl $(CHECK_BAD)/rtl
+	@sh scripts/expect_fail.sh reset_xcheck 'reg_ack on [0-9]+ edges' $(CHECK_BAD)/reset_xcheck.log \
+	  python3 scripts/reset_xcheck.py --root $(CHECK_BAD) --no-netlist --models $(CHECK_MODELS) \
+	  --sim "$(CHECK_SIM_RUN)" --out $(CHECK_BAD)/reset_xcheck
+
+# Core clock insertion, skew and port registers at SS and FF
+check-clock-report:
+	@python3 scripts/clock_report.py --database $(CHECK_DB) --run "$(CHECK_PNR_RUN)" --out build/checks/$(CHECK_STAGE)/clock_report
+
+check-clock-report-bad:
+	@mkdir -p $(CHECK_BAD)
+	@CHECK_DB=$(CHECK_DB) CHECK_OUT=$(CHECK_BAD)/reclocked.odb CHECK_FAULT='reclock:u_symbol_output.port_valid$$_DFF_P_:core_clk' \
+	  $(CHECK_PNR_RUN) scripts/timing_fault.tcl > $(CHECK_BAD)/reclocked.log 2>&1 \
+	  || { echo "FAIL clock_report-bad: no faulty copy, see $(CHECK_BAD)/reclocked.log"; exit 1; }
+	@sh scripts/expect_fail.sh clock_report 'port register u_symbol_output.port_valid' $(CHECK_BAD)/clock_report.log \
+	  python3 scripts/clock_report.py --database $(CHECK_BAD)/reclocked.odb --run "$(CHECK_PNR_RUN)" --out $(CHECK_BAD)/clock_report
+
+# Lane capture table at SS and FF
+check-lane-spread:
+	@python3 scripts/lane_spread.py --database $(CHECK_DB) --run "$(CHECK_PNR_RUN)" --out build/checks/$(CHECK_STAGE)/lane_spread
+
+check-lane-spread-bad:
+	@mkdir -p $(CHECK_BAD)
+	@CHECK_DB=$(CHECK_DB) CHECK_OUT=$(CHECK_BAD)/slow_lane_pin.odb CHECK_FAULT='slow_pin:lane_i_data[5]' \
+	  $(CHECK_PNR_RUN) scripts/timing_fault.tcl > $(CHECK_BAD)/slow_lane_pin.log 2>&1 \
+	  || { echo "FAIL lane_spread-bad: no faulty copy, see $(CHECK_BAD)/slow_lane_pin.log"; exit 1; }
+	@sh scripts/expect_fail.sh lane_spread 'lane I at SS: data spread' $(CHECK_BAD)/lane_spread.log \
+	  python3 scripts/lane_spread.py --database $(CHECK_BAD)/slow_lane_pin.odb --run "$(CHECK_PNR_RUN)" --out $(CHECK_BAD)/lane_spread
+
+# SLVT share and utilization
+check-vt-share:
+	@python3 scripts/vt_share.py --def $(CHECK_DEF)
+
+# Every RVT cell but the taps turned SLVT
+check-vt-share-bad:
+	@mkdir -p $(CHECK_BAD)
+	@sed -E '/^COMPONENTS/,/^END COMPONENTS/{/TAPCELL/!s/(_ASAP7_75t_)R /\1SL /}' $(CHECK_DEF) > $(CHECK_BAD)/more_slvt.def
+	@sh scripts/expect_fail.sh vt_share 'SLVT [0-9]+ of [0-9]+ cells' $(CHECK_BAD)/vt_share.log \
+	  python3 scripts/vt_share.py --def $(CHECK_BAD)/more_slvt.def
+
+# Continuous integration
+#
+# The model's own checks, the bench with coverage and mutants, the flow through placement with its
+# checks, equivalence of the placed netlist with the RTL, early sign-off on the placed DEF and the
+# floorplan check. A warning that a constraint names nothing fails the flow here.
+
+.PHONY: ci model-check vectors bench-signoff flow-log-check eq early-signoff signoff
+
+ci: model-check bench-signoff place flow-log-check eq early-signoff check-floorplan check-floorplan-bad
+
+model-check:
+	python3 tests/model/search_coverage.py
+	python3 tests/model/check_model.py
+	rm -rf build/ci/cases
+	mkdir -p build/ci
+	python3 tests/model/make_cases.py --out build/ci/cases > build/ci/make_cases.log
+	diff -r -q tests/cases build/ci/cases
+
+vectors:
+	python3 tests/model/make_cases.py
+
+bench-signoff:
+	signoff run signoff/cygnus_demod.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci
+
+flow-log-check: place
+	@if grep -h -E 'STA-0366|not found' build/floorplan/floorplan.log build/place/place.log; then \
+	  echo "FAIL: the constraints name objects that do not exist"; exit 1; fi
+	@echo "PASS: every constraint matches"
+
+eq: place
+	$(EQ_RUN) build/place/cygnus_demod.v
+
+early-signoff: place
+	signoff run signoff/cygnus_demod.toml --early build/place/cygnus_demod.def --out build/signoff_early
+
+# Whole sign-off from a clean checkout: every stage to GDS with its ECO, the command, and our own checks
+signoff: eco
+	signoff run signoff/cygnus_demod.toml
+	$(MAKE) own-checks

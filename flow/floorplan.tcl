@@ -56,7 +56,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # SRAMs
 #
 # Regions are x ranges in a core 198 um wide and scale with the real one. Positions are snapped
-# to sites and rows, which also puts them on the manufacturing grid.
+# to sites and rows, which also puts them on the manufacturing grid. place_macro then moves each
+# SRAM onto the routing tracks as well: placed exactly, its M4 pins sit off the tracks and the
+# router cannot reach them.
 set core_x $margin
 set core_y $margin
 set scale [expr {$core_width / $region_core_width}]
@@ -64,7 +66,7 @@ set scale [expr {$core_width / $region_core_width}]
 proc place_sram {inst x y orientation} {
   set x [expr {$::core_x + round(($x - $::core_x) / $::site_width) * $::site_width}]
   set y [expr {$::core_y + round(($y - $::core_y) / $::row_height) * $::row_height}]
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
   $inst setPlacementStatus FIRM
 }
 
