@@ -1,0 +1,16 @@
+run,date,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
+cts-1,2026-12-20,cts,,,,,,,first tree over the whole clock from its port; slack not measured; core latency 317 to 405 ps (report_clock_latency)
+cts-2,2026-12-20,cts,-80.5,-5526.6,-94.1,,,15813,port mux and trunk nets left out of the tree builder; worst paths are scan paths from lockup latches
+route-1,2026-12-20,global route,-62.9,-464.6,-114.2,0,stopped,,detailed route stopped with DRT-0073: 1594 SRAM pins off the M4 tracks
+route-2,2026-12-20,route,-63.2,-302.8,-107.8,0,0,15971,floorplan copy with the SRAMs on the M4 tracks; worst three are lockup-latch scan paths; worst flop path -11.4
+eco-1,2026-12-20,eco,-63.3,-303.1,-107.7,0,0,16066,ECO on route-2: no setup gain and 1247 hold buffers
+make-1,2026-12-20,global route,-43.1,-124.9,-153.9,0,stopped,15705,make route on the current netlist: tree built; detailed route stopped with DRT-0073 at the SRAM pins
+cts-3,2026-12-20,cts,,,,,,,make-1 placement with LVT clock gates and a BUFx16f at each SRAM: core latency 277 to 303 ps; tree only
+full-1,2026-12-20,eco,0.0,0.0,12.2,0,0,15885,whole flow on the floorplan copy; constraints gained the scan path bound during the run; worst flop path +27.0
+full-2,2026-12-20,eco,0.0,0.0,10.7,0,0,15816,netlist of 17:28 with scan hold back in repair; worst flop path +19.4; sign-off: functional slack and clocks pass; shift-mode hold and port buffers fail
+cts-4,2026-12-20,cts,,,,,,,netlist of 17:52: -max_skew 25 or 30 gave core latency 329 to 348 ps against 294 to 315 ps at 40; tree only
+make-2,2026-12-20,cts,0.0,0.0,6.4,,,15858,make cts on the netlist of 17:52: two return bus flops 31 ps after the mean
+cts-5,2026-12-20,cts,,,,,,,make-2 placement with the step that moves port registers to a nearer leaf: port registers -6 to +8 ps; tree only
+full-3,2026-12-20,eco,0.0,0.0,5.8,0,0,15878,netlist of 17:52 with clock port buffers and scan input hold cells; worst flop path +30.9; the ECO round found no miss; sign-off: slew on the inverted scan_mode net and shift-mode hold fail
+full-4,2026-12-20,eco,0.0,0.0,1.1,0,0,15843,full-3 with HB4xp67 at the scan input pins; worst flop path +32.8; the ECO round found no miss; sign-off: slew on the scan_mode net and the scan inputs and shift-mode hold on D pins fail
+full-5,2026-12-20,eco,0.0,0.0,4.4,0,0,15911,full-4 placement; scan_mode net repaired and delay cells at the first flops; worst flop path +30.0; the ECO round found no miss; sign-off: functional slack and electrical pass; shift-mode hold on 109 D pins fails
