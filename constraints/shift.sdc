@@ -41,3 +41,15 @@ set_input_delay {*}$scan_outside -max 4000 $inputs
 set_input_delay {*}$scan_outside -min 0 $inputs
 set_output_delay {*}$scan_outside -max 4000 [all_outputs]
 set_output_delay {*}$scan_outside -min 0 [all_outputs]
+
+# Functional crossings while shifting
+# Every flop takes SI while shifting, so its D pin carries nothing, yet the kit checks hold on D
+# whatever SE is. The ends of the functional clock-domain crossings hang on other branches of the
+# scan clock's tree than their sources, which shows as hold misses on those D pins alone. Their D
+# hold checks are dropped; SI keeps its hold check everywhere.
+set crossing_ends [get_pins {u_lane_fifo_i.u_*_sync.meta*/D u_lane_fifo_q.u_*_sync.meta*/D u_register_port.u_*_sync.meta*/D u_lane_fifo_i.rd_word*/D u_lane_fifo_q.rd_word*/D u_register_port.reg_rdata*/D}]
+set_false_path -hold -to $crossing_ends
+
+# The register port's held address, write flag and data, read by the core's D pins.
+set register_hold [get_cells {u_register_port.creg_write* u_register_port.creg_addr* u_register_port.creg_wdata*}]
+set_false_path -hold -from $register_hold -to [get_pins -of_objects [all_registers -edge_triggered] -filter "name == D"]
