@@ -6,8 +6,9 @@ had no part in it and got only the requirements and the plan. They worked
 concrete cases through it, recomputed its budgets and reported only faults
 that they could show with a failing case. The plan was then fixed, and the
 Cygnus-DEMOD specification describes the fixed design. The changed plan was
-reviewed again in the same way, and that review found three more cases
-(S1 to S3), which were fixed as well.
+reviewed again in the same way, and that review found four more cases
+(S1 to S4). Three were fixed; the design already handled the fourth, and a
+test now shows it.
 
 The specification was then reviewed in the same way, by a reviewer who had no
 part in it and got only the requirements, the specification, the interface
@@ -187,6 +188,17 @@ marked so.
        handshake, an access in the first cycle after each), and
        ``core_reset`` (an access in the first ``reg_clk`` cycle after each
        reset)
+   * - S4
+     - Software reloads a next bank that is already armed, and a beam switch
+       in the middle of the reload takes a half-written sequence.
+     - serious
+     - Already handled: staging writes never touch a bank, and every
+       ``SEQ_COMMIT`` clears the armed state, so a switch before the first
+       commit takes the whole old sequence and one after it is ignored and
+       flagged. No change.
+     - ``beam_switch`` (the next bank is armed before the reload, and a
+       strobe in the middle of the reload must be ignored and flagged while
+       the old dwell's output runs on)
    * - D1
      - The schedule of R3, with the window offset moved by L each superframe
        and a pass only where it ends before the next superframe's first pass,
