@@ -6,7 +6,7 @@
 include tools/tools.mk
 include flow/flow.mk
 
-.PHONY: all synth floorplan place cts route finish eco picture check-floorplan check-floorplan-bad
+.PHONY: all synth floorplan place cts route finish eco views handoff picture check-floorplan check-floorplan-bad
 
 all: place
 
@@ -59,6 +59,16 @@ finish: route
 eco: finish
 	$(call stage,eco,$(ECO_INPUTS),$(ECO_RESULT),$(PNR_RUN) flow/eco.tcl && $(GDS_RUN) build/eco/cygnus_demod.def build/eco/cygnus_demod.gds)
 
+# Hand-off views: the abstract, the netlist and a timing view at each corner, each corner in a
+# session of its own. `make handoff` copies the abstract and the timing views into views/, where
+# they are committed and the sign-off compares them with the ones it finds built.
+views: eco
+	$(call stage,views,$(VIEWS_INPUTS),$(VIEWS_RESULT),VIEW_CORNER=slow $(PNR_RUN) flow/views.tcl && VIEW_CORNER=fast $(PNR_RUN) flow/views.tcl)
+
+handoff: views
+	mkdir -p views
+	cp build/views/cygnus_demod.lef build/views/cygnus_demod_slow.lib build/views/cygnus_demod_fast.lib views/
+
 # Picture and checks of the placed design
 picture: place
 	PICTURE_DEF=$(PLACE_RESULT) PICTURE_PNG=build/place/cygnus_demod.png $(PICTURE_RUN) flow/picture.tcl > build/place/picture.log 2>&1
@@ -82,7 +92,8 @@ CHECK_DEF ?= build/$(CHECK_STAGE)/cygnus_demod.def
 CHECK_NETLIST ?= build/checks/$(CHECK_STAGE)/cygnus_demod.v
 CHECK_MODELS = build/checks/models/asap7_cells.v
 CHECK_BAD = build/checks/bad
-OWN_CHECKS = check-scan-shift check-reset-xcheck check-clock-report check-lane-spread check-vt-share
+OWN_CHECKS = check-scan-shift check-reset-xcheck check-clock-report check-lane-spread check-vt-share \
+  check-exception-proof
 
 .PHONY: own-checks own-checks-bad $(OWN_CHECKS) $(OWN_CHECKS:=-bad)
 
@@ -166,15 +177,38 @@ check-vt-share-bad:
 	@sh scripts/expect_fail.sh vt_share 'SLVT [0-9]+ of [0-9]+ cells' $(CHECK_BAD)/vt_share.log \
 	  python3 scripts/vt_share.py --def $(CHECK_BAD)/more_slvt.def
 
+# Proof of the hold exceptions inside one clock, from the cells' functions and the netlist
+EXCEPTION_SEQ_RVT = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_2*.lib*)
+EXCEPTION_LIBS = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_*VT_SS_nldm_2*.lib*) \
+  $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_*VT_SS_nldm_2*.lib*))
+
+check-exception-proof: $(CHECK_NETLIST)
+	@python3 scripts/exception_proof.py --netlist $(CHECK_NETLIST) --liberty $(EXCEPTION_LIBS)
+
+# A scan flop whose next state follows D while shifting, and a scan flop whose SE is cut from scan_en
+check-exception-proof-bad: $(CHECK_NETLIST)
+	@mkdir -p $(CHECK_BAD)
+	@[ -n "$(EXCEPTION_SEQ_RVT)" ] && zcat -f $(EXCEPTION_SEQ_RVT) \
+	  | sed 's/next_state : "(!D \* !SE) + (!D \* !SI) + (SE \* !SI)"/next_state : "(!D * !SE) + (!D * !SI) + (SE * !SI * !D)"/' \
+	  > $(CHECK_BAD)/seq_rvt_d_in_shift.lib
+	@sh scripts/expect_fail.sh exception_proof 'depends on D with SE = 1' $(CHECK_BAD)/exception_proof_lib.log \
+	  python3 scripts/exception_proof.py --netlist $(CHECK_NETLIST) \
+	  --liberty $(filter-out $(EXCEPTION_SEQ_RVT),$(EXCEPTION_LIBS)) $(CHECK_BAD)/seq_rvt_d_in_shift.lib
+	@awk '!done && /^ *SDFH/ {inst=1} inst && !done && /\.SE\(/ {sub(/\.SE\([^)]*\)/, ".SE(_000357_)"); done=1} {print}' \
+	  $(CHECK_NETLIST) > $(CHECK_BAD)/se_cut.v
+	@sh scripts/expect_fail.sh exception_proof 'SE of .*neither a buffer nor an inverter' $(CHECK_BAD)/exception_proof_se.log \
+	  python3 scripts/exception_proof.py --netlist $(CHECK_BAD)/se_cut.v --liberty $(EXCEPTION_LIBS)
+
 # Continuous integration
 #
 # The model's own checks, the bench with coverage and mutants, the flow through placement with its
-# checks, equivalence of the placed netlist with the RTL, early sign-off on the placed DEF and the
-# floorplan check. A warning that a constraint names nothing fails the flow here.
+# checks, equivalence of the placed netlist with the RTL, early sign-off on the placed DEF, the
+# floorplan check and the proof of the exceptions inside one clock on the placed netlist. A warning that a constraint names nothing fails the flow here.
 
-.PHONY: ci model-check vectors bench-signoff flow-log-check eq early-signoff signoff
+.PHONY: ci model-check vectors bench-signoff flow-log-check eq early-signoff signoff layout-picture
 
 ci: model-check bench-signoff place flow-log-check eq early-signoff check-floorplan check-floorplan-bad
+	$(MAKE) --no-print-directory check-exception-proof check-exception-proof-bad CHECK_STAGE=place
 
 model-check:
 	python3 tests/model/search_coverage.py
@@ -202,6 +236,10 @@ early-signoff: place
 	signoff run signoff/cygnus_demod.toml --early build/place/cygnus_demod.def --out build/signoff_early
 
 # Whole sign-off from a clean checkout: every stage to GDS with its ECO, the command, and our own checks
-signoff: eco
+signoff: views
 	signoff run signoff/cygnus_demod.toml
 	$(MAKE) own-checks
+
+# The README's picture, from the finished layout's picture
+layout-picture: finish
+	convert build/finish/cygnus_demod.png -resize 640x -colors 64 -set comment "generated by make layout-picture from the finished layout" doc/layout.png

@@ -5,8 +5,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/cygnus_demod.v"
-def = "build/finish/cygnus_demod.def"
-gds = "build/finish/cygnus_demod.gds"
+def = "build/eco/cygnus_demod.def"
+gds = "build/eco/cygnus_demod.gds"
 
 # Modes
 
@@ -80,3 +80,17 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout swaps every flop for its scan twin and stitches 16 chains after the first global placement"
+
+# Hand-off views, committed by make handoff
+
+[[rebuilt]]
+committed = "views/cygnus_demod.lef"
+built = "build/views/cygnus_demod.lef"
+
+[[rebuilt]]
+committed = "views/cygnus_demod_slow.lib"
+built = "build/views/cygnus_demod_slow.lib"
+
+[[rebuilt]]
+committed = "views/cygnus_demod_fast.lib"
+built = "build/views/cygnus_demod_fast.lib"
