@@ -59,11 +59,12 @@ finish: route
 eco: finish
 	$(call stage,eco,$(ECO_INPUTS),$(ECO_RESULT),$(PNR_RUN) flow/eco.tcl && $(GDS_RUN) build/eco/cygnus_demod.def build/eco/cygnus_demod.gds)
 
-# Hand-off views: the abstract, the netlist and a timing view at each corner, each corner in a
-# session of its own. `make handoff` copies the abstract and the timing views into views/, where
+# Hand-off views: the abstract, the netlist, the parasitics, the constraints of each mode and a
+# timing view at each corner, each corner in a session of its own, beside the ECO round's GDS and
+# DEF. `make handoff` copies the abstract and the timing views into views/, where
 # they are committed and the sign-off compares them with the ones it finds built.
 views: eco
-	$(call stage,views,$(VIEWS_INPUTS),$(VIEWS_RESULT),VIEW_CORNER=slow $(PNR_RUN) flow/views.tcl && VIEW_CORNER=fast $(PNR_RUN) flow/views.tcl)
+	$(call stage,views,$(VIEWS_INPUTS),$(VIEWS_RESULT),$(foreach task,slow fast func shift,VIEW_TASK=$(task) $(PNR_RUN) flow/views.tcl &&) cp build/eco/cygnus_demod.gds build/eco/cygnus_demod.def build/views/)
 
 handoff: views
 	mkdir -p views

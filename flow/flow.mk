@@ -29,8 +29,8 @@ FINISH_RUN = cp build/route/cygnus_demod.odb build/route/cygnus_demod.def build/
 ECO_INPUTS = build/finish/inputs.sha256 constraints/func.sdc $(STAGE_SCRIPTS) flow/eco.tcl flow/finish_gds.py
 ECO_RESULT = build/eco/cygnus_demod.gds
 
-VIEWS_INPUTS = build/eco/inputs.sha256 constraints/func.sdc flow/settings.tcl flow/views.tcl
-VIEWS_RESULT = build/views/cygnus_demod_fast.lib
+VIEWS_INPUTS = build/eco/inputs.sha256 constraints/func.sdc constraints/shift.sdc flow/settings.tcl flow/views.tcl
+VIEWS_RESULT = build/views/cygnus_demod_shift.sdc
 
 # The GDS is streamed by KLayout's Python module
 GDS_RUN = python3 flow/finish_gds.py

@@ -1,12 +1,14 @@
 # Hand-off views of cygnus_demod from the ECO round's database
 #
-# One session for each corner (VIEW_CORNER = slow or fast), with only that corner's cells loaded, so
-# that each timing view carries its own corner's delays. The timing view is written from the
-# functional constraints without the input driving cell, since the integrating level drives the
-# ports with its own cells. The slow session also writes the abstract and the netlist.
+# One session for each view (VIEW_TASK): "slow" and "fast" write the timing view of that corner with
+# only its cells loaded, so that each view carries its own corner's delays; "func" and "shift" write
+# the constraints of that mode as the sign-off reads them. Timing views leave the input driving cell
+# out, since the integrating level drives the ports with its own cells. The slow session also writes
+# the abstract, the netlist and the extracted parasitics.
 
 source flow/settings.tcl
-set corner $::env(VIEW_CORNER)
+set task $::env(VIEW_TASK)
+set corner [expr {$task eq "fast" ? "fast" : "slow"}]
 set process [dict get {slow SS fast FF} $corner]
 set out $build_dir/views
 file mkdir $out
@@ -23,16 +25,22 @@ foreach sram $sram_masters {
   read_liberty $platform_dir/lib/NLDM/$sram.lib
 }
 
+# Constraints of one mode, or the timing view of one corner
 set ::clock_tree_built 1
-set ::timing_view 1
-read_sdc $sdc_file
-source $platform_dir/setRC.tcl
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+if {$task in {func shift}} {
+  read_sdc constraints/$task.sdc
+  write_sdc $out/${design}_$task.sdc
+} else {
+  set ::timing_view 1
+  read_sdc $sdc_file
+  source $platform_dir/setRC.tcl
+  set_extraction_rules_file $platform_dir/rcx_patterns.rules
+  extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+  write_timing_model -library_name ${design}_${corner} $out/${design}_${corner}.lib
 
-write_timing_model -library_name ${design}_${corner} $out/${design}_${corner}.lib
-
-if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $out/$design.lef
-  write_verilog $out/$design.v
+  if {$corner eq "slow"} {
+    write_spef $out/$design.spef
+    write_abstract_lef -bloat_occupied_layers $out/$design.lef
+    write_verilog $out/$design.v
+  }
 }
