@@ -102,9 +102,9 @@ marked so.
        pins and within 30 ps of the mean, and the budgets include clock to
        pin.
      - ``scripts/clock_report.py`` (port registers against the mean) from
-       the first clock tree on. Runs cts-3 (-14 to +13 ps) and full-3 (-5 to
-       +14 ps). Sign-off's timing check on full-2 passed functional setup and
-       hold at every corner
+       the first clock tree on. Runs cts-3 (-14 to +13 ps), full-3 (-5 to
+       +14 ps) and full-6 (-8.1 to +9.0 ps at SS). The whole sign-off of
+       full-6 passed setup and hold in both modes at every corner
    * - R7
      - A sample that feeds only a mid-point interpolant cannot form its
        error until the next input arrives 2 to 4 cycles later, so a 14-cycle
@@ -123,7 +123,8 @@ marked so.
      - About 700 ps of logic per stage, with at most 40 ps of local skew.
      - placement timing at SS. full-3 placed with a worst slack of 0 ps, and
        so did the placements at 64, 66 and 70 lags (run record "Setting
-       HEADER_LAGS from placed cell counts")
+       HEADER_LAGS from placed cell counts"). full-6 placed with +32.9 ps on
+       the worst core-clock register path and kept it to the ECO round
    * - R9
      - A superframe that starts in slot 1 of a word puts every pilot field
        in slot 1, and a flag that covers a whole word marks one or two wrong
@@ -153,9 +154,9 @@ marked so.
      - The capture window is -150 to +100 ps, derived from the flops' setup
        and hold, the 50 and 8 ps uncertainties and 5% OCV. The per-lane
        spread check uses it.
-     - ``scripts/lane_spread.py`` on the routed layout. full-3 gave 101 to
-       108 ps of capture latency and 5.0 ps of spread at SS. The table of
-       data arrival against clock has no run record yet
+     - ``scripts/lane_spread.py`` on the routed layout. full-6 gave up to
+       118.4 ps of capture latency, 11.2 ps of clock spread and a window of
+       -101.1 to -41.6 ps over SS and FF (``runs/full_6_lane_spread.rst``)
    * - S1
      - Valid is held low only four samples after a core reset. With the
        lanes' clocks far apart, one write side leaves reset after valid has
@@ -305,8 +306,8 @@ marked so.
      - None. It is the block's convention, stated in the integration notes
        and used by sign-off. The port registers' offset from the mean is
        measured from the first clock tree on.
-     - ``scripts/clock_report.py``. Runs cts-3 and full-3 (within 30 ps of
-       the mean, see R6)
+     - ``scripts/clock_report.py``. Runs cts-3, full-3 and full-6 (within
+       30 ps of the mean, see R6)
    * - D11
      - The specification had no floorplan, clock tree or power grid section,
        and the M8 pitch that the IR-drop analysis assumes was left open.
@@ -314,7 +315,8 @@ marked so.
      - The floorplan, the grid and the trees are in the flow's scripts and
        the integration notes. The notes state the M7 supply straps and what
        the SoC's M8 grid must do.
-     - ``scripts/check_floorplan.py`` in CI. Static IR drop not run yet
+     - ``scripts/check_floorplan.py`` in CI, and the sign-off's static IR
+       drop on full-6 (1.27% against 2.5%)
    * - D12
      - The smoother's phase and slope were not the least-squares fit that
        the specification claimed.

@@ -59,10 +59,10 @@ flops to the same arrival, so the insertion delay of our tree (at most 350 ps,
 with at most 80 ps of skew) cancels between the two sides. What a port flop
 still pays is its own offset from the mean, which is held within 30 ps, and
 5% OCV on the part of its clock path that it does not share with the mean.
-The offset is measured from the first clock tree on. In run full-3, after its
-ECO round, the port registers lay between -5 and +14 ps of the mean at the
-slow corner (run record "Routed timing, the ECO round and the first sign-off
-of timing").
+The offset is measured from the first clock tree on. In run full-6, after its
+ECO round, the port registers lay between -8.1 and +9.0 ps of the mean at the
+slow corner and between -6.1 and +8.9 ps at the fast corner (run record
+"The first whole sign-off of the frozen RTL").
 
 .. list-table:: Core-clock ports at the slow corner (941 ps period, 25 ps
    setup uncertainty)
@@ -99,10 +99,10 @@ with the clock centre-aligned, so a bit may change only between 200 ps after
 one edge and 200 ps before the next. Both forwarded clocks run at 500 MHz
 with an unknown phase between them. Inside the block each forwarded clock
 reaches its lane's capture flops within 150 ps with 20 ps of spread, and the
-13 pin-to-flop delays of a lane match within 30 ps. In full-3 the forwarded
-clocks reached their capture flops in 101 to 108 ps with 5.0 ps of spread at
-the slow corner. The per-lane table of pin-to-flop delays and data arrival
-against clock at SS and FF has no run record yet.
+13 pin-to-flop delays of a lane match within 30 ps. In full-6 the forwarded
+clocks reached their capture flops in at most 118.4 ps with at most 11.2 ps of
+spread, and data less clock lay within -101.1 to -41.6 ps, over SS and FF. The
+per-lane table is ``runs/full_6_lane_spread.rst``.
 
 Power
 -----
@@ -122,9 +122,9 @@ M8 lands on every ``VDD`` and every ``VSS`` strap, and it leaves out the drop
 along a strap between two M8 landings. The SoC chooses its M8 pitch and counts
 that drop, with the drop in its own grid down to our M7 pins, in its share of
 the chip's limit. The 2.5% is the block's share only. The SRAM power is an
-estimate, because the macros have a typical timing view only. The static drop
-has not been analysed yet, because it needs the workload's power on the
-routed layout.
+estimate, because the macros have a typical timing view only. The sign-off
+of full-6 found a static drop of 1.27% (8.9 mV) on the worst rail with the
+workload's power of 53.0 mW, of which 39.9 mW are the SRAMs' estimate.
 
 Register port
 -------------

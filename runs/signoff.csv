@@ -1,0 +1,15 @@
+name,figure,value
+cygnus_demod,bench_symbol_rate_msps,500
+cygnus_demod,cell_area_um2,8462.55
+cygnus_demod,core_area_um2,28314.2
+cygnus_demod,die_area_um2,29056.3
+cygnus_demod,excepted_endpoints,21244
+cygnus_demod,exceptions,38
+cygnus_demod,hold_slack_ns,0.004756
+cygnus_demod,max_delays_ns,0.941
+cygnus_demod,period_ns,0.941
+cygnus_demod,power_mw,52.9983
+cygnus_demod,setup_slack_ns,0
+cygnus_demod,synth_cells,43179
+cygnus_demod,timed_endpoints,42469
+cygnus_demod,wire_length_um,329070
