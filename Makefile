@@ -6,6 +6,10 @@
 include tools/tools.mk
 include flow/flow.mk
 
+# The layout flow's platform files, where the machine keeps them
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
 .PHONY: all synth floorplan place cts route finish eco views handoff picture check-floorplan check-floorplan-bad
 
 all: place
