@@ -4,6 +4,7 @@
 import argparse
 import fnmatch
 import glob
+import math
 import os
 import re
 import sys
@@ -55,6 +56,10 @@ class Def:
         for match in re.finditer(r'^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)', text, re.M):
             x, y, count_x, count_y, step_x, _ = (int(value) for value in match.groups())
             self.rows.append((x / self.dbu, y / self.dbu, (x + count_x * step_x) / self.dbu, y / self.dbu))
+
+        # Pitch of the horizontal M4 tracks, onto which the SRAMs are moved
+        track = re.search(r'^TRACKS Y -?\d+ DO \d+ STEP (\d+) LAYER M4 ;', text, re.M)
+        self.m4_pitch = int(track.group(1)) / self.dbu if track else None
 
         self.components = {}
         for entry in def_section(text, 'COMPONENTS').split(';'):
@@ -137,6 +142,11 @@ def on_grid(value, origin, step):
     return abs(steps - round(steps)) < 1e-6
 
 
+def above_row(value, origin, row_height, pitch):
+    offset = (value - origin) - math.floor((value - origin) / row_height + 1e-6) * row_height
+    return -1e-6 <= offset < pitch - 1e-6
+
+
 def check_floorplan(checker, floorplan, sizes, settings):
     core = floorplan.core(float(settings['core_margin']))
     core_area = (core[2] - core[0]) * (core[3] - core[1])
@@ -205,11 +215,18 @@ def check_macros(checker, placed, sizes, settings):
         checker.check('%s_region' % label, not outside,
                       'x %.1f to %.1f um' % (low, high) if not outside else 'outside x %.1f to %.1f: %s' % (low, high, outside))
 
+        # Each SRAM sits on a site and less than one M4 track above a row, where the flow moved it
+        # so that its M4 pins lie on the tracks
+        if placed.m4_pitch is None:
+            checker.check('%s_grid' % label, False, 'the placed DEF has no M4 tracks')
+            continue
         off_grid = [name for name, component in found.items()
                     if component['status'] != 'FIXED'
                     or not on_grid(component['x'], core[0], site_width)
-                    or not on_grid(component['y'], core[1], row_height)]
-        checker.check('%s_grid' % label, not off_grid, 'fixed, on sites and rows' if not off_grid else 'off grid or not fixed: %s' % off_grid)
+                    or not above_row(component['y'], core[1], row_height, placed.m4_pitch)]
+        checker.check('%s_grid' % label, not off_grid,
+                      'fixed, on sites and less than one M4 track (%.3f um) above a row' % placed.m4_pitch if not off_grid
+                      else 'off grid or not fixed: %s' % off_grid)
 
         middle = (low + high) / 2
         west = [name for name, box in boxes.items() if box[2] <= middle]
@@ -222,8 +239,9 @@ def check_macros(checker, placed, sizes, settings):
                       'pin edges face a %.2f um channel (at least %.1f)' % (gap, channel) if ok
                       else 'west %d, east %d, wrong orientation %s, channel %.2f um' % (len(west), len(east), wrong, gap))
         if label == 'sequence':
-            lifted = [name for name, box in boxes.items() if abs(box[1] - core[1]) > 1e-6]
-            checker.check('sequence_south_edge', not lifted, 'on the south edge of the core' if not lifted else 'not on the south edge: %s' % lifted)
+            lifted = [name for name, box in boxes.items() if not -1e-6 <= box[1] - core[1] < placed.m4_pitch - 1e-6]
+            checker.check('sequence_south_edge', not lifted,
+                          'on the south edge of the core, within one M4 track' if not lifted else 'not on the south edge: %s' % lifted)
 
     halo = float(settings['macro_halo'])
     macros = [box_of(component, sizes) for component in placed.components.values()
