@@ -42,7 +42,9 @@ The whole run with ``--record`` ended in ``SIGNOFF PASS cygnus_demod: 29 passed;
 frozen, antenna, levels, faults, record``. It wrote its figures to ``runs/signoff.csv``. ``frozen``,
 ``levels`` and ``faults`` had nothing to judge, and the kit has no antenna rules. A run on the same
 layout an hour earlier, without ``--record``, had failed only ``record``, because the table did not
-exist yet. Figures from the report:
+exist yet. After the bench gained the runs that kill two more mutants (commit b6d94b0), the whole
+sign-off ran again with ``--record`` on the same layout and ended in the same verdict, with the same
+figures except the mutants and a bench time of 20.6 s. Figures from that last report:
 
 ========================================= ======================
 Figure                                    Value
@@ -58,7 +60,7 @@ Power at TT, bench workload               53.0 mW, 39.9 mW of it the SRAMs
 Static IR drop, worst rail                1.27% (8.9 mV)
 Router violations, DRC markers judged     0, 0
 Line and branch coverage                  98.8%, 97.5%
-Mutants killed, all and control           90%, 90%
+Mutants killed, all and control           93.3%, 90%
 ========================================= ======================
 
 Its notes say what it left out: the SRAMs have typical views only, so their timing and power are
