@@ -69,6 +69,11 @@ the kit's own blocks break too; LVS traced metal and vias to the cells' pins wit
 deck; 468 of 31,123 compare points of the RTL equivalence rest on 20,000 random cycles; and both
 equivalence checks hold ``scan_en`` at 0.
 
+The DRC deck runs on a sample of 63 of the die's 315 windows. We ran the ``drc`` check alone four
+more times on the same GDS with ``--seed 1`` to ``--seed 4``, each drawing another sample, and every
+draw passed with no judged marker (22,886 to 24,040 markers in the rules that are not judged). The
+draws overlap, and we did not count how many windows they cover together.
+
 Own checks
 ----------
 
