@@ -19,3 +19,6 @@ SIM_RUN = poppy sim
 CHECK_THREADS ?= 4
 CHECK_SIM_RUN = poppy sim -nospecify --threads $(CHECK_THREADS)
 CHECK_PNR_RUN = laypnr -no_splash -threads $(CHECK_THREADS) -exit
+
+# Hand-off views: the first line names the router and its version, which tools/README.rst keeps instead
+VIEWS_STAMP = sed -i -E '1s/laypnr [0-9.]+ source=[0-9a-f]+/make views, router version in tools\/README.rst/'
