@@ -68,7 +68,7 @@ eco: finish
 # DEF. `make handoff` copies the abstract and the timing views into views/, where
 # they are committed and the sign-off compares them with the ones it finds built.
 views: eco
-	$(call stage,views,$(VIEWS_INPUTS),$(VIEWS_RESULT),$(foreach task,slow fast func shift,VIEW_TASK=$(task) $(PNR_RUN) flow/views.tcl &&) cp build/eco/cygnus_demod.gds build/eco/cygnus_demod.def build/views/)
+	$(call stage,views,$(VIEWS_INPUTS),$(VIEWS_RESULT),$(foreach task,slow fast func shift,VIEW_TASK=$(task) $(PNR_RUN) flow/views.tcl &&) $(VIEWS_STAMP) build/views/cygnus_demod.lef build/views/cygnus_demod_slow.lib build/views/cygnus_demod_fast.lib && cp build/eco/cygnus_demod.gds build/eco/cygnus_demod.def build/views/)
 
 handoff: views
 	mkdir -p views

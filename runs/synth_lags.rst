@@ -6,12 +6,10 @@ design. We synthesized the whole RTL at the two ends of its accepted range and a
 cell count follows it and which value brings the placed design nearest 50,000 cells.
 
 All three runs read one copy of the RTL, taken while the units were still being edited (SHA-256 of the files of
-``design.json`` in their order: ``c9173826ed46...``), with ``constraints/func.sdc`` and ``tools/synth.tcl`` as it
-stands (high effort, 4 threads)::
-
-    HEADER_LAGS=48 gatesyn tools/synth.tcl build/synth_lags/48 constraints/func.sdc <RTL files of design.json>
-    HEADER_LAGS=64 gatesyn tools/synth.tcl build/synth_lags/64 constraints/func.sdc <RTL files of design.json>
-    HEADER_LAGS=80 gatesyn tools/synth.tcl build/synth_lags/80 constraints/func.sdc <RTL files of design.json>
+``design.json`` in their order: ``c9173826ed46...``). Each ran the synthesis script ``tools/synth.tcl`` as it
+stands, at high effort on 4 threads, with ``constraints/func.sdc`` and ``HEADER_LAGS`` set in the environment, into
+``build/synth_lags/48``, ``64`` and ``80``. The command lines and the log lines quoted below are in
+``tools/logs/synth_lags.rst``.
 
 Results
 -------
@@ -37,10 +35,9 @@ Run time                    218 s      181 s      213 s
 
 The count grows by about 290 cells a lag on average, but not evenly (220 a lag from 48 to 64, 350 from 64 to 80),
 because each build draws its cells anew. SLVT stays well under the specification's 32%. In all three the latest path
-by synthesis's estimate is a lane input into its falling-edge capture flop::
-
-    Note: [FLOW-040] 43122 cells, 9916 of them registers, area 13812.8; the clock of 941 ps is missed by 8 ps, ...
-    Note: [FLOW-046] the latest path runs from lane_q_data[0] to u_lane_capture_q.fall_data[0]$_DFF_N_/D, ...
+by synthesis's estimate is a lane input into its falling-edge capture flop, from ``lane_q_data[0]`` to
+``u_lane_capture_q.fall_data[0]``. At 64 lags the summary gave 43,122 cells, 9,916 of them registers, and a miss
+of 8 ps against 941 ps.
 
 That path depends on the capture flops sitting at their pins and on the short forwarded-clock tree, both of which
 the layout sets, so the estimate says little about it.
@@ -51,7 +48,7 @@ Settings
 At 64 lags and the same RTL we first synthesized at the default effort (``make synth``). High effort gave a smaller
 netlist that came nearer the clock, for about four times the run time. At the default effort the latest path ran
 from the symbol buffer into the derotator's phase accumulator. A gate-level check inside synthesis then warned that
-the lane FIFO's read gate would show x after power-up where the RTL has a value (FLOW-064), so choices with an x
+the lane FIFO's read gate would show x after power-up where the RTL has a value, so choices with an x
 select are now built to give what their arms agree on where such a run shows a difference. That rebuilt a few gates
 and cost nothing in cells.
 
