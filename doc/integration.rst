@@ -4,12 +4,72 @@ Cygnus-DEMOD integration notes
 Cygnus-DEMOD is one flat block with pins on all four edges. The two sample
 lanes enter on the west edge with their forwarded clocks, the symbols leave on
 the east edge, the return-link bus enters on the north edge and leaves on the
-south edge, and the register port and ``beam_switch`` sit on the south edge.
-The core clock comes from the SoC PLL, the forwarded clocks from the converter
-and the register clock from the SoC, and all of them are asynchronous to each
-other. The block routes on M1 to M7 and leaves M8 and M9 to the SoC. Ports and
-registers are described in the Cygnus-DEMOD interface description. These notes
-cover what the converter and the SoC must do around them.
+south edge, and the register port, ``beam_switch``, the resets, ``core_clk``
+and the scan ports sit on the south edge. The core clock comes from the SoC
+PLL, the forwarded clocks from the converter and the register clock from the
+SoC, and all of them are asynchronous to each other. Ports and registers are
+described in the Cygnus-DEMOD interface description. These notes cover what
+the SoC and the converter must do around them. Figures come from run full-6
+(the flow from synthesis to the hand-off views on the frozen RTL), whose
+views are the ones listed in ``views/README.rst``.
+
+Outline and pins
+----------------
+
+The block is 201.528 um wide and 144.180 um high (29,056 um2, 1.40:1), and
+it is placed unrotated or mirrored about either axis. Its standard-cell rows
+start 1.08 um inside the west edge and 1.35 um inside the south edge, and its
+abstract obstructs M1 to M7 over the whole outline. The SoC routes over the
+block on M8 and M9 only. The block needs no placement halo for its own rules,
+because its rows and taps are inset from its edges. The pins sit on the edge
+and reach 84 nm into the block, so the SoC should keep its own cells 1 um
+clear of the edges that carry pins and leave the tracks in front of each
+pin group free for its wires.
+
+.. list-table:: Pin groups (positions along the edge, from the south-west corner)
+   :header-rows: 1
+   :widths: 30 12 10 48
+
+   * - Ports
+     - Edge
+     - Layer
+     - Position
+   * - ``lane_q_data``, ``lane_q_valid``, ``fwd_clk_q``
+     - west
+     - M4
+     - y = 61 to 69 um, the clock among its data pins
+   * - ``lane_i_data``, ``lane_i_valid``, ``fwd_clk_i``
+     - west
+     - M4
+     - y = 75 to 83 um, the clock among its data pins
+   * - ``sym_data``, ``sym_valid``, ``sym_ready``
+     - east
+     - M4
+     - y = 78 to 85 um
+   * - ``return_in``
+     - north
+     - M5
+     - x = 102 to 127 um
+   * - ``return_out``
+     - south
+     - M5
+     - x = 102 to 127 um, under ``return_in``
+   * - register port, ``reg_clk``, ``reg_rst_n``
+     - south
+     - M5
+     - x = 45 to 60 um
+   * - ``beam_switch``
+     - south
+     - M5
+     - x = 55 um
+   * - ``core_clk``, ``core_rst_n``
+     - south
+     - M5
+     - x = 101 um
+   * - ``scan_clk``, ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - south
+     - M5
+     - x = 129 to 199 um
 
 Converter
 ---------
@@ -49,6 +109,41 @@ then the stream stays stopped. The converter also restarts both lanes on its
 own whenever one of its forwarded clocks has stopped. A pause of one lane is
 a restart too. Its first valid-low sample makes the armed write side fault,
 and the core flushes both lanes, so a restart always realigns I and Q.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Clock
+     - Period
+     - What the SoC provides
+   * - ``core_clk``
+     - 941 ps (1.0625 GHz)
+     - from the SoC PLL, balanced to the block's mean register arrival
+       below. The block's budgets allow 25 ps of setup and 8 ps of hold
+       uncertainty
+   * - ``fwd_clk_i``, ``fwd_clk_q``
+     - 2.0 ns (500 MHz)
+     - from the converter, both edges used, centre-aligned to the lane data
+       at the pins, unknown phase between the two lanes. The budgets allow
+       50 ps of setup and 8 ps of hold uncertainty
+   * - ``reg_clk``
+     - 8.0 ns (125 MHz)
+     - from the SoC's bus bridge, which launches and captures the register
+       port on its rising edge (200 ps and 8 ps of uncertainty)
+   * - ``scan_clk``
+     - 10.0 ns (100 MHz)
+     - from the tester, used only with ``scan_mode`` high
+
+The SoC balances its own core-clock flops to the mean arrival of
+``core_clk`` at the block's registers. In full-6 that mean was 302.2 ps at
+the slow corner (SS) and 180.9 ps at the fast corner (FF), with the latest
+register at 311.6 ps and 191.9 ps and a skew of 18.2 ps and 20.8 ps (the
+project's clock report on the ECO round). The timing views give the same
+latency, so an SoC that balances to them lands on these figures.
 
 Port timing
 -----------
@@ -108,11 +203,12 @@ Power
 -----
 
 The block's supply pins (``VDD`` and ``VSS``) are its M7 straps. They run
-vertically over the whole height of the core, each 0.544 um wide, and ``VDD``
-and ``VSS`` alternate 5.4 um apart, so each net has a strap every 10.8 um. The
-centre of the first strap lies 2.0 um from the west edge of the core. Under them the block
-has M5 and M6 straps at a 5.4 um pitch, over the SRAMs too, and M1 and M2
-rails along the rows.
+vertically from y = 1.071 um to y = 143.109 um, each 0.544 um wide, and
+``VDD`` and ``VSS`` alternate 5.4 um apart, so each net has a strap every
+10.8 um. Measured from the block's origin (its south-west corner), the 19
+``VSS`` straps are centred at x = 3.08 + 10.8 k um and the 18 ``VDD`` straps
+at x = 8.48 + 10.8 k um. Under them the block has M5 and M6 straps at a 5.4 um
+pitch, over the SRAMs too, and M1 and M2 rails along the rows.
 
 The SoC's M8 grid runs across the block and lands on the M7 straps where it
 crosses them. The static IR-drop limit is 2.5% per rail, from the M7 pins to
@@ -124,7 +220,39 @@ that drop, with the drop in its own grid down to our M7 pins, in its share of
 the chip's limit. The 2.5% is the block's share only. The SRAM power is an
 estimate, because the macros have a typical timing view only. The sign-off
 of full-6 found a static drop of 1.27% (8.9 mV) on the worst rail with the
-workload's power of 53.0 mW, of which 39.9 mW are the SRAMs' estimate.
+workload's power of 53.0 mW at the typical corner (0.70 V), of which 39.9 mW
+are the SRAMs' estimate. That is a supply current of about 76 mA at the
+bench's workload run, a sustained 500 Msym/s with ``sym_ready`` high.
+
+Resets and start-up
+-------------------
+
+Both resets are asynchronous, active low, and each acts on its own domain
+only (interface description, section Resets). At power-up the SoC holds
+``core_rst_n`` and ``reg_rst_n`` low until ``core_clk`` and ``reg_clk`` run,
+then releases them in either order. The block needs no particular order
+between them or against the forwarded clocks. Start-up then goes as follows:
+
+#. The converter holds valid low on both lanes for at least 64 samples after
+   ``core_rst_n`` rises, counted from the moment both forwarded clocks run.
+   ``valid`` stays low until software has finished step 4.
+#. Software writes ``SF_INTERVALS`` and ``THRESHOLD`` if they differ from
+   their reset values. ``LOOP_GAIN`` keeps its reset value (KP_SHIFT 0,
+   KI_SHIFT 8) unless the loop must be retuned.
+#. Software loads the next sequence bank: words 0 and 1 and the pilot words
+   of the dwell's sequence, each as eight ``STAGEn`` writes and a
+   ``SEQ_COMMIT``.
+#. Software arms the bank (``SEQ_COMMAND`` bit 0) and activates it (bit 1),
+   or lets the SoC strobe ``beam_switch``. ``STATUS.bank_valid`` then reads 1.
+#. The converter raises valid on both lanes. The header search starts, and
+   ``STATUS.locked`` rises once the header has been found, within 10 search
+   frames at 64 lags and 4 intervals and within 12 at 415 intervals.
+
+Output words follow about three pilot intervals after lock. After a core reset
+``EVENTS.core_reset`` reads 1, every register has its reset value and the
+banks are no longer valid, so software repeats steps 2 to 4 while the
+converter holds valid low. After a lane flush (``EVENTS.lane_flush``) the
+converter restarts both lanes as in step 1, and the banks stay as they were.
 
 Register port
 -------------
@@ -152,18 +280,71 @@ Scan
 ----
 
 The block has full scan with 16 chains, from ``scan_in[n]`` to
-``scan_out[n]``. In the ``shift`` mode ``scan_mode`` and ``scan_en`` are both
-1 and ``scan_clk`` runs at 100 MHz. A clock multiplexer behind each
-functional clock port (``core_clk``, ``fwd_clk_i``, ``fwd_clk_q``,
-``reg_clk``) then selects ``scan_clk``, so every flop shifts on one clock. The
-clock gates are the kit's ICG cells with their test enable on ``scan_en``,
-and they pass the clock during shift whatever their functional enable. The
-reset synchronizers are held inactive by ``scan_mode`` and are on no chain,
-so shifting never resets a flop. The scan ports have 4.0 ns each way against
-``scan_clk`` in ``shift``. The chain lengths are known once the chains have
-been stitched after placement.
+``scan_out[n]``. A clock multiplexer behind each functional clock port
+(``core_clk``, ``fwd_clk_i``, ``fwd_clk_q``, ``reg_clk``) selects ``scan_clk``
+while ``scan_mode`` is 1, so every flop shifts on one clock at 100 MHz. The
+clock gates are the kit's ICG cells with their test enable on ``scan_en``, and
+they pass the clock during shift whatever their functional enable. The reset
+synchronizers are held inactive by ``scan_mode`` and are on no chain, so
+shifting never resets a flop. The scan ports have 4.0 ns each way against
+``scan_clk`` in the ``shift`` mode.
+
+.. list-table:: Chains in full-6
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Chains
+     - Flops each
+     - Lockup latches
+     - Shift cycles
+   * - 0, 1
+     - 620
+     - 2
+     - 619 or 620
+   * - 2
+     - 620
+     - 1
+     - 619 or 620
+   * - 3 to 14
+     - 620
+     - 0
+     - 620
+   * - 15
+     - 605
+     - 0
+     - 605
+
+A chain that begins on falling-edge flops and passes to rising-edge ones
+shifts in one cycle fewer than its flop count, and the project's scan shift
+check on the routed netlist counts each chain's cycles from its flop order.
+It passed on full-6 with 605 to 620 cycles. The chains hold 9,905 scan flops in
+all, and the 12 flops of the reset synchronizers are on none. The kit's scan
+flops have an inverted output only, so a bit is inverted at every flop of a
+chain.
+
+The tester runs this sequence:
+
+#. Stop the four functional clocks low, with ``scan_clk`` low.
+#. Raise ``scan_mode``. The clock multiplexers now pass ``scan_clk``.
+#. Raise ``scan_en`` and shift with ``scan_clk``. This is the ``shift`` mode
+   that the block is timed in.
+#. For a capture, drop ``scan_en`` for one ``scan_clk`` cycle. Capture is
+   not timed by the block's sign-off (below).
+#. To return to function, stop ``scan_clk`` low, drop ``scan_en`` and then
+   ``scan_mode``, start the functional clocks, and pulse both resets, since
+   shifting leaves every register with test data.
 
 In the ``func`` mode ``scan_mode`` and ``scan_en`` are 0, ``scan_in`` is
 ignored and ``scan_out`` carries no data. The block is timed in ``func`` and
 ``shift`` only, so a capture cycle on ``scan_clk`` with ``scan_en`` low is not
 covered by its timing sign-off.
+
+What rests on estimates
+-----------------------
+
+Both SRAM macros come with a typical-corner timing view only. The block's
+constraints derate them by 10% at the slow and fast corners, so every timing
+figure of a path through an SRAM, their 39.9 mW share of the power and the
+IR-drop figure that rests on that power are estimates until views at every
+corner are available. The timing views of the block carry those estimates
+into the SoC's timing.
