@@ -204,6 +204,18 @@ check-exception-proof-bad: $(CHECK_NETLIST)
 	@sh scripts/expect_fail.sh exception_proof 'SE of .*neither a buffer nor an inverter' $(CHECK_BAD)/exception_proof_se.log \
 	  python3 scripts/exception_proof.py --netlist $(CHECK_BAD)/se_cut.v --liberty $(EXCEPTION_LIBS)
 
+# Port groups' worst setup and hold slack in each mode at SS and FF, a report for the README's table
+PORT_REPORTS = $(foreach mode,func shift,$(foreach corner,SS FF,build/checks/$(CHECK_STAGE)/port_report/$(mode)_$(corner).tsv))
+
+.PHONY: port-report
+port-report: $(PORT_REPORTS)
+	@python3 scripts/port_table.py $(PORT_REPORTS)
+
+build/checks/$(CHECK_STAGE)/port_report/%.tsv: $(CHECK_DB) scripts/port_report.tcl scripts/read_layout.tcl constraints/func.sdc constraints/shift.sdc
+	@mkdir -p $(@D)
+	@CHECK_DB=$(CHECK_DB) CHECK_MODE=$(word 1,$(subst _, ,$*)) CHECK_CORNER=$(word 2,$(subst _, ,$*)) CHECK_OUT=$@ \
+	  $(CHECK_PNR_RUN) scripts/port_report.tcl > $(@D)/$*.log 2>&1 || { echo "FAIL port report: see $(@D)/$*.log"; exit 1; }
+
 # Continuous integration
 #
 # The model's own checks, the bench with coverage and mutants, the flow through placement with its
