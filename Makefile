@@ -204,6 +204,21 @@ check-exception-proof-bad: $(CHECK_NETLIST)
 	@sh scripts/expect_fail.sh exception_proof 'SE of .*neither a buffer nor an inverter' $(CHECK_BAD)/exception_proof_se.log \
 	  python3 scripts/exception_proof.py --netlist $(CHECK_BAD)/se_cut.v --liberty $(EXCEPTION_LIBS)
 
+# Bench runs with the white-box probes bound in: loop update and smoothing delay, and the covers of
+# tb/probe_covers.json. The sign-off's bench sees the ports alone.
+BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(p.split("=", 1)[1] for p in json.load(open("design.json"))["bench"]["plusargs"]))')
+
+.PHONY: check-probes check-probes-bad
+check-probes: $(CHECK_MODELS)
+	@python3 scripts/probe_check.py --sim "$(SIM_RUN)" --models $(CHECK_MODELS) --runs $(BENCH_RUNS) --out build/checks/probes
+
+# The workload's smoothing delay against a bound just under the one measured
+check-probes-bad: $(CHECK_MODELS)
+	@mkdir -p $(CHECK_BAD)
+	@sh scripts/expect_fail.sh probes 'smoothing delay [0-9.]+ ns over 6000.0 ns' $(CHECK_BAD)/probes.log \
+	  python3 scripts/probe_check.py --sim "$(SIM_RUN)" --models $(CHECK_MODELS) --runs workload --out $(CHECK_BAD)/probes \
+	  --smoothing-bound-ns 6000
+
 # Port groups' worst setup and hold slack in each mode at SS and FF, a report for the README's table
 PORT_REPORTS = $(foreach mode,func shift,$(foreach corner,SS FF,build/checks/$(CHECK_STAGE)/port_report/$(mode)_$(corner).tsv))
 
@@ -224,7 +239,7 @@ build/checks/$(CHECK_STAGE)/port_report/%.tsv: $(CHECK_DB) scripts/port_report.t
 
 .PHONY: ci model-check vectors bench-signoff flow-log-check eq early-signoff signoff layout-picture
 
-ci: model-check bench-signoff place flow-log-check eq early-signoff check-floorplan check-floorplan-bad
+ci: model-check bench-signoff check-probes check-probes-bad place flow-log-check eq early-signoff check-floorplan check-floorplan-bad
 	$(MAKE) --no-print-directory check-exception-proof check-exception-proof-bad CHECK_STAGE=place
 
 model-check:
@@ -255,7 +270,7 @@ early-signoff: place
 # Whole sign-off from a clean checkout: every stage to GDS with its ECO, the command, and our own checks
 signoff: views
 	signoff run signoff/cygnus_demod.toml
-	$(MAKE) own-checks
+	$(MAKE) own-checks check-probes
 
 # The README's picture, from the finished layout's picture
 layout-picture: finish
