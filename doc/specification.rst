@@ -289,7 +289,12 @@ steps after it enters. Samples reach the core in pairs, one pair per 2 ns, so
 12 steps take at most 13 ns plus one cycle of read jitter, which is 15 core
 cycles, inside the 16-cycle bound of the architecture. An RTL assertion checks
 the step count of every strobe, and a second one the cycle count while the
-lanes run.
+lanes run and the samples arrive at their rate, which leaves at most one idle
+cycle between sample steps. A forwarded clock that stops without a fault (for
+example both clocks for less than 64 cycles) holds the pipeline, and the
+samples already inside it wait for the next ones. The loop then follows the
+sample sequence as always, but the update comes later in cycles, so a window
+with a step after more than two idle cycles is left out of the cycle count.
 
 Header detector
 ---------------

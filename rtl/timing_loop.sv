@@ -170,24 +170,39 @@ module timing_loop (
   // completes it, so that W(n + 12) is the first step to include it. The second
   // counts core cycles while both lanes run: a sample first takes part in the
   // error of a strobe decided at its own step or earlier, so the update must be
-  // usable within 16 cycles of step n.
+  // usable within 16 cycles of step n. That bound needs samples at the lanes'
+  // rate, which leaves at most one idle cycle between steps. A stopped
+  // forwarded clock holds the pipeline for as long as it stops, so a window
+  // with a step after more than two idle cycles is not counted.
+  localparam logic [7:0] MAX_IDLE = 8'd2;
+
   logic        filter_load;
   logic [10:0] strobe_steps;
   logic [7:0]  cycle_count;
   logic [7:0]  step_cycle [11];
   logic [7:0]  update_cycles;
+  logic [7:0]  idle_cycles;
+  logic [9:0]  step_late;
+  logic        window_late;
 
   assign filter_load = smp_valid & integ_valid;
   assign update_cycles = cycle_count - step_cycle[10] + 8'd1;
+  assign window_late = (|step_late) | (idle_cycles > MAX_IDLE);
 
   always_ff @(posedge clk) begin
     if (clear) begin
       cycle_count <= '0;
       strobe_steps <= '0;
+      idle_cycles <= '0;
+      step_late <= '0;
     end else begin
       cycle_count <= cycle_count + 8'd1;
       if (smp_valid) begin
         strobe_steps <= {strobe_steps[9:0], strobe_now};
+        idle_cycles <= '0;
+        step_late <= {step_late[8:0], idle_cycles > MAX_IDLE};
+      end else if (idle_cycles != 8'hff) begin
+        idle_cycles <= idle_cycles + 8'd1;
       end
     end
   end
@@ -204,7 +219,7 @@ module timing_loop (
   assert property (@(posedge clk) disable iff (clear) smp_valid |-> (filter_load == strobe_steps[10]))
     else $error("timing_loop: error did not reach the NCO at sample step n + 12");
 
-  assert property (@(posedge clk) disable iff (clear) (filter_load && lanes_running) |-> (update_cycles <= 8'd16))
+  assert property (@(posedge clk) disable iff (clear) (filter_load && lanes_running && !window_late) |-> (update_cycles <= 8'd16))
     else $error("timing_loop: NCO update %0d cycles after its earliest sample", update_cycles);
 
 endmodule
