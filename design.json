@@ -85,7 +85,7 @@
    "+test=reg_reset",
    "+test=lane_restart",
    "+test=record_limit",
-   "+test=scan_clock"
+   "+test=clock_stop"
   ],
   "timescale": "1ns/1ps"
  },

@@ -8,7 +8,8 @@ import sys
 import numpy as np
 
 import make_cases
-from demod import DWELL_END, FIELD, FIRST, INTERVAL, PILOT, FrontEnd
+from demod import DWELL_END, FIELD, FIRST, INTERVAL, PILOT, FrontEnd, clock_stop_outcome
+from stimulus import RELEASE_END
 
 CASES = pathlib.Path(__file__).resolve().parents[1] / "cases"
 SETTLED = 300
@@ -21,6 +22,10 @@ READ_OUT = 500
 TIMING_EVM_DB = -18.0
 OUTPUT_EVM_DB = -15.0
 WORDS_PER_INTERVAL = INTERVAL // 3
+LOWER_LIMIT = -(1 << 21)
+CLAMP_UPDATES = 1000
+QUEUE_SAFE_V = 1 << 19
+OUTCOMES = ("no fault while stopped", "overflow of the running lane", "dead lane")
 
 failures = []
 
@@ -31,11 +36,12 @@ def check(condition, message):
         failures.append(message)
 
 
-def timing_evm(samples, sent, loop_gain):
+def timing_evm(samples, sent, loop_gain, offset=0):
     """Worst EVM over 100-symbol blocks after the loop has had SETTLED symbols,
-    each block with its own gain and phase, in dB."""
+    each block with its own gain and phase, in dB. Sent symbol t is expected
+    near stream symbol t + offset."""
     front = FrontEnd(loop_gain & 0x1F, loop_gain >> 8).run(*samples)
-    received = np.array(front["i"]) + 1j * np.array(front["q"])
+    received = np.array(front["i"][offset:]) + 1j * np.array(front["q"][offset:])
     worst = None
     for shift in range(-2, 3):
         blocks = []
@@ -176,6 +182,53 @@ def record_fill(run):
     return figures
 
 
+def clock_stops(name, run):
+    """Each clock stop names the outcome that the model gives for it, after a whole word."""
+    for kind, sample, segment, argument in run.events:
+        if kind != make_cases.CLOCK_STOP:
+            continue
+        cycles = argument & 0xFF
+        lanes = (argument >> 8) & 3
+        outcome = argument >> 12
+        check(outcome == clock_stop_outcome(lanes, cycles) and (sample + 1) % 2 == 0,
+              f"{name}: segment {segment} ends after sample {sample} with clocks {lanes} stopped for {cycles} "
+              f"cycles: {OUTCOMES[outcome]}")
+
+
+def loop_limit(name, run):
+    """The loop reaches its lower limit, stays there, never goes near the
+    upper one, and settles on the QPSK that follows, which locks."""
+    segment, drive, offset, header = run.clamp
+    samples = run.segments[segment]
+    front = FrontEnd(run.loop_gain & 0x1F, run.loop_gain >> 8).run(*samples)
+    longest = 0
+    current = 0
+    first = None
+    last = None
+    for index, (acc, v) in enumerate(zip(front["acc"], front["v"])):
+        current = current + 1 if acc == LOWER_LIMIT and v == LOWER_LIMIT else 0
+        if current == 1 and first is None:
+            first = index
+        if current > 0:
+            last = index
+        longest = max(longest, current)
+    label = f"{name} segment {segment}"
+    check(longest >= CLAMP_UPDATES,
+          f"{label}: integrator and v at -2^21 for {longest} strobes in a row, from strobe {first} "
+          f"(sample {front['step'][first] if first is not None else None})")
+    check(max(front["v"]) <= QUEUE_SAFE_V, f"{label}: v at most {max(front['v'])}, so W never exceeds 17/32")
+    check(run.symbols[segment] == list(zip(front["i"], front["q"])),
+          f"{label}: symbol trace of {len(run.symbols[segment])} symbols")
+    back = next((index for index, step in enumerate(front["step"]) if step >= drive), None)
+    check(back is not None and abs(front["acc"][back]) <= RELEASE_END,
+          f"{label}: integrator at {front['acc'][back] if back is not None else None} when the QPSK starts at "
+          f"sample {drive}")
+    figure = timing_evm(samples, run.transmitted[segment], run.loop_gain, offset)
+    check(figure < TIMING_EVM_DB, f"{label}: QPSK symbols after {SETTLED}: worst {figure:.1f} dB")
+    check(last is not None and header > last,
+          f"{label}: lock at stream symbol {header}, after the last strobe at the limit ({last})")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--lags", type=int, default=64)
@@ -204,6 +257,12 @@ def main():
 
         # timing loop
         for index, (samples, sent) in enumerate(zip(run.segments, run.transmitted)):
+            if run.clamp is not None and index == run.clamp[0]:
+                loop_limit(name, run)
+                continue
+            if len(samples[0]) < 2 * (SETTLED + 100):
+                print(f"skip  {name}: segment {index} holds {len(samples[0])} samples, too few to measure the loop")
+                continue
             figure = timing_evm(samples, sent, run.loop_gain)
             check(figure < TIMING_EVM_DB, f"{name}: segment {index} symbols after {SETTLED}: worst {figure:.1f} dB")
 
@@ -212,10 +271,13 @@ def main():
 
         # detector margins
         passes = [entry for log in run.logs for entry in log if entry[0] in ("lock", "miss")]
-        locked = min(entry[3] for entry in passes if entry[0] == "lock")
+        locked = min((entry[3] for entry in passes if entry[0] == "lock"), default=None)
         missed = max(entry[3] for entry in passes if entry[0] == "miss")
-        check(missed < make_cases.THRESHOLD <= locked,
+        check(missed < make_cases.THRESHOLD and (locked is None) == (not run.headers)
+              and (locked is None or make_cases.THRESHOLD <= locked),
               f"{name}: pass peaks {missed} without a header, {locked} at a header, threshold {make_cases.THRESHOLD}")
+
+        clock_stops(name, run)
 
         check(run.loop_gain == make_cases.LOOP_GAIN, f"{name}: LOOP_GAIN {run.loop_gain:#06x}, its reset value")
 
