@@ -207,10 +207,11 @@ check-exception-proof-bad: $(CHECK_NETLIST)
 # Bench runs with the white-box probes bound in: loop update and smoothing delay, and the covers of
 # tb/probe_covers.json. The sign-off's bench sees the ports alone.
 BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(p.split("=", 1)[1] for p in json.load(open("design.json"))["bench"]["plusargs"]))')
+MEET_RUNS = meet_switch meet_events meet_drop meet_pending
 
 .PHONY: check-probes check-probes-bad
 check-probes: $(CHECK_MODELS)
-	@python3 scripts/probe_check.py --sim "$(SIM_RUN)" --models $(CHECK_MODELS) --runs $(BENCH_RUNS) --out build/checks/probes
+	@python3 scripts/probe_check.py --sim "$(SIM_RUN)" --models $(CHECK_MODELS) --runs $(BENCH_RUNS) $(MEET_RUNS) --out build/checks/probes
 
 # The workload's smoothing delay against a bound just under the one measured
 check-probes-bad: $(CHECK_MODELS)

@@ -62,7 +62,7 @@ def main():
     loop_worst = 0
     for run in args.runs:
         log = os.path.join(args.out, '%s.log' % run)
-        command = shlex.split(args.sim) + ['--top', design['bench']['top'], '-Itb'] + sources + \
+        command = shlex.split(args.sim) + ['--top', design['bench']['top'], '-Itb', '-DBENCH_PROBES'] + sources + \
             ['+test=%s' % run, '+period_ns=%s' % design['clocks'][0]['period_ns']]
         status = check_common.run_tool(command, log, args.timeout)
         if status is None:
