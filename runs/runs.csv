@@ -16,3 +16,5 @@ full-4,2026-12-20,eco,0.0,0.0,1.1,0,0,15843,full-3 with HB4xp67 at the scan inpu
 full-5,2026-12-20,eco,0.0,0.0,4.4,0,0,15911,full-4 placement; scan_mode net repaired and delay cells at the first flops; worst flop path +30.0; the ECO round found no miss; sign-off: functional slack and electrical pass; shift-mode hold on 109 D pins fails
 full-6,2026-12-20,eco,0.0,0.0,4.0,0,0,15924,frozen RTL from an empty build folder to the hand-off views; worst flop path +32.9; the ECO round found no miss; whole sign-off passed in both modes at every corner
 outline-1,2026-12-21,eco,0.0,0.0,4.8,0,0,15924,whole sign-off with --record on full-6 under the locked outline goal (die 29056.3 of 29100 um2); SIGNOFF PASS from an unedited checkout
+bench-clock-stop,2026-12-21,bench,,,,,,,clock_stop run: ten stops of 10 to 64 cycles and the loop at its lower clamp for 1021 strobes; a first version failed the loop's cycle assertion at 74 cycles after a stop; assertion window fixed; netlist unchanged
+bench-meet,2026-12-21,bench,,,,,,,four runs of requests that meet in one core cycle in the probe check; every same-cycle case hit and every outcome met on the frozen RTL
