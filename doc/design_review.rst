@@ -236,8 +236,9 @@ marked so.
        read jitter. v is clamped to plus or minus 2^21, so strobes are at
        most three samples apart.
      - the timing loop's two assertions (update at sample step n + 12, at
-       most 16 cycles from the earliest sample) in every bench run, and
-       ``rate_offset``
+       most 16 cycles from the earliest sample while samples flow) in every
+       bench run, ``rate_offset``, and the probe check's measured worst of
+       13 cycles over every run
    * - D4
      - A field's phase belongs to its centre (offset 17.5), but derotation
        applied it from the field's first symbol. That is a constant bias of
@@ -267,8 +268,12 @@ marked so.
        lanes after any clock stop, and the valid-low samples of the restart
        cause the flush.
      - ``lane_restart`` (one lane drops valid for two samples, each lane in
-       turn, then both together). No run stops a clock for less than 64
-       cycles
+       turn, then both together), and ``clock_stop``: each clock alone for
+       10, 30, 63 and 64 cycles and both for 63 and 64, each followed by a
+       restart. One clock overflows the other lane's FIFO from 30 cycles on,
+       both for 64 give a dead lane without an overflow, and the others fault
+       nothing until the restart. The probe check measures each length as the
+       core counts it and covers 63 cycles without and 64 with a dead lane
    * - D7
      - The promise of 300 cycles without loss set no condition on the time
        between stalls, so stalls of 300 cycles close together could fill the
@@ -329,8 +334,11 @@ marked so.
      - minor
      - The clamp of v to plus or minus 2^21 of D3 keeps W between 0.375 and
        0.625.
-     - No run drives the loop to the clamp. Every run compares the loop's
-       symbols with the model, which clamps in the same way
+     - ``clock_stop``: a lane pattern that makes every timing error negative
+       holds the integrator and v at -2^21 (W = 0.375) for 1,021 strobes, and
+       the stream then locks and its words are compared with the model's. The
+       probe check compares every interpolator symbol of that stream. No
+       symbol-rate offset reaches a clamp (``runs/bench_clock_stop.rst``)
    * - D14
      - The specification and the interface description disagreed on several
        requests that meet on one register, bank or resource.
@@ -339,6 +347,12 @@ marked so.
        what the RTL does where the specification is silent.
      - ``beam_switch`` (strobes with the next bank unarmed and during a
        load, activate while locked) and ``reg_reset``. The cases within one
-       core cycle (an edge against a command, arm with activate in one
-       write, an event against its clear, a drop against a ``DROP_COUNT``
-       clear) have no run
+       core cycle run in the probe check: ``meet_switch`` (an edge against an
+       arm, a commit, an activate, commands held by a pending switch, a
+       ``STAGEn`` write and a ``STATUS`` read), ``meet_events`` (``EVENTS``
+       clears and reads against their events, a ``STATUS`` read against
+       ``lanes_running``), ``meet_drop`` (``DROP_COUNT`` and
+       ``words_dropped`` clears against drops) and ``meet_pending`` (a
+       commit held with a dwell open). Each sweeps -3 to +3 cycles and fails
+       when no trial met in one cycle. An arm and an activate in one write
+       has no same-cycle run (``runs/bench_meet.rst``)
