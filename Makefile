@@ -220,6 +220,23 @@ check-probes-bad: $(CHECK_MODELS)
 	  python3 scripts/probe_check.py --sim "$(SIM_RUN)" --models $(CHECK_MODELS) --runs workload --out $(CHECK_BAD)/probes \
 	  --smoothing-bound-ns 6000
 
+# Formal checks with SymbiYosys (formal/README.rst): the interpolator's symbol queue under the NCO step's
+# bound, and the miters of the surviving mutants. Each task passes or fails as its .sby expects, and a
+# time-out or an undecided proof makes sby exit non-zero. FORMAL_CI is the set that CI runs.
+FORMAL_RUN = sby -f
+FORMAL_CI = queue.sby:prove queue.sby:cover queue.sby:bad queue.sby:nominal nco.sby: lane_fifo_miter.sby: \
+  interpolator_miter.sby:prove sequence_store_miter.sby: symbol_buffer_miter.sby:close
+FORMAL_ALL = queue.sby:prove queue.sby:fill queue.sby:jitter queue.sby:cover queue.sby:bad queue.sby:clamp \
+  queue.sby:nominal queue.sby:above nco.sby: lane_fifo_miter.sby: interpolator_miter.sby: sequence_store_miter.sby: \
+  symbol_buffer_miter.sby:
+
+.PHONY: formal formal-all
+formal:
+	@sh scripts/formal.sh "$(FORMAL_RUN)" build/formal $(FORMAL_CI)
+
+formal-all:
+	@sh scripts/formal.sh "$(FORMAL_RUN)" build/formal $(FORMAL_ALL)
+
 # Port groups' worst setup and hold slack in each mode at SS and FF, a report for the README's table
 PORT_REPORTS = $(foreach mode,func shift,$(foreach corner,SS FF,build/checks/$(CHECK_STAGE)/port_report/$(mode)_$(corner).tsv))
 
@@ -240,7 +257,7 @@ build/checks/$(CHECK_STAGE)/port_report/%.tsv: $(CHECK_DB) scripts/port_report.t
 
 .PHONY: ci model-check vectors bench-signoff flow-log-check eq early-signoff signoff layout-picture
 
-ci: model-check bench-signoff check-probes check-probes-bad place flow-log-check eq early-signoff check-floorplan check-floorplan-bad
+ci: model-check bench-signoff check-probes check-probes-bad formal place flow-log-check eq early-signoff check-floorplan check-floorplan-bad
 	$(MAKE) --no-print-directory check-exception-proof check-exception-proof-bad CHECK_STAGE=place
 
 model-check:

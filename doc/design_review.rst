@@ -338,7 +338,11 @@ marked so.
        holds the integrator and v at -2^21 (W = 0.375) for 1,021 strobes, and
        the stream then locks and its words are compared with the model's. The
        probe check compares every interpolator symbol of that stream. No
-       symbol-rate offset reaches a clamp (``runs/bench_clock_stop.rst``)
+       symbol-rate offset reaches a clamp (``runs/bench_clock_stop.rst``).
+       The upper clamp is covered formally: the interpolator's overflow
+       assertion is proved for all time while W stays at or below 17/32,
+       and at W = 0.625 the queue overflows 38 to 43 cycles after the first
+       sample (``formal/queue.sby``, ``formal/README.rst``)
    * - D14
      - The specification and the interface description disagreed on several
        requests that meet on one register, bank or resource.

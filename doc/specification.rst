@@ -267,7 +267,15 @@ where clamp limits a value to -2^21 to 2^21 - 1. W therefore stays between
 0.375 and 0.625, strobes are at most three samples apart, and the loop can
 never stop its own strobes. While W is above one half, two strobes can fall on
 consecutive samples (when eta(n) < 2v), so the interpolator spaces its symbol
-outputs by a small queue, which the lanes' idle cycles drain.
+outputs by a small queue, which the lanes' idle cycles drain. The queue holds
+three symbols and drains as long as W stays at or below 17/32, where strobes
+come no faster than the output takes them (a symbol rate 6.25% above half the
+sample rate). A symbol-rate offset keeps W near one half, because the timing
+error pulls it there. Only a sample stream built to hold W above 17/32, for
+example one that makes every timing error positive, overflows the queue,
+about 40 cycles after W reaches 0.625. The interpolator then drops the new
+symbol and its assertion fires. The specification gives no output for that
+case.
 
 KP_SHIFT and KI_SHIFT come from the ``LOOP_GAIN`` register (reset values 0 and
 8, which settle the loop in about 200 symbols). A positive error means that the
