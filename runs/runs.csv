@@ -18,3 +18,5 @@ full-6,2026-12-20,eco,0.0,0.0,4.0,0,0,15924,frozen RTL from an empty build folde
 outline-1,2026-12-21,eco,0.0,0.0,4.8,0,0,15924,whole sign-off with --record on full-6 under the locked outline goal (die 29056.3 of 29100 um2); SIGNOFF PASS from an unedited checkout
 bench-clock-stop,2026-12-21,bench,,,,,,,clock_stop run: ten stops of 10 to 64 cycles and the loop at its lower clamp for 1021 strobes; a first version failed the loop's cycle assertion at 74 cycles after a stop; assertion window fixed; netlist unchanged
 bench-meet,2026-12-21,bench,,,,,,,four runs of requests that meet in one core cycle in the probe check; every same-cycle case hit and every outcome met on the frozen RTL
+mutants-2,2026-12-21,bench,,,,,,,sign-off function checks after the clock_stop run: same 52 mutants and the same four survivors (93.3% all, 90% control); miters prove 19 and 98 equivalent and 5 under the queue bound; 102 stays an argument
+formal-1,2026-12-21,formal,,,,,,,interpolator symbol queue proved for all time while W <= 17/32 (PDR 136 s); overflow 38 to 43 cycles after the first sample at W = 0.625
