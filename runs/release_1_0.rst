@@ -45,7 +45,7 @@ The two runs above were made at commit 94899d0. The commits after it add the for
 records of the mutants and of this release, and document changes, and they change no RTL, bench,
 vector, constraint or flow script. We pulled the clone forward to commit 39cf76d and ran ``--release``
 once more on the same build, and it ended the same way (``SIGNOFF PASS cygnus_demod: 30 passed; not
-applicable: frozen, antenna, levels, faults``, bench 23.9 s of simulation, mutants 93.3% and 90%).
+applicable: frozen, antenna, levels, faults``, bench 21.5 s of simulation, mutants 93.3% and 90%).
 Commit 39cf76d is release 1.0 and carries the tag ``v1.0``.
 
 Figures against the README
