@@ -317,7 +317,7 @@ the 270 symbols y(q) to y(q + 269) it accumulates
 - Y = sum over i of (1 - 2 h_i) v(q + i)
 
 with h the SOSF bits, u and v as above (11 bits each), X and Y 20 bits signed.
-The metric is M = |X| + |Y|, 21 bits unsigned.
+The metric is M = abs(X) + abs(Y), 21 bits unsigned.
 
 Search schedule
 ~~~~~~~~~~~~~~~

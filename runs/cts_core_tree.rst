@@ -44,15 +44,15 @@ the limit. Every one of the 103 clock gates is a level of the tree, and synthesi
 repeated the tree on the same placement with the gates swapped to the LVT cell of the same size and a
 BUFx16f at each SRAM instead of a BUFx8.
 
-============================== ========== ========= ========== ==========
-Core clock, slow corner        cts-1      cts-2     make-1     cts-3
-============================== ========== ========= ========== ==========
+============================== ========== ========== ========== ==========
+Core clock, slow corner        cts-1      cts-2      make-1     cts-3
+============================== ========== ========== ========== ==========
 Latency at registers (ps)      317 to 405 282 to 329 317 to 350 277 to 303
-Skew (ps)                      not taken  47        33         27
-SRAMs against the mean (ps)    not taken  +7 to +38 +19 to +26 -4 to +9
-Port registers (ps)            not taken  -9 to +20 -3 to +5   -14 to +13
-Lane capture latency (ps)      189 to 255 77 to 83  79 to 80   not taken
-============================== ========== ========= ========== ==========
+Skew (ps)                      not taken  47         33         27
+SRAMs against the mean (ps)    not taken  +7 to +38  +19 to +26 -4 to +9
+Port registers (ps)            not taken  -9 to +20  -3 to +5   -14 to +13
+Lane capture latency (ps)      189 to 255 77 to 83   79 to 80   not taken
+============================== ========== ========== ========== ==========
 
 The cts-1 figures come from ``report_clock_latency``, which gives the early and the late extremes with
 derates, so they are wider than the others. The port registers are the 581 registers on ``sym_*``,

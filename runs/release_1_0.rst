@@ -64,7 +64,7 @@ Die area, utilization            29,056.3 um2, 56.2%         29,056.3 um2, 56.2%
 Power, IR drop                   53.0 mW, 1.27%              53.0 mW, 1.27%
 Lines, branches                  98.9%, 97.7%                98.9%, 97.7%
 Mutants, all and control         93.3%, 90%                  93.3%, 90%
-Bench simulation                 21.6 s                     23.9 s
+Bench simulation                 21.6 s                      23.9 s
 ================================ =========================== ===========================
 
 What the runs did not cover
