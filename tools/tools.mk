@@ -4,7 +4,8 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 
 # Synthesis: writes build/synth/cygnus_demod.v, its reports and the stages folder for equivalence
 SYNTH_INPUTS = design.json $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk
-SYNTH_RUN = gatesyn tools/synth.tcl build/synth constraints/func.sdc $(RTL_FILES)
+SYNTH_COMMAND = gatesyn tools/synth.tcl
+SYNTH_RUN = $(SYNTH_COMMAND) build/synth constraints/func.sdc $(RTL_FILES)
 
 # Place and route: one Tcl script of OpenROAD commands on 8 threads
 PNR_RUN = laypnr -no_splash -threads 8 -exit
