@@ -14,6 +14,8 @@ export FLOW_HOME
 
 all: place
 
+include eco/loop_range/eco.mk
+
 ifndef PNR_RUN
 $(error tools/tools.mk must set PNR_RUN, the router's command line for one Tcl script)
 endif
