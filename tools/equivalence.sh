@@ -1,12 +1,13 @@
 #!/bin/bash
 # Proves a netlist equal to the RTL of design.json: tools/equivalence.sh OUT_DIR STAGES NETLIST
-# HEADER_LAGS in the environment overrides the RTL's value, as in synthesis.
+# HEADER_LAGS in the environment overrides the RTL's value, as in synthesis, and DESIGN_JSON names
+# another design file (release 1.1's patched RTL).
 set -euo pipefail
 
 out=$1
 stages=$2
 netlist=$3
-rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+rtl=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "${DESIGN_JSON:-design.json}")
 parameters=()
 if [ -n "${HEADER_LAGS:-}" ]; then
   parameters=(-G "HEADER_LAGS=$HEADER_LAGS")

@@ -23,3 +23,6 @@ CHECK_PNR_RUN = laypnr -no_splash -threads $(CHECK_THREADS) -exit
 
 # Hand-off views: the first line names the router and its version, which tools/README.rst keeps instead
 VIEWS_STAMP = sed -i -E '1s/laypnr [0-9.]+ source=[0-9a-f]+/make views, router version in tools\/README.rst/'
+
+# Equivalence of release 1.1's layout netlist with the patched RTL
+LOOP_RANGE_EQ_RUN = DESIGN_JSON=eco/loop_range/design.json tools/equivalence.sh build/loop_range_eq build/loop_range_synth/stages
