@@ -477,30 +477,41 @@ Requests that meet
 
 A sequence command reaches the sequence store in the core cycle after the
 register port presents it, and that is the cycle meant below for commands.
+The last column names the run that checks each outcome. The ``meet_`` runs
+belong to the probe check. They sweep the request from three cycles before the
+other event to three cycles after it and read the core's strobes to find the
+cycle of each.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 30 46 24
 
    * - Case
      - Outcome
+     - Run
    * - ``STAGEn`` write against ``SEQ_COMMIT``
      - never in one cycle, because the port carries one access at a time.
        The commit writes the staging register as the last acknowledged
        ``STAGEn`` writes left it, and a ``STAGEn`` write issued after the
        commit's ``reg_ack`` cannot change the committed word
+     - ``meet_switch``, commit trials
    * - ``SEQ_COMMIT`` or ``SEQ_COMMAND`` while ``switch_pending`` is high
      - held without ``reg_ack`` until the banks have swapped, then performed
        on the new next bank. No other access passes meanwhile. For example, a
        held activate finds the new next bank unarmed and is ignored with
        ``switch_ignored``
+     - ``meet_switch`` (no dwell open), ``meet_pending`` (a commit with a
+       dwell open)
    * - ``STAGEn`` write while ``switch_pending`` is high
      - performed at once, since the staging register is not a bank
+     - ``meet_switch``
    * - ``SEQ_COMMAND`` with both bits set
      - the arm acts first and the activate after it, so the activate finds
        the bank armed. While the detector is not locked the banks swap.
        While it is locked the bank stays armed and the activate is ignored
        with ``switch_ignored``
+     - ``meet_switch`` (not locked, against an edge), ``meet_drop``
+       (locked)
    * - ``SEQ_COMMAND`` arm, ``SEQ_COMMIT`` or activate in the same core
        cycle as a ``beam_switch`` edge
      - the edge is judged first, against the state before the command. The
@@ -511,28 +522,37 @@ register port presents it, and that is the cycle meant below for commands.
        against an edge that finds the bank armed writes the new next bank
        after the swap. An activate alone finds the next bank unarmed either
        way and is ignored with ``switch_ignored``
+     - ``meet_switch``
    * - any other register write in the same core cycle as a ``beam_switch``
        edge
      - order free. The write touches no state that the switch reads or
        changes, except the ``EVENTS`` case below
+     - ``meet_switch``, writes to nine addresses
    * - ``EVENTS`` clear of a bit in the same cycle as the event that sets it,
        or a ``DROP_COUNT`` clear in the same cycle as a drop
      - the event stays set, and ``DROP_COUNT`` reads 1 after the clear
+     - ``meet_events`` (``lane_flush``, ``switch_ignored``), ``meet_drop``
+       (``words_dropped``, ``DROP_COUNT``)
    * - ``STATUS`` or ``EVENTS`` read in the same cycle as a change
      - the read returns the value before the change, and the next read
        shows it
+     - ``meet_switch``, ``meet_events``
    * - symbol buffer write and read of the same SRAM bank in one cycle
      - the write goes first and the read a cycle later, which the reader's
        two-word prefetch hides. Only the timing of the output can move, inside
        the latency bound, and the writer never overwrites a word that has not
        been read
+     - every bench run (output word by word against the model), and the
+       workload's smoothing delay
    * - ``SEQ_COMMIT`` write and a sequence read
      - never on one bank. The register port writes only the next bank, the
        header detector and the pilot estimator read only the current one, and
        a commit waits out a pending swap
+     - ``meet_switch``, ``meet_pending``, and an RTL assertion
    * - header detector and pilot estimator reads of the current bank
      - one read a cycle, the header detector first. The pilot estimator's
        read follows in a later cycle, which is invisible at the ports
+     - an RTL assertion of one grant a cycle, in every bench run
 
 Resets
 ------

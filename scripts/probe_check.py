@@ -43,6 +43,7 @@ def main():
     parser.add_argument('--models', default='build/checks/models/asap7_cells.v', help="the kit's cell models")
     parser.add_argument('--covers', default='tb/probe_covers.json', help='covers that each run must hit')
     parser.add_argument('--out', default='build/probes')
+    parser.add_argument('--rtl-root', help="folder that replaces rtl/ in the design's file list, for a patched copy")
     parser.add_argument('--smoothing-bound-ns', type=float, default=SMOOTHING_BOUND_NS)
     parser.add_argument('--timeout', type=int, default=600)
     args = parser.parse_args()
@@ -54,7 +55,14 @@ def main():
     if not os.path.isfile(args.models):
         return check_common.verdict('probes', False, 'no cell models %s' % args.models)
     sources = [args.models] + sorted(os.path.join('tb/models', name) for name in os.listdir('tb/models') if name.endswith('.sv'))
-    sources += design['files'] + design['bench']['files'] + ['tb/probes.sv']
+    rtl = design['files']
+    if args.rtl_root:
+        rtl = [os.path.join(args.rtl_root, os.path.relpath(path, 'rtl')) for path in rtl]
+        missing = [path for path in rtl if not os.path.isfile(path)]
+        if missing:
+            return check_common.verdict('probes', False,
+                                        'RTL files missing under %s: %s' % (args.rtl_root, ' '.join(missing)))
+    sources += rtl + design['bench']['files'] + ['tb/probes.sv']
     os.makedirs(args.out, exist_ok=True)
 
     problems = []
@@ -110,6 +118,8 @@ def main():
                 figures.append('%s %s %d' % (run, cover, count))
 
     figures.insert(0, 'NCO update at most %d cycles (bound %d)' % (loop_worst, LOOP_UPDATE_CYCLES))
+    if args.rtl_root:
+        figures.insert(0, 'RTL from %s' % args.rtl_root)
     if problems:
         return check_common.verdict('probes', False, '; '.join(problems))
     return check_common.verdict('probes', True, '%d runs; %s' % (len(args.runs), ', '.join(figures)))
