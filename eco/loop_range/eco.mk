@@ -6,7 +6,7 @@
 LOOP_RANGE_PATCHES = $(wildcard eco/loop_range/rtl.patch eco/loop_range/model.patch eco/loop_range/bench.patch)
 LOOP_RANGE_SRC = build/loop_range_src
 LOOP_RANGE_SRC_INPUTS = $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.svh tb/*.json tb/models/*.sv tests/model/*.py)) \
-  $(LOOP_RANGE_PATCHES) eco/loop_range/eco.mk
+  $(LOOP_RANGE_PATCHES)
 LOOP_RANGE_SRC_RESULT = $(LOOP_RANGE_SRC)/tests/cases/workload/params.hex
 LOOP_RANGE_SRC_RUN = rm -rf $(LOOP_RANGE_SRC)/rtl $(LOOP_RANGE_SRC)/tb $(LOOP_RANGE_SRC)/tests && \
   mkdir -p $(LOOP_RANGE_SRC)/tests && \
@@ -21,10 +21,55 @@ loop-range-src:
 
 # Synthesis of the patched RTL, with the frozen design's script and constraints
 LOOP_RANGE_RTL = $(patsubst rtl/%,$(LOOP_RANGE_SRC)/rtl/%,$(RTL_FILES))
-LOOP_RANGE_SYNTH_INPUTS = build/loop_range_src/inputs.sha256 constraints/func.sdc tools/synth.tcl tools/tools.mk
+LOOP_RANGE_SYNTH_INPUTS = $(LOOP_RANGE_RTL) constraints/func.sdc tools/synth.tcl tools/tools.mk
 LOOP_RANGE_SYNTH_RESULT = build/loop_range_synth/cygnus_demod.v
 
 .PHONY: loop-range-synth
 
 loop-range-synth: loop-range-src
 	$(call stage,loop_range_synth,$(LOOP_RANGE_SYNTH_INPUTS),$(LOOP_RANGE_SYNTH_RESULT),$(SYNTH_COMMAND) build/loop_range_synth constraints/func.sdc $(LOOP_RANGE_RTL))
+
+# The ECO on release 1.0's routed database: the cones of the loop filter's registers in the old
+# layout and in both netlists, the patch worked out and proved against the new cone, then the
+# layout script and the GDS
+LOOP_RANGE_ECO = build/loop_range_eco
+LOOP_RANGE_LIBERTY = "$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_*VT_SS_nldm_2*.lib.gz"
+LOOP_RANGE_ECO_INPUTS = build/eco/inputs.sha256 $(LOOP_RANGE_SYNTH_RESULT) build/synth/cygnus_demod.v constraints/func.sdc \
+  $(STAGE_SCRIPTS) flow/finish_gds.py eco/loop_range/cone.tcl eco/loop_range/patch_cone.py eco/loop_range/eco.tcl
+LOOP_RANGE_ECO_RESULT = $(LOOP_RANGE_ECO)/cygnus_demod.gds
+LOOP_RANGE_ECO_RUN = \
+  CONE_DB=build/eco/cygnus_demod.odb CONE_OUT=$(LOOP_RANGE_ECO)/cone_layout.txt $(PNR_RUN) eco/loop_range/cone.tcl && \
+  CONE_NETLIST=build/synth/cygnus_demod.v CONE_OUT=$(LOOP_RANGE_ECO)/cone_synth.txt $(PNR_RUN) eco/loop_range/cone.tcl && \
+  CONE_NETLIST=$(LOOP_RANGE_SYNTH_RESULT) CONE_OUT=$(LOOP_RANGE_ECO)/cone_patched.txt $(PNR_RUN) eco/loop_range/cone.tcl && \
+  python3 eco/loop_range/patch_cone.py $(LOOP_RANGE_ECO)/cone_synth.txt $(LOOP_RANGE_ECO)/cone_patched.txt \
+    --liberty $(LOOP_RANGE_LIBERTY) > $(LOOP_RANGE_ECO)/synth_compare.txt && \
+  python3 eco/loop_range/patch_cone.py $(LOOP_RANGE_ECO)/cone_layout.txt $(LOOP_RANGE_ECO)/cone_patched.txt \
+    --liberty $(LOOP_RANGE_LIBERTY) --tcl $(LOOP_RANGE_ECO)/patch.tcl --miter $(LOOP_RANGE_ECO)/miter.v && \
+  $(PNR_RUN) eco/loop_range/eco.tcl && \
+  $(GDS_RUN) $(LOOP_RANGE_ECO)/cygnus_demod.def $(LOOP_RANGE_ECO)/cygnus_demod.gds
+
+.PHONY: loop-range-eco
+
+loop-range-eco: eco loop-range-synth
+	$(call stage,loop_range_eco,$(LOOP_RANGE_ECO_INPUTS),$(LOOP_RANGE_ECO_RESULT),$(LOOP_RANGE_ECO_RUN))
+
+# Hand-off views of release 1.1
+#
+# The frozen views script reads $BUILD_DIR/eco and writes $BUILD_DIR/views, so the ECO's database is
+# linked in as eco/ of build/loop_range_views.
+LOOP_RANGE_VIEWS = build/loop_range_views
+LOOP_RANGE_VIEWS_INPUTS = build/loop_range_eco/inputs.sha256 constraints/func.sdc constraints/shift.sdc flow/settings.tcl flow/views.tcl
+LOOP_RANGE_VIEWS_RESULT = $(LOOP_RANGE_VIEWS)/views/cygnus_demod_shift.sdc
+LOOP_RANGE_VIEWS_RUN = rm -rf $(LOOP_RANGE_VIEWS)/views && ln -sfn ../loop_range_eco $(LOOP_RANGE_VIEWS)/eco && \
+  $(foreach task,slow fast func shift,BUILD_DIR=$(LOOP_RANGE_VIEWS) VIEW_TASK=$(task) $(PNR_RUN) flow/views.tcl &&) \
+  $(VIEWS_STAMP) $(addprefix $(LOOP_RANGE_VIEWS)/views/cygnus_demod,.lef _slow.lib _fast.lib) && \
+  cp build/loop_range_eco/cygnus_demod.gds build/loop_range_eco/cygnus_demod.def $(LOOP_RANGE_VIEWS)/views/
+
+.PHONY: loop-range-views loop-range-handoff
+
+loop-range-views: loop-range-eco
+	$(call stage,loop_range_views,$(LOOP_RANGE_VIEWS_INPUTS),$(LOOP_RANGE_VIEWS_RESULT),$(LOOP_RANGE_VIEWS_RUN))
+
+loop-range-handoff: loop-range-views
+	mkdir -p views/loop_range
+	cp $(addprefix $(LOOP_RANGE_VIEWS)/views/cygnus_demod,.lef _slow.lib _fast.lib) views/loop_range/
