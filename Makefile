@@ -67,12 +67,13 @@ eco: finish
 
 # Hand-off views: the abstract, the netlist, the parasitics, the constraints of each mode and a
 # timing view at each corner, each corner in a session of its own, beside the ECO round's GDS and
-# DEF. `make handoff` copies the abstract and the timing views into views/, where
-# they are committed and the sign-off compares them with the ones it finds built.
-views: eco
+# DEF. Release 1.1's set is built too (loop-range-views). `make handoff` copies the abstract and the
+# timing views of both releases into views/, where they are committed and the sign-off compares
+# them with the ones it finds built.
+views: eco loop-range-views
 	$(call stage,views,$(VIEWS_INPUTS),$(VIEWS_RESULT),$(foreach task,slow fast func shift,VIEW_TASK=$(task) $(PNR_RUN) flow/views.tcl &&) $(VIEWS_STAMP) build/views/cygnus_demod.lef build/views/cygnus_demod_slow.lib build/views/cygnus_demod_fast.lib && cp build/eco/cygnus_demod.gds build/eco/cygnus_demod.def build/views/)
 
-handoff: views
+handoff: views loop-range-handoff
 	mkdir -p views
 	cp build/views/cygnus_demod.lef build/views/cygnus_demod_slow.lib build/views/cygnus_demod_fast.lib views/
 
@@ -98,6 +99,7 @@ CHECK_DB ?= build/$(CHECK_STAGE)/cygnus_demod.odb
 CHECK_DEF ?= build/$(CHECK_STAGE)/cygnus_demod.def
 CHECK_NETLIST ?= build/checks/$(CHECK_STAGE)/cygnus_demod.v
 CHECK_MODELS = build/checks/models/asap7_cells.v
+CHECK_RTL_ROOT ?= .
 CHECK_BAD = build/checks/bad
 OWN_CHECKS = check-scan-shift check-reset-xcheck check-clock-report check-lane-spread check-vt-share \
   check-exception-proof
@@ -139,8 +141,8 @@ check-scan-shift-bad: $(CHECK_NETLIST) $(CHECK_MODELS)
 
 # Four-state reset simulation of the RTL and the netlist
 check-reset-xcheck: $(CHECK_NETLIST) $(CHECK_MODELS)
-	@python3 scripts/reset_xcheck.py --netlist $(CHECK_NETLIST) --models $(CHECK_MODELS) --sim "$(CHECK_SIM_RUN)" \
-	  --out build/checks/$(CHECK_STAGE)/reset_xcheck
+	@python3 scripts/reset_xcheck.py --root $(CHECK_RTL_ROOT) --netlist $(CHECK_NETLIST) --models $(CHECK_MODELS) \
+	  --sim "$(CHECK_SIM_RUN)" --out build/checks/$(CHECK_STAGE)/reset_xcheck
 
 check-reset-xcheck-bad: $(CHECK_MODELS)
 	@mkdir -p $(CHECK_BAD)
@@ -253,13 +255,17 @@ build/checks/$(CHECK_STAGE)/port_report/%.tsv: $(CHECK_DB) scripts/port_report.t
 
 # Continuous integration
 #
-# The model's own checks, the bench with coverage and mutants, the flow through placement with its
-# checks, equivalence of the placed netlist with the RTL, early sign-off on the placed DEF, the
-# floorplan check and the proof of the exceptions inside one clock on the placed netlist. A warning that a constraint names nothing fails the flow here.
+# The model's own checks, the bench with coverage (and mutants on release 1.1's patched RTL), the
+# probe and formal checks of both releases, the flow through placement with its checks, equivalence
+# of the placed netlist with the RTL, early sign-off on the placed DEF, the floorplan check and the
+# proof of the exceptions inside one clock on the placed netlist. A warning that a constraint names
+# nothing fails the flow here. Release 1.0's mutants run in make signoff, since both releases'
+# mutants do not fit CI's time.
 
 .PHONY: ci model-check vectors bench-signoff flow-log-check eq early-signoff signoff layout-picture
 
-ci: model-check bench-signoff check-probes check-probes-bad formal place flow-log-check eq early-signoff check-floorplan check-floorplan-bad
+ci: model-check loop-range-model-check bench-signoff loop-range-bench-signoff check-probes check-probes-bad \
+  loop-range-probes formal place flow-log-check eq early-signoff check-floorplan check-floorplan-bad
 	$(MAKE) --no-print-directory check-exception-proof check-exception-proof-bad CHECK_STAGE=place
 
 model-check:
@@ -274,7 +280,7 @@ vectors:
 	python3 tests/model/make_cases.py
 
 bench-signoff:
-	signoff run signoff/cygnus_demod.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci
+	signoff run signoff/cygnus_demod.toml --only lock,design,bench,coverage --out build/signoff_ci
 
 flow-log-check: place
 	@if grep -h -E 'STA-0366|not found' build/floorplan/floorplan.log build/place/place.log; then \
@@ -287,10 +293,13 @@ eq: place
 early-signoff: place
 	signoff run signoff/cygnus_demod.toml --early build/place/cygnus_demod.def --out build/signoff_early
 
-# Whole sign-off from a clean checkout: every stage to GDS with its ECO, the command, and our own checks
+# Whole sign-off from a clean checkout: every stage to GDS with its ECO round, release 1.1's ECO, the
+# command on both releases, and our own checks on both
 signoff: views
 	signoff run signoff/cygnus_demod.toml
+	signoff run signoff/cygnus_demod_loop_range.toml
 	$(MAKE) own-checks check-probes
+	$(MAKE) loop-range-checks
 
 # The README's picture, from the finished layout's picture
 layout-picture: finish

@@ -41,28 +41,26 @@ def main():
     parser.add_argument('--sim', required=True, help="the simulator's command line")
     parser.add_argument('--runs', nargs='+', required=True, help='bench runs, as in +test=NAME')
     parser.add_argument('--models', default='build/checks/models/asap7_cells.v', help="the kit's cell models")
-    parser.add_argument('--covers', default='tb/probe_covers.json', help='covers that each run must hit')
+    parser.add_argument('--design', default='design.json', help="design file, whose bench folder holds the probes")
+    parser.add_argument('--covers', help='covers that each run must hit (default: probe_covers.json beside the bench)')
     parser.add_argument('--out', default='build/probes')
-    parser.add_argument('--rtl-root', help="folder that replaces rtl/ in the design's file list, for a patched copy")
     parser.add_argument('--smoothing-bound-ns', type=float, default=SMOOTHING_BOUND_NS)
     parser.add_argument('--timeout', type=int, default=600)
     args = parser.parse_args()
 
-    design = json.load(open('design.json'))
+    design = json.load(open(args.design))
+    bench_dir = os.path.dirname(design['bench']['files'][0])
+    args.covers = args.covers or os.path.join(bench_dir, 'probe_covers.json')
     covers = json.load(open(args.covers)) if os.path.isfile(args.covers) else None
     if covers is None:
         return check_common.verdict('probes', False, 'no cover list %s' % args.covers)
     if not os.path.isfile(args.models):
         return check_common.verdict('probes', False, 'no cell models %s' % args.models)
     sources = [args.models] + sorted(os.path.join('tb/models', name) for name in os.listdir('tb/models') if name.endswith('.sv'))
-    rtl = design['files']
-    if args.rtl_root:
-        rtl = [os.path.join(args.rtl_root, os.path.relpath(path, 'rtl')) for path in rtl]
-        missing = [path for path in rtl if not os.path.isfile(path)]
-        if missing:
-            return check_common.verdict('probes', False,
-                                        'RTL files missing under %s: %s' % (args.rtl_root, ' '.join(missing)))
-    sources += rtl + design['bench']['files'] + ['tb/probes.sv']
+    sources += design['files'] + design['bench']['files'] + [os.path.join(bench_dir, 'probes.sv')]
+    missing = [path for path in sources if not os.path.isfile(path)]
+    if missing:
+        return check_common.verdict('probes', False, 'missing sources: %s' % ' '.join(missing))
     os.makedirs(args.out, exist_ok=True)
 
     problems = []
@@ -70,8 +68,10 @@ def main():
     loop_worst = 0
     for run in args.runs:
         log = os.path.join(args.out, '%s.log' % run)
-        command = shlex.split(args.sim) + ['--top', design['bench']['top'], '-Itb', '-DBENCH_PROBES'] + sources + \
-            ['+test=%s' % run, '+period_ns=%s' % design['clocks'][0]['period_ns']]
+        plusargs = next((entry.split() for entry in design['bench']['plusargs'] if entry.split()[0] == '+test=' + run),
+                        ['+test=' + run])
+        command = shlex.split(args.sim) + ['--top', design['bench']['top'], '-I' + bench_dir, '-DBENCH_PROBES'] + sources + \
+            plusargs + ['+period_ns=%s' % design['clocks'][0]['period_ns']]
         status = check_common.run_tool(command, log, args.timeout)
         if status is None:
             problems.append('%s: no end after %d s' % (run, args.timeout))
@@ -118,8 +118,8 @@ def main():
                 figures.append('%s %s %d' % (run, cover, count))
 
     figures.insert(0, 'NCO update at most %d cycles (bound %d)' % (loop_worst, LOOP_UPDATE_CYCLES))
-    if args.rtl_root:
-        figures.insert(0, 'RTL from %s' % args.rtl_root)
+    if args.design != 'design.json':
+        figures.insert(0, 'design %s' % args.design)
     if problems:
         return check_common.verdict('probes', False, '; '.join(problems))
     return check_common.verdict('probes', True, '%d runs; %s' % (len(args.runs), ', '.join(figures)))

@@ -11,13 +11,25 @@ gds = "build/loop_range_eco/cygnus_demod.gds"
 
 # Release 1.0's layout, kept but for the patch
 #
-# The old gates that only fed the loop filter's registers are removed. Fill is taken out before the
-# new cells are placed and put back after routing, so its names and places change.
+# The listed gates are the 61 of the old cone that fed only the loop filter's registers, which the
+# ECO removes (build/loop_range_eco/patch_summary.txt lists them). Fill is taken out before the new
+# cells are placed and put back after routing, so fillers change around the new cells. The check
+# leaves fill out of its placement comparison: with FILLER_* listed here, it failed the entry as
+# matching no change, so fill is not listed.
 [frozen]
 start = "build/eco/cygnus_demod.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["FILLER_*"]
-reason = "fill is removed and put back around the new cells; the listed gates fed only the loop filter's registers and no longer drive anything"
+except = [
+  "_064958_", "_064960_", "_064982_", "_064983_", "_064984_", "_064991_", "_064992_", "_064993_",
+  "_064994_", "_064995_", "_064996_", "_064998_", "_065001_", "_065002_", "_065003_", "_065006_",
+  "_065007_", "_065010_", "_065011_", "_065012_", "_065013_", "_065014_", "_065015_", "_065016_",
+  "_065017_", "_065018_", "_065019_", "_065020_", "_065021_", "_065022_", "_065023_", "_065024_",
+  "_065025_", "_065027_", "_065028_", "_065029_", "_065117_", "_065118_", "_065120_", "_065121_",
+  "_065123_", "_065126_", "_065127_", "_065129_", "_065130_", "_065133_", "_065134_", "_065137_",
+  "_065138_", "_065141_", "_065142_", "_065144_", "_065145_", "_065147_", "_065148_", "_065150_",
+  "_065153_", "_065154_", "remap8032", "remap9106", "remap9107",
+]
+reason = "gates of the old loop filter cone that drive nothing once the registers take their new inputs, removed by the ECO"
 
 # Size of the patch
 #

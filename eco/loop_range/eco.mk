@@ -73,3 +73,35 @@ loop-range-views: loop-range-eco
 loop-range-handoff: loop-range-views
 	mkdir -p views/loop_range
 	cp $(addprefix $(LOOP_RANGE_VIEWS)/views/cygnus_demod,.lef _slow.lib _fast.lib) views/loop_range/
+
+# Checks of release 1.1
+#
+# Our own checks on the ECO's database (the patched RTL for the reset check), equivalence of its
+# netlist with the patched RTL, and the probe check on the patched bench.
+LOOP_RANGE_BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(p.split("=", 1)[1].split()[0] for p in json.load(open("eco/loop_range/design.json"))["bench"]["plusargs"]))')
+
+.PHONY: loop-range-checks loop-range-own-checks loop-range-eq loop-range-probes loop-range-bench-signoff
+
+loop-range-checks: loop-range-own-checks loop-range-eq loop-range-probes
+
+loop-range-own-checks: loop-range-eco
+	$(MAKE) --no-print-directory own-checks CHECK_STAGE=loop_range_eco CHECK_RTL_ROOT=$(LOOP_RANGE_SRC)
+
+loop-range-eq: loop-range-eco
+	$(MAKE) --no-print-directory build/checks/loop_range_eco/cygnus_demod.v CHECK_STAGE=loop_range_eco
+	$(LOOP_RANGE_EQ_RUN) build/checks/loop_range_eco/cygnus_demod.v
+
+loop-range-probes: loop-range-src $(CHECK_MODELS)
+	@python3 scripts/probe_check.py --design eco/loop_range/design.json --sim "$(SIM_RUN)" --models $(CHECK_MODELS) \
+	  --runs $(LOOP_RANGE_BENCH_RUNS) $(MEET_RUNS) --out build/checks/loop_range_probes
+
+# The bench, coverage and mutants on the patched RTL, as CI runs them
+loop-range-bench-signoff: loop-range-src
+	signoff run signoff/cygnus_demod_loop_range.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci_loop_range
+
+# The patched model's own checks, on the vectors made from it
+.PHONY: loop-range-model-check
+
+loop-range-model-check: loop-range-src
+	python3 $(LOOP_RANGE_SRC)/tests/model/search_coverage.py
+	python3 $(LOOP_RANGE_SRC)/tests/model/check_model.py

@@ -36,12 +36,20 @@ proc report_loop_paths {file} {
 report_loop_paths $out/loop_paths_before.rpt
 
 # Start state
+#
+# Every old cell is locked until the end, because repair moved six of the kept cone's cells in a
+# first run where they were locked only around legalization.
 set clock_tree_layers M5-M6
 set_routing_layers -signal $signal_layers -clock $clock_tree_layers
 remove_fillers
 set old_masters [dict create]
+set locked {}
 foreach inst [$block getInsts] {
   dict set old_masters [$inst getName] [[$inst getMaster] getName]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked [$inst getName]
+  }
 }
 global_route -start_incremental
 
@@ -198,20 +206,7 @@ for {set pass 0} {$pass < 4} {incr pass} {
   }
 }
 
-proc legalize_new_cells {} {
-  set locked {}
-  foreach inst [$::block getInsts] {
-    if {[dict exists $::old_masters [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-}
-legalize_new_cells
+detailed_placement
 
 # Routes of the changed nets
 #
@@ -239,7 +234,8 @@ global_route -end_incremental -congestion_report_file $out/congestion_patch.rpt
 # Synthesis saw no wires, so the new cells get the repairs that release 1.0's cone had. Every old
 # cell, and every net that no new cell touches, is kept from the repairs: otherwise hold repair
 # pads old paths that the estimate reads a few ps short of the margin, 1,279 buffers in a first run.
-# The margins are the routing stage's.
+# Setup aims 30 ps past zero, twice the routing stage's margin: with the old cells fixed, the
+# cone's paths lost 10 ps from global routes to extraction, and came out at 5.7 ps from an aim of 15.
 estimate_parasitics -global_routing
 report_loop_paths $out/loop_paths_patched.rpt
 set patch_nets [dict create]
@@ -262,7 +258,7 @@ foreach net [$block getNets] {
 }
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 15
+repair_timing -setup -setup_margin 30
 repair_timing -hold -hold_margin 5
 foreach inst [$block getInsts] {
   $inst setDoNotTouch 0
@@ -270,7 +266,7 @@ foreach inst [$block getInsts] {
 foreach net [$block getNets] {
   $net setDoNotTouch 0
 }
-legalize_new_cells
+detailed_placement
 foreach inst [$block getInsts] {
   if {![dict exists $old_masters [$inst getName]]} {
     foreach iterm [$inst getITerms] {
@@ -293,7 +289,7 @@ for {set round 0} {$round < 3} {incr round} {
     break
   }
   repair_antennas
-  legalize_new_cells
+  detailed_placement
   detailed_route -output_drc $out/drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 }
 
@@ -301,6 +297,12 @@ for {set round 0} {$round < 3} {incr round} {
 filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 global_connect
 check_placement
+foreach name $locked {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    $inst setPlacementStatus PLACED
+  }
+}
 save_stage 1_loop_range
 file copy -force $out/1_loop_range.odb $out/$design.odb
 file copy -force $out/1_loop_range.def $out/$design.def
