@@ -17,6 +17,10 @@ description and the integration notes. That review found fourteen cases
 reviewed again. Some fixes of the earlier reviews were replaced then, and
 their rows say so.
 
+Release 1.1, which narrows the timing loop's clamp as a functional ECO on
+release 1.0's layout, was reviewed in the same way before its work began. That
+review found seven cases (E1 to E7).
+
 The last column names what covers each case: a run of the top-level testbench
 (``+test=NAME``), a check of the reference model, an assertion in the RTL,
 one of the project's own scripts, or a layout run from the run records. It
@@ -360,3 +364,76 @@ marked so.
        commit held with a dwell open). Each sweeps -3 to +3 cycles and fails
        when no trial met in one cycle. An arm and an activate in one write
        has no same-cycle run (``runs/bench_meet.rst``)
+   * - E1
+     - An upper clamp at 17/32 leaves the queue no frequency margin. With the
+       loop held there and the lanes 20 ppm fast against ``core_clk``, the
+       backlog grows by 1e-5 symbols a cycle and the first symbol drops after
+       about 250,000 cycles. The bench's 941 ps core clock is 187 ppm fast and
+       would hide it.
+     - serious
+     - Clamp at -(2^19 - 2^13) to 2^19 - 2^13 - 1, which keeps W at most
+       0.53076, 920 ppm below the balance point. The integration notes state
+       500 ppm of lanes fast against ``core_clk`` as the accepted tolerance.
+     - ``upper_limit`` (release 1.1 bench): the integrator and v at 516,095
+       for 1,022 strobes with ``core_clk`` at 941.176 ps and the lanes
+       500 ppm fast, measured at the ports (``FIGURE lane_rate_ppm``), and
+       every word compared with the patched model. The queue proof on the
+       patched RTL with the lanes 500 ppm fast and no bound on W
+       (``make formal-loop-range``)
+   * - E2
+     - The ``[frozen]`` placement keep fails on fill. New cells need the
+       fillers' sites, so every moved or renamed filler would fail the
+       placement keep and the cell-count target.
+     - serious
+     - Fill is removed first and put back last, and the cell targets leave
+       fill out. The sign-off's frozen check turned out to leave fill out of
+       its placement comparison: with ``FILLER_*`` listed it failed the entry
+       as matching no change, so only the 61 removed gates are listed.
+     - the release 1.1 sign-off's frozen check (runs/loop_range_eco.rst)
+   * - E3
+     - The ECO script has no timing repair. The old cone of ``integ`` and
+       ``filter_out`` grew from 169 synthesized cells to 205 routed ones,
+       and a freshly synthesized cone has seen no wires, against 32.9 ps of
+       setup and 4.8 ps of hold margin.
+     - serious
+     - ``repair_design`` and setup and hold repair on the new cells with
+       every old cell and untouched net kept from them, before legalizing.
+       Repair buffers count in the targets.
+     - the release 1.1 sign-off at every corner in both modes, and the ECO
+       record's slack of the loop filter's paths before and after
+       (runs/loop_range_eco.rst)
+   * - E4
+     - The clamp was given as a pull-in range, but the loop follows only slow
+       ramps, and a constant +5% offset is not pulled in.
+     - serious
+     - The specification states the clamp values only and quotes the tracking
+       range that the model measures.
+     - the patched model's ``loop_figures.py``: -0.30% to +0.35% for a
+       constant offset, ramps up to 3 ppm per symbol, and a 1 ppm per symbol
+       ramp followed to +6.1% and -6.2%
+   * - E5
+     - At the reset gains one large error now saturates v. The proportional
+       term can reach 1,047,552, twice the new limit, and the bench's QPSK at
+       amplitude 820 never reaches it.
+     - minor
+     - The specification says so, and the model measures the settling again
+       at the strongest input allowed.
+     - ``loop_figures.py`` at amplitude 840 and at the largest unclipped
+       amplitude of each stream (90% settled within 200 and 140 symbols), and
+       a strong-signal acquisition (amplitude 880) in ``upper_limit``. QPSK
+       at these levels never saturates v, so the saturating case itself has
+       no run
+   * - E6
+     - The upper-limit run would fail on release 1.0 for any change of
+       clamp, since its vectors come from the patched model.
+     - minor
+     - The same stimulus on release 1.0's RTL with release 1.0's model is
+       shown to reach the overflow.
+     - ``make loop-range-replay``: the interpolator's overflow assertion
+       fires in the run's third stream on release 1.0's RTL
+   * - E7
+     - The repository has no ``v1.0`` tag, yet the README and the release
+       record named one.
+     - minor
+     - Releases are named by commit.
+     - the README and runs/release_1_0.rst, runs/release_1_1.rst

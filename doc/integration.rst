@@ -138,6 +138,18 @@ Clocks
      - 10.0 ns (100 MHz)
      - from the tester, used only with ``scan_mode`` high
 
+The forwarded clocks and ``core_clk`` come from different oscillators. The
+block accepts forwarded clocks up to 500 ppm fast against ``core_clk``, that
+is, at most 16 x 1.0005 samples in 17 core cycles. Slower forwarded clocks only
+leave the core more idle cycles. Within
+that tolerance the interpolator's symbol queue never overflows, which a formal
+proof shows for any sample values. From release 1.1 on, the timing loop holds
+the NCO step at or below 0.53076, 920 ppm under the point where the queue
+stops draining at the nominal rates. Lanes faster than the tolerance can, in
+the worst case, make the interpolator drop a symbol, which no port shows.
+Release 1.0 had no such margin: a stream built to drive the loop to its upper
+clamp overflowed the queue even at the nominal rates.
+
 The SoC balances its own core-clock flops to the mean arrival of
 ``core_clk`` at the block's registers. In full-6 that mean was 302.2 ps at
 the slow corner (SS) and 180.9 ps at the fast corner (FF), with the latest

@@ -258,29 +258,54 @@ lies between s(k - 1) and s(k):
 - e(k) = hI(k) (sI(k) - sI(k - 1)) + hQ(k) (sQ(k) - sQ(k - 1))
 
 e is 22 bits signed. s(-1) after a restart is zero. The loop filter keeps a
-24-bit signed integrator:
+22-bit signed integrator:
 
 - acc(k) = clamp(acc(k - 1) + (e(k) >>> KI_SHIFT))
 - v = clamp((e(k) >>> KP_SHIFT) + acc(k))
 
-where clamp limits a value to -2^21 to 2^21 - 1. W therefore stays between
-0.375 and 0.625, strobes are at most three samples apart, and the loop can
-never stop its own strobes. While W is above one half, two strobes can fall on
-consecutive samples (when eta(n) < 2v), so the interpolator spaces its symbol
-outputs by a small queue, which the lanes' idle cycles drain. The queue holds
-three symbols and drains as long as W stays at or below 17/32, where strobes
-come no faster than the output takes them (a symbol rate 6.25% above half the
-sample rate). A symbol-rate offset keeps W near one half, because the timing
-error pulls it there. Only a sample stream built to hold W above 17/32, for
-example one that makes every timing error positive, overflows the queue,
-about 40 cycles after W reaches 0.625. The interpolator then drops the new
-symbol and its assertion fires. The specification gives no output for that
+where clamp limits a value to -(2^19 - 2^13) to 2^19 - 2^13 - 1 (-516,096 to
+516,095). W therefore stays between 0.46924 and 0.53076, strobes are at most
+three samples apart, and the loop can never stop its own strobes. While W is
+above one half, two strobes can fall on consecutive samples (when
+eta(n) < 2v), so the interpolator spaces its symbol outputs by a small queue,
+which the lanes' idle cycles drain. The queue holds three symbols, and the
+output takes at most one symbol every two core cycles. With the lanes at their
+nominal rate, 16 samples arrive in 17 core cycles, so the queue balances at
+W = 17/32. The upper limit lies 920 ppm below that point. The lanes and
+``core_clk`` come from different oscillators, and the block accepts lanes up
+to 500 ppm fast against ``core_clk`` (see the integration notes). Within that
+tolerance the queue never overflows, whatever the samples: a formal proof
+covers the timing loop and the interpolator together, with free sample values
+and with the lanes 500 ppm fast (``formal/README.rst``).
+
+The clamp bounds W but is not the loop's pull-in range. The reference model
+measures (``loop_figures.py``), at the reset gains and the bench's signal level
+(amplitude 820), a pull-in range of -0.30% to +0.35% of 500 Msym/s for a constant symbol-rate
+offset, with W within 0.002 of its ideal value from symbol 1,000 on. The loop
+follows a ramp of up to 3 ppm per symbol, and a ramp of 1 ppm per symbol until
+the offset reaches +6.1% or -6.2%, where W meets its limits. A symbol-rate
+offset within the pull-in range keeps W near one half, because the timing
+error pulls it there.
+
+Release 1.0 (commit 39cf76d) clamped at -2^21 to 2^21 - 1, which let W reach
+0.625. A sample stream built to hold every timing error positive then
+overflowed the queue about 40 cycles after W passed 17/32, and the
+interpolator dropped a symbol. The narrower clamp of release 1.1 removes that
 case.
 
 KP_SHIFT and KI_SHIFT come from the ``LOOP_GAIN`` register (reset values 0 and
 8, which settle the loop in about 200 symbols). A positive error means that the
 symbols are sampled late, and it raises W, which brings the next strobe
-earlier.
+earlier. At the reset gains the proportional term of one large error can reach
+1,047,552, twice the limit, so one error can saturate v for a strobe. The model
+measured the settling again at the strongest input that the lanes carry
+without clipping: QPSK at amplitude 840, which no data and carrier phase can
+clip, and the largest amplitude that a given stream carries unclipped (855 to
+1,121). Over 40 streams at each level, 90% settled within 200 symbols at
+amplitude 840 and within 140 at the largest, the same as with release 1.0's
+clamp. QPSK at these levels never drove v to a limit, since its largest timing
+error was about 101,000. These figures come from the patched model's
+``loop_figures.py`` (runs/loop_range_eco.rst).
 
 Loop latency
 ~~~~~~~~~~~~

@@ -46,7 +46,7 @@ records of the mutants and of this release, and document changes, and they chang
 vector, constraint or flow script. We pulled the clone forward to commit 39cf76d and ran ``--release``
 once more on the same build, and it ended the same way (``SIGNOFF PASS cygnus_demod: 30 passed; not
 applicable: frozen, antenna, levels, faults``, bench 21.5 s of simulation, mutants 93.3% and 90%).
-Commit 39cf76d is release 1.0 and carries the tag ``v1.0``.
+Commit 39cf76d is release 1.0. Releases are named by commit, since the repository carries no tags.
 
 Figures against the README
 --------------------------
