@@ -82,7 +82,7 @@ LOOP_RANGE_BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(p.split(
 
 .PHONY: loop-range-checks loop-range-own-checks loop-range-eq loop-range-probes loop-range-bench-signoff
 
-loop-range-checks: loop-range-own-checks loop-range-eq loop-range-probes
+loop-range-checks: loop-range-own-checks loop-range-eq loop-range-probes loop-range-replay loop-range-replay-bad
 
 loop-range-own-checks: loop-range-eco
 	$(MAKE) --no-print-directory own-checks CHECK_STAGE=loop_range_eco CHECK_RTL_ROOT=$(LOOP_RANGE_SRC)
@@ -105,3 +105,20 @@ loop-range-bench-signoff: loop-range-src
 loop-range-model-check: loop-range-src
 	python3 $(LOOP_RANGE_SRC)/tests/model/search_coverage.py
 	python3 $(LOOP_RANGE_SRC)/tests/model/check_model.py
+
+# Release 1.0's RTL and model on the upper_limit stimulus, which must reach the symbol queue's overflow
+#
+# The build is in Verilator, because the simulator does not stop on the RTL's concurrent assertions. The
+# -bad target runs the patched RTL, whose queue must not overflow, so the replay must fail there.
+LOOP_RANGE_REPLAY = build/loop_range_replay
+
+.PHONY: loop-range-replay loop-range-replay-bad
+
+loop-range-replay: loop-range-src
+	@$(MAKE) --no-print-directory -s $(CHECK_MODELS)
+	@python3 eco/loop_range/replay.py --models $(CHECK_MODELS) --out $(LOOP_RANGE_REPLAY)
+
+loop-range-replay-bad: loop-range-src
+	@$(MAKE) --no-print-directory -s $(CHECK_MODELS)
+	@sh scripts/expect_fail.sh loop_range_replay 'ended without the overflow assertion' $(LOOP_RANGE_REPLAY)/patched_rtl.log \
+	  python3 eco/loop_range/replay.py --rtl $(LOOP_RANGE_SRC)/rtl --models $(CHECK_MODELS) --out $(LOOP_RANGE_REPLAY)/patched_rtl
