@@ -26,3 +26,6 @@ VIEWS_STAMP = sed -i -E '1s/laypnr [0-9.]+ source=[0-9a-f]+/make views, router v
 
 # Equivalence of release 1.1's layout netlist with the patched RTL
 LOOP_RANGE_EQ_RUN = DESIGN_JSON=eco/loop_range/design.json tools/equivalence.sh build/loop_range_eq build/loop_range_synth/stages
+
+# Equivalence of two cones of logic, as release 1.1's ECO proves its patch: $(CONE_EQ_RUN) GOLDEN CANDIDATE --top NAME
+CONE_EQ_RUN = eqcheck --mode strict --threads 4 --wall 600
