@@ -49,9 +49,10 @@ read from the routed database and from both netlists. ``patch_cone.py``
 simulates the old and the new cone on the same register values, with half the
 samples placed within two of a clamp limit, and takes an old net wherever a
 new net carries the same values. Only the gates whose output has no equal in
-the old cone are put in. Before the layout is touched, the patched cone is
-proved equal to the new cone at every register by a SAT miter in Yosys, so a
-match that the simulation got wrong stops the stage. The same comparison of
+the old cone are put in. Before the layout is touched, the equivalence check
+proves the patched cone equal to the new cone at every register, so a match
+that the simulation got wrong stops the stage. With one output of the patched
+cone swapped for another, the proof failed at that output. The same comparison of
 the two synthesized cones is written to ``synth_compare.txt`` for the record.
 
 ``eco.tcl`` then removes the fill, puts in the new cells, connects the

@@ -30,8 +30,8 @@ loop-range-synth: loop-range-src
 	$(call stage,loop_range_synth,$(LOOP_RANGE_SYNTH_INPUTS),$(LOOP_RANGE_SYNTH_RESULT),$(SYNTH_COMMAND) build/loop_range_synth constraints/func.sdc $(LOOP_RANGE_RTL))
 
 # The ECO on release 1.0's routed database: the cones of the loop filter's registers in the old
-# layout and in both netlists, the patch worked out and proved against the new cone, then the
-# layout script and the GDS
+# layout and in both netlists, the patch worked out and proved equal to the new cone by the
+# equivalence check, then the layout script and the GDS
 LOOP_RANGE_ECO = build/loop_range_eco
 LOOP_RANGE_LIBERTY = "$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_*VT_SS_nldm_2*.lib.gz"
 LOOP_RANGE_ECO_INPUTS = build/eco/inputs.sha256 $(LOOP_RANGE_SYNTH_RESULT) build/synth/cygnus_demod.v constraints/func.sdc \
@@ -44,7 +44,8 @@ LOOP_RANGE_ECO_RUN = \
   python3 eco/loop_range/patch_cone.py $(LOOP_RANGE_ECO)/cone_synth.txt $(LOOP_RANGE_ECO)/cone_patched.txt \
     --liberty $(LOOP_RANGE_LIBERTY) > $(LOOP_RANGE_ECO)/synth_compare.txt && \
   python3 eco/loop_range/patch_cone.py $(LOOP_RANGE_ECO)/cone_layout.txt $(LOOP_RANGE_ECO)/cone_patched.txt \
-    --liberty $(LOOP_RANGE_LIBERTY) --tcl $(LOOP_RANGE_ECO)/patch.tcl --miter $(LOOP_RANGE_ECO)/miter.v && \
+    --liberty $(LOOP_RANGE_LIBERTY) --tcl $(LOOP_RANGE_ECO)/patch.tcl --prove $(LOOP_RANGE_ECO)/cone_proof \
+    --prover "$(CONE_EQ_RUN)" && \
   $(PNR_RUN) eco/loop_range/eco.tcl && \
   $(GDS_RUN) $(LOOP_RANGE_ECO)/cygnus_demod.def $(LOOP_RANGE_ECO)/cygnus_demod.gds
 

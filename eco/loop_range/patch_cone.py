@@ -249,38 +249,57 @@ def verilog_expression(function, nets):
     return re.sub(r"[A-Za-z_]\w*", lambda match: nets[match.group(0)], text)
 
 
-def write_miter(path, old, new, functions, added, wiring, roots):
-    """A miter of the patched cone against the new one, both from the same register values."""
+def write_cones(golden_path, candidate_path, old, new, functions, added, wiring, roots):
+    """The new cone and the patched cone as two modules of one name, ports and outputs alike."""
     keys = sorted({leaf_key(cone, net) for cone in (old, new) for net in cone.leaves})
     index = {key[0] if key[0] != "port" else key: number for number, key in enumerate(keys)}
-    lines = [f"module miter(input [{len(keys) - 1}:0] r, output ok);"]
-    names = {}
-
-    def wire(prefix, net):
-        if (prefix, net) not in names:
-            names[(prefix, net)] = f"{prefix}{len(names)}"
-            lines.append(f"  wire {names[(prefix, net)]};")
-        return names[(prefix, net)]
 
     def leaf_value(instance, pin):
         position = index[("port", pin)] if instance == "port" else index[instance]
         return f"~r[{position}]" if pin == "QN" else f"r[{position}]"
 
-    for prefix, cone in (("o", old), ("n", new)):
+    def module(lines, body, outputs):
+        head = [f"module loop_cone(input [{len(keys) - 1}:0] r, output [{len(roots) - 1}:0] d);"]
+        tail = [f"  assign d[{bit}] = {value};" for bit, value in enumerate(outputs)] + ["endmodule"]
+        return "\n".join(head + lines + body + tail) + "\n"
+
+    def cone_lines(prefix, cone, names, lines):
+        def wire(net):
+            if net not in names:
+                names[net] = f"{prefix}{len(names)}"
+                lines.append(f"  wire {names[net]};")
+            return names[net]
         for net, (instance, pin) in cone.leaves.items():
-            lines.append(f"  assign {wire(prefix, net)} = {leaf_value(instance, pin)};")
+            lines.append(f"  assign {wire(net)} = {leaf_value(instance, pin)};")
         for instance, master in cone.cells.items():
-            inputs = {pin: wire(prefix, net) for pin, direction, net in cone.pins[instance] if direction == "in"}
+            inputs = {pin: wire(net) for pin, direction, net in cone.pins[instance] if direction == "in"}
             for pin, direction, net in cone.pins[instance]:
                 if direction == "out":
-                    lines.append(f"  assign {wire(prefix, net)} = {verilog_expression(functions[master][pin], inputs)};")
+                    lines.append(f"  assign {wire(net)} = {verilog_expression(functions[master][pin], inputs)};")
+        return wire
+
+    # Golden: the new cone as synthesized
+    new_names = {}
+    new_lines = []
+    new_wire = cone_lines("n", new, new_names, new_lines)
+    golden = module(new_lines, [], [new_wire(new.roots[register]) for register, _ in roots])
+
+    # Candidate: the old cone with the patch's cells
+    old_names = {}
+    old_lines = []
+    old_wire = cone_lines("o", old, old_names, old_lines)
+    patch_names = {}
+    patch_lines = []
 
     def patched(reference):
         kind, name = reference
         if kind == "old":
-            return wire("o", name)
+            return old_wire(name)
         if kind == "new":
-            return wire("p", name)
+            if name not in patch_names:
+                patch_names[name] = f"p{len(patch_names)}"
+                patch_lines.append(f"  wire {patch_names[name]};")
+            return patch_names[name]
         instance, pin = name.rsplit("/", 1)
         return leaf_value(instance, pin)
 
@@ -289,27 +308,33 @@ def write_miter(path, old, new, functions, added, wiring, roots):
         connections.setdefault(instance, {})[pin] = reference
     for instance, master in added.items():
         inputs = {pin: patched(reference) for pin, reference in connections[instance].items()
-                  if reference[0] != "new" or (pin, "in") in {(p, d) for p, d, _ in new.pins[instance]}}
+                  if (pin, "in") in {(p, d) for p, d, _ in new.pins[instance]}}
         for pin, direction, net in new.pins[instance]:
             if direction == "out":
-                lines.append(f"  assign {wire('p', net)} = {verilog_expression(functions[master][pin], inputs)};")
-    checks = [f"({patched(reference)} == {wire('n', new.roots[register])})" for register, reference in roots]
-    lines.append("  assign ok = " + " & ".join(checks) + ";")
-    lines.append("endmodule")
-    with open(path, "w") as handle:
-        handle.write("\n".join(lines) + "\n")
+                patch_lines.append(f"  assign {patched(('new', net))} = {verilog_expression(functions[master][pin], inputs)};")
+    outputs = [patched(reference) for _, reference in roots]
+    candidate = module(old_lines, patch_lines, outputs)
+
+    for path, text in ((golden_path, golden), (candidate_path, candidate)):
+        with open(path, "w") as handle:
+            handle.write(text)
 
 
-def prove_miter(path, yosys):
-    """Exit 0 only for a proof that ok is 1 for every register value."""
-    script = f"read_verilog {path}; prep -top miter; sat -prove ok 1 -verify"
-    result = subprocess.run([yosys, "-q", "-p", script], capture_output=True, text=True)
-    log = path + ".log"
+def prove_cones(folder, command, count):
+    """Exit 0 only for a proof that the patched cone equals the new one at every register."""
+    folder = os.path.realpath(folder)
+    inputs = os.path.join(folder, "in")
+    os.makedirs(inputs, exist_ok=True)
+    golden = os.path.join(inputs, "new_cone.v")
+    candidate = os.path.join(inputs, "patched_cone.v")
+    log = os.path.join(folder, "prove.log")
+    result = subprocess.run(command.split() + [golden, candidate, "--top", "loop_cone"], cwd=folder,
+                            capture_output=True, text=True)
     with open(log, "w") as handle:
         handle.write(result.stdout + result.stderr)
     if result.returncode != 0:
-        fail(f"the patched cone differs from the new one, or the proof did not finish: see {log}")
-    print(f"patch_cone: the patched cone is proved equal to the new cone at all 44 registers ({path})")
+        fail(f"the patched cone is not proved equal to the new one (exit {result.returncode}): see {log}")
+    print(f"patch_cone: the patched cone is proved equal to the new cone at all {count} registers ({log})")
 
 
 def tcl_item(reference):
@@ -324,8 +349,8 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--tcl", help="patch for eco.tcl")
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--miter", help="Verilog miter of the patched cone against the new one, proved by yosys")
-    parser.add_argument("--yosys", default="yosys")
+    parser.add_argument("--prove", help="folder for the proof that the patched cone equals the new one")
+    parser.add_argument("--prover", help="equivalence command line, given GOLDEN CANDIDATE --top NAME")
     args = parser.parse_args()
 
     paths = [path for pattern in args.liberty for path in sorted(glob.glob(pattern))]
@@ -350,9 +375,14 @@ def main():
     print(f"patch_cone: {len(added)} cells put in, {len(old.cells) - len(kept)} old cells left without a load "
           f"(unless read outside the cone), {len(kept)} old cells kept, {unchanged} of {len(roots)} registers unchanged")
 
-    if args.miter:
-        write_miter(args.miter, old, new, functions, added, wiring, roots)
-        prove_miter(args.miter, args.yosys)
+    if args.prove:
+        if not args.prover:
+            fail("--prove needs --prover")
+        folder = os.path.realpath(args.prove)
+        os.makedirs(os.path.join(folder, "in"), exist_ok=True)
+        write_cones(os.path.join(folder, "in", "new_cone.v"), os.path.join(folder, "in", "patched_cone.v"),
+                    old, new, functions, added, wiring, roots)
+        prove_cones(folder, args.prover, len(roots))
 
     if args.tcl:
         with open(args.tcl, "w") as handle:
