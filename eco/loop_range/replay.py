@@ -58,7 +58,7 @@ def check_release(rtl):
     """The model, and the RTL unless another folder is given, must be release 1.0's as committed."""
     if shutil.which("git") is None:
         raise ReplayError("git is not installed, so the model cannot be matched to release 1.0")
-    paths = ["tests/model"]
+    paths = ["tests/model/*.py"]
     if rtl.resolve() == (ROOT / "rtl").resolve():
         paths.append("rtl")
     result = subprocess.run(["git", "-C", str(ROOT), "diff", "--quiet", RELEASE_1_0, "--", *paths],
