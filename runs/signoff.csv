@@ -13,3 +13,18 @@ cygnus_demod,setup_slack_ns,0
 cygnus_demod,synth_cells,43179
 cygnus_demod,timed_endpoints,42469
 cygnus_demod,wire_length_um,329070
+cygnus_demod-loop_range,bench_lane_rate_ppm,500
+cygnus_demod-loop_range,bench_symbol_rate_msps,500
+cygnus_demod-loop_range,cell_area_um2,8474.54
+cygnus_demod-loop_range,core_area_um2,28314.2
+cygnus_demod-loop_range,die_area_um2,29056.3
+cygnus_demod-loop_range,excepted_endpoints,21244
+cygnus_demod-loop_range,exceptions,38
+cygnus_demod-loop_range,hold_slack_ns,0.004756
+cygnus_demod-loop_range,max_delays_ns,0.941
+cygnus_demod-loop_range,period_ns,0.941
+cygnus_demod-loop_range,power_mw,53.0167
+cygnus_demod-loop_range,setup_slack_ns,0
+cygnus_demod-loop_range,synth_cells,44317
+cygnus_demod-loop_range,timed_endpoints,42469
+cygnus_demod-loop_range,wire_length_um,329664
