@@ -239,6 +239,19 @@ formal:
 formal-all:
 	@sh scripts/formal.sh "$(FORMAL_RUN)" build/formal $(FORMAL_ALL)
 
+# Release 1.1: the queue and mutant 5 behind the patched timing loop, read from the copy that
+# loop-range-src writes, and the same checks failing on release 1.0's loop. FORMAL_LOOP_RANGE_CI
+# is the quick set.
+FORMAL_LOOP_RANGE_CI = loop_range.sby:prove loop_range.sby:mutant loop_range.sby:cover loop_range.sby:release
+FORMAL_LOOP_RANGE = $(FORMAL_LOOP_RANGE_CI) loop_range.sby:mutant_release
+
+.PHONY: formal-loop-range formal-loop-range-ci
+formal-loop-range: loop-range-src
+	@sh scripts/formal.sh "$(FORMAL_RUN)" build/formal $(FORMAL_LOOP_RANGE)
+
+formal-loop-range-ci: loop-range-src
+	@sh scripts/formal.sh "$(FORMAL_RUN)" build/formal $(FORMAL_LOOP_RANGE_CI)
+
 # Port groups' worst setup and hold slack in each mode at SS and FF, a report for the README's table
 PORT_REPORTS = $(foreach mode,func shift,$(foreach corner,SS FF,build/checks/$(CHECK_STAGE)/port_report/$(mode)_$(corner).tsv))
 
@@ -263,7 +276,7 @@ build/checks/$(CHECK_STAGE)/port_report/%.tsv: $(CHECK_DB) scripts/port_report.t
 .PHONY: ci model-check vectors bench-signoff flow-log-check eq early-signoff signoff layout-picture
 
 ci: model-check loop-range-model-check bench-signoff loop-range-bench-signoff check-probes check-probes-bad \
-  loop-range-probes formal place flow-log-check eq early-signoff check-floorplan check-floorplan-bad
+  loop-range-probes formal formal-loop-range-ci place flow-log-check eq early-signoff check-floorplan check-floorplan-bad
 	$(MAKE) --no-print-directory check-exception-proof check-exception-proof-bad CHECK_STAGE=place
 
 model-check:

@@ -274,9 +274,11 @@ nominal rate, 16 samples arrive in 17 core cycles, so the queue balances at
 W = 17/32. The upper limit lies 920 ppm below that point. The lanes and
 ``core_clk`` come from different oscillators, and the block accepts lanes up
 to 500 ppm fast against ``core_clk`` (see the integration notes). Within that
-tolerance the queue never overflows, whatever the samples: a formal proof
-covers the timing loop and the interpolator together, with free sample values
-and with the lanes 500 ppm fast (``formal/README.rst``).
+tolerance the queue never overflows, whatever the samples. A formal proof
+covers the timing loop and the interpolator together, with the loop's error
+inputs free in every cycle and the samples arriving up to 920 ppm fast, which
+includes the tolerance (``formal/README.rst``). The bound on the arrivals is
+derived there from the lane FIFO's timing by hand.
 
 The clamp bounds W but is not the loop's pull-in range. The reference model
 measures (``loop_figures.py``), at the reset gains and the bench's signal level
