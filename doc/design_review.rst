@@ -346,7 +346,9 @@ marked so.
        The upper clamp is covered formally: the interpolator's overflow
        assertion is proved for all time while W stays at or below 17/32,
        and at W = 0.625 the queue overflows 38 to 43 cycles after the first
-       sample (``formal/queue.sby``, ``formal/README.rst``)
+       sample (``formal/queue.sby``, ``formal/README.rst``). Release 1.1
+       narrows the clamp (E1): ``clock_stop`` holds the loop at -516,096
+       and ``upper_limit`` at 516,095
    * - D14
      - The specification and the interface description disagreed on several
        requests that meet on one register, bank or resource.
@@ -360,10 +362,13 @@ marked so.
        ``STAGEn`` write and a ``STATUS`` read), ``meet_events`` (``EVENTS``
        clears and reads against their events, a ``STATUS`` read against
        ``lanes_running``), ``meet_drop`` (``DROP_COUNT`` and
-       ``words_dropped`` clears against drops) and ``meet_pending`` (a
-       commit held with a dwell open). Each sweeps -3 to +3 cycles and fails
-       when no trial met in one cycle. An arm and an activate in one write
-       has no same-cycle run (``runs/bench_meet.rst``)
+       ``words_dropped`` clears against drops, each offset from -3 to +3
+       reached, and the clear checked on ``words_dropped`` itself) and
+       ``meet_pending`` (a commit held with a dwell open). ``meet_switch``
+       also runs an arm and an activate in one write against an edge, nine
+       order-free register writes against edges, and the held command's
+       ``reg_ack`` timing. Each sweeps -3 to +3 cycles and fails when no
+       trial met in one cycle (``runs/bench_meet.rst``)
    * - E1
      - An upper clamp at 17/32 leaves the queue no frequency margin. With the
        loop held there and the lanes 20 ppm fast against ``core_clk``, the
