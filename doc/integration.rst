@@ -10,8 +10,11 @@ PLL, the forwarded clocks from the converter and the register clock from the
 SoC, and all of them are asynchronous to each other. Ports and registers are
 described in the Cygnus-DEMOD interface description. These notes cover what
 the SoC and the converter must do around them. Figures come from run full-6
-(the flow from synthesis to the hand-off views on the frozen RTL), whose
-views are the ones listed in ``views/README.rst``.
+(the flow from synthesis to the hand-off views on the frozen RTL, release
+1.0). Release 1.1 changes only the timing loop's clamp, by an ECO on that
+layout (run loop-range-1), and keeps its outline, pins, clock tree, chains and
+placement, so the figures hold for both releases unless a paragraph says
+otherwise. ``views/README.rst`` lists the views of each release.
 
 Outline and pins
 ----------------
@@ -141,9 +144,9 @@ Clocks
 The forwarded clocks and ``core_clk`` come from different oscillators. The
 block accepts forwarded clocks up to 500 ppm fast against ``core_clk``, that
 is, at most 16 x 1.0005 samples in 17 core cycles. Slower forwarded clocks only
-leave the core more idle cycles. Within
-that tolerance the interpolator's symbol queue never overflows, which a formal
-proof shows for any sample values. From release 1.1 on, the timing loop holds
+leave the core more idle cycles. Within that tolerance the interpolator's
+symbol queue never overflows, which a formal proof shows for any timing
+errors (``formal/README.rst``). From release 1.1 on, the timing loop holds
 the NCO step at or below 0.53076, 920 ppm under the point where the queue
 stops draining at the nominal rates. Lanes faster than the tolerance can, in
 the worst case, make the interpolator drop a symbol, which no port shows.
@@ -154,7 +157,8 @@ The SoC balances its own core-clock flops to the mean arrival of
 ``core_clk`` at the block's registers. In full-6 that mean was 302.2 ps at
 the slow corner (SS) and 180.9 ps at the fast corner (FF), with the latest
 register at 311.6 ps and 191.9 ps and a skew of 18.2 ps and 20.8 ps (the
-project's clock report on the ECO round). The timing views give the same
+project's clock report on the ECO round). Release 1.1 keeps the clock tree, and
+its clock report gave the same figures. The timing views give the same
 latency, so an SoC that balances to them lands on these figures.
 
 Port timing
