@@ -101,4 +101,8 @@ The release commit
 ------------------
 
 Both runs were made at commit c063ee5. The commits after it change only documents and run records,
-and no RTL, patch, bench, vector, constraint, flow or ECO script.
+and no RTL, patch, bench, vector, constraint, flow or ECO script. We pulled the clone forward to
+commit 8850bef, which adds this record, and ran ``--release`` of release 1.1 once more on the same
+build. It ended the same way (``SIGNOFF PASS cygnus_demod-loop_range: 31 passed; not applicable:
+antenna, levels, faults``, bench 25.1 s of simulation, mutants 93.3% and 90%, 26.5 minutes).
+Commit 8850bef is release 1.1. Releases are named by commit, since the repository carries no tags.
