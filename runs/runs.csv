@@ -22,4 +22,4 @@ mutants-2,2026-12-21,bench,,,,,,,sign-off function checks after the clock_stop r
 formal-1,2026-12-21,formal,,,,,,,interpolator symbol queue proved for all time while W <= 17/32 (PDR 136 s); overflow 38 to 43 cycles after the first sample at W = 0.625
 release-1.0,2026-12-21,eco,0.0,0.0,4.8,0,0,15924,fresh clone of 94899d0 with an empty build: make signoff (every stage, SIGNOFF PASS 30 passed, own checks and probes pass) then --release on the same build (SIGNOFF PASS)
 loop-range-1,2026-12-21,eco,0.0,0.0,4.8,0,0,15936,release 1.1 ECO on full-6's ECO round: 98 patch cells in and 61 old gates out, 196 added after repair; loop filter setup +8.1 ps at SS (was +88.7); whole sign-off of the ECO's configuration SIGNOFF PASS 30 passed
-release-1.1,2026-12-21,eco,0.0,0.0,4.8,0,0,15936,fresh clone of c063ee5 with an empty build: make signoff (release 1.0 SIGNOFF PASS 30 passed and release 1.1 SIGNOFF PASS 31 passed; own checks, probes, equivalence and replay pass) then --release of release 1.1 on the same build (SIGNOFF PASS)
+release-1.1,2026-12-21,eco,0.0,0.0,4.8,0,0,15936,fresh clone of c063ee5 with an empty build: make signoff (release 1.0 SIGNOFF PASS 30 passed and release 1.1 SIGNOFF PASS 31 passed; own checks, probes, equivalence and replay pass) then --release of release 1.1 on the same build (SIGNOFF PASS), and again at 8850bef (SIGNOFF PASS)
