@@ -275,9 +275,22 @@ build/checks/$(CHECK_STAGE)/port_report/%.tsv: $(CHECK_DB) scripts/port_report.t
 
 .PHONY: ci model-check vectors bench-signoff flow-log-check eq early-signoff signoff layout-picture
 
-ci: model-check loop-range-model-check bench-signoff loop-range-bench-signoff check-probes check-probes-bad \
-  loop-range-probes formal formal-loop-range-ci place flow-log-check eq early-signoff check-floorplan check-floorplan-bad
-	$(MAKE) --no-print-directory check-exception-proof check-exception-proof-bad CHECK_STAGE=place
+# The three groups run side by side, each in order, once release 1.1's sources are in place.
+.PHONY: ci-function ci-formal ci-flow
+
+ci: loop-range-src
+	$(MAKE) -j3 --output-sync=recurse --no-print-directory ci-function ci-formal ci-flow
+
+ci-function:
+	$(MAKE) -j1 --no-print-directory model-check loop-range-model-check bench-signoff loop-range-bench-signoff \
+	  check-probes check-probes-bad loop-range-probes
+
+ci-formal:
+	$(MAKE) -j1 --no-print-directory formal formal-loop-range-ci
+
+ci-flow:
+	$(MAKE) -j1 --no-print-directory place flow-log-check eq early-signoff check-floorplan check-floorplan-bad
+	$(MAKE) -j1 --no-print-directory check-exception-proof check-exception-proof-bad CHECK_STAGE=place
 
 model-check:
 	python3 tests/model/search_coverage.py
