@@ -41,11 +41,13 @@ Release 1.0's layout and views came out equal to full-6's, and release 1.1's to 
     PASS probes: 15 runs; NCO update at most 13 cycles (bound 16), smoothing delay 6002.6 ns
     PASS own-checks: check-scan-shift check-reset-xcheck check-clock-report check-lane-spread
       check-vt-share check-exception-proof on loop_range_eco
-    Verdict: EQUIVALENT (exit 0)
     PASS probes: 16 runs; design eco/loop_range/design.json, NCO update at most 13 cycles (bound 16),
       ..., upper_limit loop_at_limit_1000 1, upper_limit symbols_matched 1
     PASS loop_range_replay: symbol queue overflow at 31677.000 ns in segment 2 of upper_limit (+lane_ppm=500)
     PASS loop_range_replay-bad: exit 1, FAIL loop_range_replay: the run ended without the overflow assertion
+
+Between the own checks and the probe check, the equivalence check proved release 1.1's layout netlist
+equal to the patched RTL (``make loop-range-eq``, exit 0).
 
 ``signoff run signoff/cygnus_demod_loop_range.toml --release``
 --------------------------------------------------------------
