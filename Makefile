@@ -34,7 +34,7 @@ define stage
 	else \
 	  rm -f build/$(1)/inputs.sha256; \
 	  start=$$(date +%s); \
-	  ( $(4) ) > build/$(1)/$(1).log 2>&1 || { tail -20 build/$(1)/$(1).log; echo "$(1): failed, see build/$(1)/$(1).log"; exit 1; }; \
+	  ( $(4) ) > build/$(1)/$(notdir $(1)).log 2>&1 || { tail -20 build/$(1)/$(notdir $(1)).log; echo "$(1): failed, see build/$(1)/$(notdir $(1)).log"; exit 1; }; \
 	  [ -f $(3) ] || { echo "$(1): $(3) was not written"; exit 1; }; \
 	  echo "$$hash" > build/$(1)/inputs.sha256; \
 	  echo "$(1): done in $$(( $$(date +%s) - start )) s"; \
@@ -331,3 +331,4 @@ layout-picture: finish
 
 # Release 1.1
 include eco/loop_range/eco.mk
+include flow/compact.mk

@@ -33,16 +33,25 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $start_utilization}]
-set aspect $die_aspect
-set margin $core_margin
-set die_height [expr {(2*$margin*($aspect + 1) + sqrt(4*$margin**2*($aspect + 1)**2 - 4*$aspect*(4*$margin**2 - $core_area))) / (2*$aspect)}]
-set rows [expr {round(($die_height - 2*$margin) / $row_height)}]
-set core_height [expr {$rows * $row_height}]
-set sites [expr {round($core_area / $core_height / $site_width)}]
-set core_width [expr {$sites * $site_width}]
-set die_width [expr {$core_width + 2*$margin}]
-set die_height [expr {$core_height + 2*$margin}]
+if {[info exists core_sites]} {
+  # A derivative's fixed outline
+  set core_width [expr {$core_sites * $site_width}]
+  set core_height [expr {$core_rows * $row_height}]
+  set die_width [expr {$core_width + 2*$core_margin}]
+  set die_height [expr {$core_height + 2*$core_margin}]
+  set margin $core_margin
+} else {
+  set core_area [expr {($cell_area + $macro_area) / $start_utilization}]
+  set aspect $die_aspect
+  set margin $core_margin
+  set die_height [expr {(2*$margin*($aspect + 1) + sqrt(4*$margin**2*($aspect + 1)**2 - 4*$aspect*(4*$margin**2 - $core_area))) / (2*$aspect)}]
+  set rows [expr {round(($die_height - 2*$margin) / $row_height)}]
+  set core_height [expr {$rows * $row_height}]
+  set sites [expr {round($core_area / $core_height / $site_width)}]
+  set core_width [expr {$sites * $site_width}]
+  set die_width [expr {$core_width + 2*$margin}]
+  set die_height [expr {$core_height + 2*$margin}]
+}
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
@@ -92,14 +101,50 @@ set sram_height [expr {double([$sram_master getHeight]) / $dbu}]
 set centre [expr {$core_x + $scale * ([lindex $buffer_region 0] + [lindex $buffer_region 1]) / 2}]
 set west_x [expr {$centre - $buffer_channel / 2 - $sram_width - $site_width}]
 set east_x [expr {$centre + $buffer_channel / 2 + $site_width}]
-set gap [expr {($core_height - 3 * $sram_height) / 4}]
-for {set index 0} {$index < 6} {incr index} {
-  set level [expr {2 - $index % 3}]
-  set y [expr {$core_y + $gap + $level * ($sram_height + $gap)}]
-  if {$index < 3} {
-    place_sram [lindex $buffer_srams $index] $west_x $y MY
-  } else {
-    place_sram [lindex $buffer_srams $index] $east_x $y R0
+if {[info exists buffer_bank_pitch]} {
+  # Each column's banks abut. The column's foot is the lowest point in the core at which the
+  # banks' M4 pins, taken from the LEF, sit on the M4 tracks, and the pitch is a whole number of
+  # track pitches, so every bank stays on them.
+  set tech_m4 [[ord::get_db_tech] findLayer M4]
+  lassign [[$block findTrackGrid $tech_m4] getGridPatternY 0] track_origin - track_step
+  set pin_y ""
+  foreach mterm [$sram_master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {$pin_y eq "" && [[$box getTechLayer] getName] eq "M4" && [$mterm getSigType] eq "SIGNAL"} {
+          set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+      }
+    }
+  }
+  set pitch [expr {round($buffer_bank_pitch * $dbu)}]
+  if {$pitch % $track_step != 0} {
+    error "floorplan: bank pitch $buffer_bank_pitch um is not a whole number of M4 track pitches"
+  }
+  set foot [expr {round($core_y * $dbu)}]
+  set foot [expr {$foot + (($track_origin - $foot - $pin_y) % $track_step + $track_step) % $track_step}]
+  if {$foot + 3 * $pitch > round(($core_y + $core_height) * $dbu)} {
+    error "floorplan: three banks at $buffer_bank_pitch um do not fit the core height"
+  }
+  for {set index 0} {$index < 6} {incr index} {
+    set level [expr {2 - $index % 3}]
+    set inst [lindex $buffer_srams $index]
+    set x [expr {$index < 3 ? $west_x : $east_x}]
+    set x [expr {round(($core_x + round(($x - $core_x) / $site_width) * $site_width) * $dbu)}]
+    $inst setOrient [expr {$index < 3 ? "MY" : "R0"}]
+    $inst setLocation $x [expr {$foot + $level * $pitch}]
+    $inst setPlacementStatus FIRM
+  }
+} else {
+  set gap [expr {($core_height - 3 * $sram_height) / 4}]
+  for {set index 0} {$index < 6} {incr index} {
+    set level [expr {2 - $index % 3}]
+    set y [expr {$core_y + $gap + $level * ($sram_height + $gap)}]
+    if {$index < 3} {
+      place_sram [lindex $buffer_srams $index] $west_x $y MY
+    } else {
+      place_sram [lindex $buffer_srams $index] $east_x $y R0
+    }
   }
 }
 
@@ -177,11 +222,50 @@ proc port_names {args} {
   return $names
 }
 
+# A derivative keeps each group's order from the earlier release's abstract
+if {[info exists pin_order_lef]} {
+  set lef [open $pin_order_lef]
+  set pin_x [dict create]
+  set name ""
+  foreach line [split [read $lef] "\n"] {
+    if {[regexp {^\s*PIN (\S+)} $line -> name]} {
+      continue
+    }
+    if {$name ne "" && [regexp {^\s*RECT\s+(\S+)} $line -> x]} {
+      dict set pin_x $name $x
+      set name ""
+    }
+  }
+  close $lef
+  proc in_lef_order {pin_x names} {
+    return [lsort -command [list apply {{pin_x a b} {
+      expr {[dict get $pin_x $a] < [dict get $pin_x $b] ? -1 : 1}
+    }} $pin_x] $names]
+  }
+}
+
 # The return bus crosses north to south in its own channel
 set bus_from [expr {$core_x + $scale * [lindex $return_channel 0]}]
 set bus_to [expr {$core_x + $scale * [lindex $return_channel 1]}]
-set_io_pin_constraint -region top:$bus_from-$bus_to -pin_names [port_names return_in*] -group -order
-set_io_pin_constraint -region bottom:$bus_from-$bus_to -pin_names [port_names return_out*] -group -order
+if {[info exists return_pin_tracks]} {
+  # A narrow band: each side's 256 pins are placed by hand, centred and one M5 track apart, so that
+  # they clear the core clock and reset at the band's west end on the south edge.
+  set tech_m5 [[ord::get_db_tech] findLayer M5]
+  lassign [[$block findTrackGrid $tech_m5] getGridPatternX 0] track_origin - track_step
+  foreach {pattern y} [list return_in* $die_height return_out* 0] {
+    set names [in_lef_order $pin_x [port_names $pattern]]
+    set first [expr {round((($bus_from + $bus_to) / 2 * $dbu - ([llength $names] - 1) * $return_pin_tracks * $track_step / 2.0 \
+      - $track_origin) / $track_step) * $track_step + $track_origin}]
+    foreach name $names {
+      place_pin -pin_name $name -layer $pin_layer_vertical -location [list [expr {double($first) / $dbu}] $y] \
+        -force_to_die_boundary
+      incr first [expr {$return_pin_tracks * $track_step}]
+    }
+  }
+} else {
+  set_io_pin_constraint -region top:$bus_from-$bus_to -pin_names [port_names return_in*] -group -order
+  set_io_pin_constraint -region bottom:$bus_from-$bus_to -pin_names [port_names return_out*] -group -order
+}
 
 # Symbols leave from the middle of the east edge, next to the derotator
 set low [expr {$die_height / 2 - $symbol_pin_span / 2}]
@@ -192,10 +276,19 @@ set_io_pin_constraint -region right:$low-$high -pin_names [port_names sym_data* 
 # the return bus
 lassign [sram_box [lindex $sequence_srams 0]] - - west_edge -
 lassign [sram_box [lindex $sequence_srams 1]] east_edge - - -
-set_io_pin_constraint -region bottom:[expr {double($west_edge) / $dbu}]-[expr {double($east_edge) / $dbu}] \
-  -pin_names [port_names reg_* beam_switch]
-set_io_pin_constraint -region bottom:[expr {$bus_to + 2}]-[expr {$die_width - $corner_keepout}] \
-  -pin_names [port_names scan_*]
+if {[info exists pin_order_lef]} {
+  set reg_pins [in_lef_order $pin_x [port_names reg_* beam_switch]]
+  set scan_pins [in_lef_order $pin_x [port_names scan_*]]
+  set_io_pin_constraint -region bottom:[expr {double($west_edge) / $dbu}]-[expr {double($east_edge) / $dbu}] \
+    -pin_names $reg_pins -group -order
+  set_io_pin_constraint -region bottom:[expr {$bus_to + 2}]-[expr {$die_width - $corner_keepout}] \
+    -pin_names $scan_pins -group -order
+} else {
+  set_io_pin_constraint -region bottom:[expr {double($west_edge) / $dbu}]-[expr {double($east_edge) / $dbu}] \
+    -pin_names [port_names reg_* beam_switch]
+  set_io_pin_constraint -region bottom:[expr {$bus_to + 2}]-[expr {$die_width - $corner_keepout}] \
+    -pin_names [port_names scan_*]
+}
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance $corner_keepout
 
 # Power grid

@@ -69,3 +69,10 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* *_SL}
 set lane_capture_units {u_lane_capture_i u_lane_capture_q}
 set return_band_height 8.64
 set setup_margin 0
+
+# Derivatives
+#
+# A derivative's own settings file overrides the values above for every stage.
+if {[info exists ::env(FLOW_SETTINGS)]} {
+  source $::env(FLOW_SETTINGS)
+}

@@ -1,0 +1,57 @@
+# Release 2.0: release 1.1's synthesized netlist laid out afresh in the compact outline
+#
+# The same stage scripts run with flow/compact.tcl's settings and write under build/compact.
+
+COMPACT = build/compact
+COMPACT_RUN = FLOW_SETTINGS=flow/compact.tcl $(PNR_RUN)
+COMPACT_SCRIPTS = $(FLOW_SCRIPTS) flow/compact.tcl
+COMPACT_STAGE_SCRIPTS = $(STAGE_SCRIPTS) flow/compact.tcl
+
+COMPACT_FLOORPLAN_INPUTS = $(LOOP_RANGE_SYNTH_RESULT) constraints/func.sdc $(COMPACT_SCRIPTS) flow/floorplan.tcl flow/pdn.tcl \
+  views/loop_range/cygnus_demod.lef
+COMPACT_PLACE_INPUTS = $(COMPACT)/floorplan/inputs.sha256 constraints/func.sdc $(COMPACT_SCRIPTS) flow/place.tcl
+COMPACT_CTS_INPUTS = $(COMPACT)/place/inputs.sha256 constraints/func.sdc $(COMPACT_STAGE_SCRIPTS) flow/cts.tcl
+COMPACT_ROUTE_INPUTS = $(COMPACT)/cts/inputs.sha256 constraints/func.sdc $(COMPACT_STAGE_SCRIPTS) flow/route.tcl
+COMPACT_FINISH_INPUTS = $(COMPACT)/route/inputs.sha256 flow/finish_gds.py flow/finish_picture.tcl
+COMPACT_ECO_INPUTS = $(COMPACT)/finish/inputs.sha256 constraints/func.sdc $(COMPACT_STAGE_SCRIPTS) flow/eco.tcl flow/finish_gds.py
+COMPACT_VIEWS_INPUTS = $(COMPACT)/eco/inputs.sha256 constraints/func.sdc constraints/shift.sdc flow/settings.tcl flow/compact.tcl \
+  flow/views.tcl
+
+COMPACT_FINISH_RUN = cp $(COMPACT)/route/cygnus_demod.odb $(COMPACT)/route/cygnus_demod.def $(COMPACT)/finish/ && \
+  $(GDS_RUN) $(COMPACT)/finish/cygnus_demod.def $(COMPACT)/finish/cygnus_demod.gds && \
+  PICTURE_DEF=$(COMPACT)/finish/cygnus_demod.def PICTURE_PNG=$(COMPACT)/finish/cygnus_demod.png $(PICTURE_RUN) flow/finish_picture.tcl
+COMPACT_VIEWS_RUN = $(foreach task,slow fast func shift,VIEW_TASK=$(task) $(COMPACT_RUN) flow/views.tcl &&) \
+  $(VIEWS_STAMP) $(addprefix $(COMPACT)/views/cygnus_demod,.lef _slow.lib _fast.lib) && \
+  cp $(COMPACT)/eco/cygnus_demod.gds $(COMPACT)/eco/cygnus_demod.def $(COMPACT)/views/
+
+.PHONY: compact-floorplan compact-place compact-cts compact-route compact-finish compact-eco compact-views \
+  compact-handoff compact-picture
+
+compact-floorplan: loop-range-synth
+	$(call stage,compact/floorplan,$(COMPACT_FLOORPLAN_INPUTS),$(COMPACT)/floorplan/cygnus_demod.def,$(COMPACT_RUN) flow/floorplan.tcl)
+
+compact-place: compact-floorplan
+	$(call stage,compact/place,$(COMPACT_PLACE_INPUTS),$(COMPACT)/place/cygnus_demod.def,$(COMPACT_RUN) flow/place.tcl)
+
+compact-cts: compact-place
+	$(call stage,compact/cts,$(COMPACT_CTS_INPUTS),$(COMPACT)/cts/cygnus_demod.def,$(COMPACT_RUN) flow/cts.tcl)
+
+compact-route: compact-cts
+	$(call stage,compact/route,$(COMPACT_ROUTE_INPUTS),$(COMPACT)/route/cygnus_demod.def,$(COMPACT_RUN) flow/route.tcl)
+
+compact-finish: compact-route
+	$(call stage,compact/finish,$(COMPACT_FINISH_INPUTS),$(COMPACT)/finish/cygnus_demod.gds,$(COMPACT_FINISH_RUN))
+
+compact-eco: compact-finish
+	$(call stage,compact/eco,$(COMPACT_ECO_INPUTS),$(COMPACT)/eco/cygnus_demod.gds,$(COMPACT_RUN) flow/eco.tcl && $(GDS_RUN) $(COMPACT)/eco/cygnus_demod.def $(COMPACT)/eco/cygnus_demod.gds)
+
+compact-views: compact-eco
+	$(call stage,compact/views,$(COMPACT_VIEWS_INPUTS),$(COMPACT)/views/cygnus_demod_shift.sdc,$(COMPACT_VIEWS_RUN))
+
+compact-handoff: compact-views
+	mkdir -p views/compact
+	cp $(addprefix $(COMPACT)/views/cygnus_demod,.lef _slow.lib _fast.lib) views/compact/
+
+compact-picture: compact-place
+	PICTURE_DEF=$(COMPACT)/place/cygnus_demod.def PICTURE_PNG=$(COMPACT)/place/cygnus_demod.png $(PICTURE_RUN) flow/picture.tcl \
+	  > $(COMPACT)/place/picture.log 2>&1
