@@ -13,8 +13,9 @@ PNR_RUN = laypnr -no_splash -threads 8 -exit
 # Equivalence with the RTL, guided by the synthesis stages: $(EQ_RUN) NETLIST, exit 0 only for a proof
 EQ_RUN = tools/equivalence.sh build/eq build/synth/stages
 
-# Simulation
-SIM_RUN = poppy sim
+# Simulation, at a fixed thread count so that runs repeat exactly
+SIM_THREADS ?= 4
+SIM_RUN = poppy sim --threads $(SIM_THREADS)
 
 # Checks of our own: the simulator without timing on the kit's cell models, and the router's timer
 CHECK_THREADS ?= 4
