@@ -61,6 +61,14 @@ def check_release(rtl):
     paths = ["tests/model/*.py"]
     if rtl.resolve() == (ROOT / "rtl").resolve():
         paths.append("rtl")
+    known = subprocess.run(["git", "-C", str(ROOT), "cat-file", "-e", RELEASE_1_0 + "^{commit}"],
+                           capture_output=True, text=True)
+    if known.returncode != 0:
+        shallow = subprocess.run(["git", "-C", str(ROOT), "rev-parse", "--is-shallow-repository"],
+                                 capture_output=True, text=True).stdout.strip() == "true"
+        raise ReplayError(f"commit {RELEASE_1_0} (release 1.0) is not in this clone"
+                          + (", which is shallow: run git fetch --unshallow" if shallow else "")
+                          + "; the replay needs the history back to it")
     result = subprocess.run(["git", "-C", str(ROOT), "diff", "--quiet", RELEASE_1_0, "--", *paths],
                             capture_output=True, text=True)
     if result.returncode != 0:
