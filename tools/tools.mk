@@ -30,3 +30,6 @@ LOOP_RANGE_EQ_RUN = DESIGN_JSON=eco/loop_range/design.json tools/equivalence.sh 
 
 # Equivalence of two cones of logic, as release 1.1's ECO proves its patch: $(CONE_EQ_RUN) GOLDEN CANDIDATE --top NAME
 CONE_EQ_RUN = eqcheck --mode strict --threads 4 --wall 600
+
+# Equivalence of release 2.0's layout netlist with the patched RTL
+COMPACT_EQ_RUN = DESIGN_JSON=eco/loop_range/design.json tools/equivalence.sh build/compact_eq build/loop_range_synth/stages
