@@ -68,10 +68,10 @@ eco: finish
 # DEF. Release 1.1's set is built too (loop-range-views). `make handoff` copies the abstract and the
 # timing views of both releases into views/, where they are committed and the sign-off compares
 # them with the ones it finds built.
-views: eco loop-range-views
+views: eco loop-range-views compact-views
 	$(call stage,views,$(VIEWS_INPUTS),$(VIEWS_RESULT),$(foreach task,slow fast func shift,VIEW_TASK=$(task) $(PNR_RUN) flow/views.tcl &&) $(VIEWS_STAMP) build/views/cygnus_demod.lef build/views/cygnus_demod_slow.lib build/views/cygnus_demod_fast.lib && cp build/eco/cygnus_demod.gds build/eco/cygnus_demod.def build/views/)
 
-handoff: views loop-range-handoff
+handoff: views loop-range-handoff compact-handoff
 	mkdir -p views
 	cp build/views/cygnus_demod.lef build/views/cygnus_demod_slow.lib build/views/cygnus_demod_fast.lib views/
 
@@ -175,14 +175,14 @@ check-lane-spread-bad:
 
 # SLVT share and utilization
 check-vt-share:
-	@python3 scripts/vt_share.py --def $(CHECK_DEF)
+	@python3 scripts/vt_share.py --def $(CHECK_DEF) $(if $(CHECK_FLOORPLAN),--floorplan $(CHECK_FLOORPLAN))
 
 # Every RVT cell but the taps turned SLVT
 check-vt-share-bad:
 	@mkdir -p $(CHECK_BAD)
 	@sed -E '/^COMPONENTS/,/^END COMPONENTS/{/TAPCELL/!s/(_ASAP7_75t_)R /\1SL /}' $(CHECK_DEF) > $(CHECK_BAD)/more_slvt.def
 	@sh scripts/expect_fail.sh vt_share 'SLVT [0-9]+ of [0-9]+ cells' $(CHECK_BAD)/vt_share.log \
-	  python3 scripts/vt_share.py --def $(CHECK_BAD)/more_slvt.def
+	  python3 scripts/vt_share.py --def $(CHECK_BAD)/more_slvt.def $(if $(CHECK_FLOORPLAN),--floorplan $(CHECK_FLOORPLAN))
 
 # Proof of the hold exceptions inside one clock, from the cells' functions and the netlist
 EXCEPTION_SEQ_RVT = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_2*.lib*)
@@ -317,13 +317,15 @@ eq: place
 early-signoff: place
 	signoff run signoff/cygnus_demod.toml --early build/place/cygnus_demod.def --out build/signoff_early
 
-# Whole sign-off from a clean checkout: every stage to GDS with its ECO round, release 1.1's ECO, the
-# command on both releases, and our own checks on both
+# Whole sign-off from a clean checkout: every stage to GDS with its ECO round, release 1.1's ECO,
+# release 2.0's layout, the command on all three releases, and our own checks on each
 signoff: views
 	signoff run signoff/cygnus_demod.toml
 	signoff run signoff/cygnus_demod_loop_range.toml
+	signoff run signoff/cygnus_demod_compact.toml
 	$(MAKE) own-checks check-probes
 	$(MAKE) loop-range-checks
+	$(MAKE) compact-checks
 
 # The README's picture, from the finished layout's picture
 layout-picture: finish

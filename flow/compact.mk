@@ -55,3 +55,54 @@ compact-handoff: compact-views
 compact-picture: compact-place
 	PICTURE_DEF=$(COMPACT)/place/cygnus_demod.def PICTURE_PNG=$(COMPACT)/place/cygnus_demod.png $(PICTURE_RUN) flow/picture.tcl \
 	  > $(COMPACT)/place/picture.log 2>&1
+
+# Checks of release 2.0
+#
+# Our own checks on the final database (the patched RTL for the reset check), the port report,
+# equivalence of its netlist with the patched RTL, and the floorplan check on the compact outline.
+.PHONY: compact-checks compact-own-checks compact-port-report compact-eq compact-lock compact-early-signoff
+
+compact-checks: compact-own-checks compact-port-report compact-eq check-floorplan-compact check-floorplan-compact-bad
+
+compact-own-checks: compact-eco
+	$(MAKE) --no-print-directory own-checks CHECK_STAGE=compact/eco CHECK_RTL_ROOT=$(LOOP_RANGE_SRC) \
+	  CHECK_FLOORPLAN=$(COMPACT)/floorplan/cygnus_demod.def
+
+compact-port-report: compact-eco
+	$(MAKE) --no-print-directory port-report CHECK_STAGE=compact/eco
+
+compact-eq: compact-eco
+	$(MAKE) --no-print-directory build/checks/compact/eco/cygnus_demod.v CHECK_STAGE=compact/eco
+	$(COMPACT_EQ_RUN) build/checks/compact/eco/cygnus_demod.v
+
+# CI's part: the lock, and the early sign-off on the placed layout
+compact-lock:
+	signoff run signoff/cygnus_demod_compact.toml --only lock --out build/signoff_ci_compact
+
+compact-early-signoff: compact-place
+	signoff run signoff/cygnus_demod_compact.toml --early $(COMPACT)/place/cygnus_demod.def --out build/signoff_early_compact
+
+# Floorplan check of the compact outline
+#
+# The -bad target gives the check release 1.0's floorplan, which must fail the outline, and a copy of
+# the compact floorplan with the middle bank of the west column 0.12 um higher, which must fail the
+# bank pitch and the M4 tracks.
+COMPACT_CHECK_BAD = $(COMPACT)/checks/bad
+COMPACT_FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --derivative flow/compact.tcl --signoff signoff/cygnus_demod_compact.toml \
+  --placed $(COMPACT)/place/cygnus_demod.def --chains $(COMPACT)/place/scan_chains.txt
+
+.PHONY: check-floorplan-compact check-floorplan-compact-bad
+
+check-floorplan-compact: compact-place
+	$(COMPACT_FLOORPLAN_CHECK) --floorplan $(COMPACT)/floorplan/cygnus_demod.def
+
+check-floorplan-compact-bad: compact-place floorplan
+	@mkdir -p $(COMPACT_CHECK_BAD)
+	@sh scripts/expect_fail.sh outline 'FAIL outline: .*die planned [0-9.]+ x [0-9.]+ um' $(COMPACT_CHECK_BAD)/release_floorplan.log \
+	  $(COMPACT_FLOORPLAN_CHECK) --floorplan build/floorplan/cygnus_demod.def
+	@awk '/^UNITS DISTANCE MICRONS/ {dbu = $$4} /^ *- u_symbol_buffer\.u_bank\\\[1\\\]\.u_macro fakeram_256x64 / {$$8 += 0.12 * dbu} {print}' \
+	  $(COMPACT)/floorplan/cygnus_demod.def > $(COMPACT_CHECK_BAD)/bank_lifted.def
+	@if cmp -s $(COMPACT)/floorplan/cygnus_demod.def $(COMPACT_CHECK_BAD)/bank_lifted.def; then \
+	  echo "FAIL buffer_columns-bad: no bank u_bank[1] to move in $(COMPACT)/floorplan/cygnus_demod.def"; exit 1; fi
+	@sh scripts/expect_fail.sh buffer_columns 'the bank pitch of [0-9.]+ um expected.*M4 pins of u_symbol_buffer\.u_bank\[1\]\.u_macro off' \
+	  $(COMPACT_CHECK_BAD)/bank_lifted.log $(COMPACT_FLOORPLAN_CHECK) --floorplan $(COMPACT_CHECK_BAD)/bank_lifted.def

@@ -102,9 +102,9 @@ set centre [expr {$core_x + $scale * ([lindex $buffer_region 0] + [lindex $buffe
 set west_x [expr {$centre - $buffer_channel / 2 - $sram_width - $site_width}]
 set east_x [expr {$centre + $buffer_channel / 2 + $site_width}]
 if {[info exists buffer_bank_pitch]} {
-  # Each column's banks abut. The column's foot is the lowest point in the core at which the
-  # banks' M4 pins, taken from the LEF, sit on the M4 tracks, and the pitch is a whole number of
-  # track pitches, so every bank stays on them.
+  # Each column's banks stand at a fixed pitch, closer than the halo. The column's foot is the
+  # lowest point in the core at which the banks' M4 pins, taken from the LEF, sit on the M4 tracks,
+  # and the pitch is a whole number of track pitches, so every bank stays on them.
   set tech_m4 [[ord::get_db_tech] findLayer M4]
   lassign [[$block findTrackGrid $tech_m4] getGridPatternY 0] track_origin - track_step
   set pin_y ""

@@ -7,19 +7,73 @@ import glob
 import math
 import os
 import re
+import subprocess
 import sys
+import tomllib
 
 
-def read_settings(path):
+def read_settings(path, derivative=None):
+    """Sources the settings in Tcl as the flow does, a derivative's own file through FLOW_SETTINGS."""
+    environment = dict(os.environ)
+    environment.setdefault('FLOW_HOME', '/opt/orfs/flow')
+    environment.pop('FLOW_SETTINGS', None)
+    if derivative:
+        environment['FLOW_SETTINGS'] = derivative
+    # tclsh reading stdin goes on after an error and exits with 0, so the error is caught here
+    script = r"""
+if {[catch {source {%s}} message]} {
+  puts stderr $message
+  exit 1
+}
+foreach name [lsort [info globals]] {
+  if {![array exists ::$name]} {
+    puts "$name\t[set ::$name]"
+  }
+}
+""" % path
+    result = subprocess.run(['tclsh'], input=script, capture_output=True, text=True, env=environment, timeout=60)
+    if result.returncode != 0:
+        raise ValueError('settings %s: %s' % (path, result.stderr.strip()))
     settings = {}
-    for line in open(path):
-        match = re.match(r'\s*set\s+(\w+)\s+(.*?)\s*$', line)
-        if match:
-            value = match.group(2)
-            if value.startswith('{') and value.endswith('}'):
-                value = value[1:-1]
-            settings[match.group(1)] = value
+    for line in result.stdout.splitlines():
+        if '\t' not in line:
+            raise ValueError('settings line not understood: %s' % line)
+        name, value = line.split('\t', 1)
+        settings[name] = value
     return settings
+
+
+def read_lef_pins(path, macro):
+    """Size of one LEF macro, and its pins with their use and rectangles."""
+    size = None
+    pins = {}
+    inside = False
+    name = None
+    layer = None
+    for line in open(path):
+        words = line.replace(';', ' ').split()
+        if words[:1] == ['MACRO']:
+            inside = words[1] == macro
+        elif not inside or not words:
+            continue
+        elif words[0] == 'SIZE':
+            size = (float(words[1]), float(words[3]))
+        elif words[0] == 'PIN':
+            name = words[1]
+            pins[name] = {'use': 'SIGNAL', 'rects': []}
+        elif name and words == ['END', name]:
+            name = None
+        elif name and words[0] == 'USE':
+            pins[name]['use'] = words[1]
+        elif name and words[0] == 'LAYER':
+            layer = words[1]
+        elif name and words[0] == 'RECT':
+            pins[name]['rects'].append((layer,) + tuple(float(value) for value in words[-4:]))
+        elif words == ['END', macro]:
+            inside = False
+    if size is None or not pins:
+        raise ValueError('no macro %s with pins in %s' % (macro, path))
+    return size, pins
 
 
 def read_lef_sizes(paths):
@@ -58,8 +112,9 @@ class Def:
             self.rows.append((x / self.dbu, y / self.dbu, (x + count_x * step_x) / self.dbu, y / self.dbu))
 
         # Pitch of the horizontal M4 tracks, onto which the SRAMs are moved
-        track = re.search(r'^TRACKS Y -?\d+ DO \d+ STEP (\d+) LAYER M4 ;', text, re.M)
-        self.m4_pitch = int(track.group(1)) / self.dbu if track else None
+        track = re.search(r'^TRACKS Y (-?\d+) DO (\d+) STEP (\d+) LAYER M4 ;', text, re.M)
+        self.m4_pitch = int(track.group(3)) / self.dbu if track else None
+        self.m4_tracks = tuple(int(value) for value in track.groups()) if track else None
 
         self.components = {}
         for entry in def_section(text, 'COMPONENTS').split(';'):
@@ -147,11 +202,160 @@ def above_row(value, origin, row_height, pitch):
     return -1e-6 <= offset < pitch - 1e-6
 
 
-def check_floorplan(checker, floorplan, sizes, settings):
+def plain(name):
+    return name.replace('\\', '')
+
+
+def check_outline(checker, floorplan, settings, die_goal):
+    site_width = float(settings['site_width'])
+    row_height = float(settings['row_height'])
+    margin = float(settings['core_margin'])
+    sites = int(settings['core_sites'])
+    rows = int(settings['core_rows'])
+    aspect_target = float(settings['die_aspect'])
+    resolution = 1 / floorplan.dbu
+
+    die = floorplan.die
+    width = die[2] - die[0]
+    height = die[3] - die[1]
+    area = width * height
+    aspect = width / height
+    core = (min(row[0] for row in floorplan.rows), min(row[1] for row in floorplan.rows),
+            max(row[2] for row in floorplan.rows), max(row[1] for row in floorplan.rows) + row_height)
+    margins = (core[0] - die[0], core[1] - die[1], die[2] - core[2], die[3] - core[3])
+    site_count = (core[2] - core[0]) / site_width
+    row_count = len({row[1] for row in floorplan.rows})
+    planned_width = sites * site_width + 2 * margin
+    planned_height = rows * row_height + 2 * margin
+
+    # Whole sites and rows move the aspect by at most one site and one row
+    rounding = (site_width + aspect_target * row_height) / height
+    faults = []
+    if abs(width - planned_width) > resolution or abs(height - planned_height) > resolution:
+        faults.append('die planned %.3f x %.3f um' % (planned_width, planned_height))
+    if abs(site_count - sites) > 1e-6 or row_count != rows or abs(core[3] - core[1] - rows * row_height) > resolution:
+        faults.append('core planned %d sites by %d rows' % (sites, rows))
+    if any(abs(value - margin) > resolution for value in margins):
+        faults.append('core margins %s um, planned %.2f' % (', '.join('%.3f' % value for value in margins), margin))
+    if abs(aspect - aspect_target) > rounding:
+        faults.append('aspect planned %.1f:1 within %.4f' % (aspect_target, rounding))
+    if die_goal is None:
+        faults.append('no die area goal in the sign-off configuration')
+    elif area > die_goal + 1e-6:
+        faults.append('die area over its goal')
+    checker.check('outline', not faults,
+                  'die %.3f x %.3f um (%.1f um2, goal at most %s), core %.0f sites by %d rows, margin %.3f um, %.4f:1%s'
+                  % (width, height, area, '%.0f' % die_goal if die_goal else 'none', site_count, row_count,
+                     min(margins), aspect, '; ' + '; '.join(faults) if faults else ''))
+
+
+def check_sram_spacing(checker, floorplan, sizes, settings):
+    core = floorplan.core(float(settings['core_margin']))
+    halo = float(settings['macro_halo'])
+    pitch = round(float(settings['buffer_bank_pitch']) * floorplan.dbu)
+    srams = sorted((name, component) for name, component in floorplan.components.items()
+                   if sizes[component['master']]['class'].startswith('BLOCK'))
+    boxes = {name: box_of(component, sizes) for name, component in srams}
+    outside = [plain(name) for name, box in boxes.items()
+               if box[0] < core[0] - 1e-6 or box[1] < core[1] - 1e-6 or box[2] > core[2] + 1e-6 or box[3] > core[3] + 1e-6]
+
+    # The one exception: banks of a column, one above the other at the bank pitch, closer than the halo
+    def stacked(first, second, gap_y):
+        return (first['master'] == second['master'] == settings['buffer_sram']
+                and round(first['x'] * floorplan.dbu) == round(second['x'] * floorplan.dbu)
+                and first['orient'] == second['orient']
+                and abs(round(first['y'] * floorplan.dbu) - round(second['y'] * floorplan.dbu)) == pitch
+                and gap_y > -0.5 / floorplan.dbu)
+
+    close = []
+    stacked_pairs = 0
+    for index, (name, component) in enumerate(srams):
+        for other, other_component in srams[index + 1:]:
+            box = boxes[name]
+            other_box = boxes[other]
+            gap_x = max(other_box[0] - box[2], box[0] - other_box[2])
+            gap_y = max(other_box[1] - box[3], box[1] - other_box[3])
+            if max(gap_x, gap_y) >= halo - 1e-6:
+                continue
+            if stacked(component, other_component, gap_y):
+                stacked_pairs += 1
+                continue
+            gap = max(gap_x, gap_y)
+            close.append('%s and %s %s' % (plain(name), plain(other), 'overlap by %.3f um' % -gap if gap < 0 else '%.3f um apart' % gap))
+    ok = not close and not outside
+    checker.check('sram_spacing', ok,
+                  '%d SRAMs inside the core and at least %.2f um apart, except %d pairs of buffer banks at the bank pitch of %.3f um'
+                  % (len(srams), halo, stacked_pairs, pitch / floorplan.dbu) if ok
+                  else 'closer than %.2f um: %s; outside the core: %s' % (halo, '; '.join(close[:4]) or 'none', outside or 'none'))
+
+
+def bank_pins(lef_dir, master, dbu):
+    """Heights of the M4 signal pins' centres above the bottom of the bank, in half database units."""
+    (_, height), pins = read_lef_pins(os.path.join(lef_dir, '%s.lef' % master), master)
+    centres = [round((rect[2] + rect[4]) * dbu) for pin in pins.values() if pin['use'] == 'SIGNAL'
+               for rect in pin['rects'] if rect[0] == 'M4']
+    return centres, round(2 * height * dbu)
+
+
+def pins_off_track(component, pins, tracks, dbu):
+    """Number of a bank's M4 signal pins whose centres miss the horizontal M4 tracks."""
+    centres, height = pins
+    origin, count, step = tracks
+    bottom = 2 * round(component['y'] * dbu)
+    if component['orient'] in ('N', 'FN'):
+        heights = [bottom + centre for centre in centres]
+    elif component['orient'] in ('S', 'FS'):
+        heights = [bottom + height - centre for centre in centres]
+    else:
+        return len(centres)
+    return len([value for value in heights if (value - 2 * origin) % (2 * step)
+                or not 2 * origin <= value <= 2 * (origin + (count - 1) * step)])
+
+
+def check_bank_columns(checker, floorplan, settings, lef_dir):
+    master = settings['buffer_sram']
+    dbu = floorplan.dbu
+    pitch = round(float(settings['buffer_bank_pitch']) * dbu)
+    banks = {name: component for name, component in floorplan.components.items() if component['master'] == master}
+    if floorplan.m4_tracks is None:
+        checker.check('buffer_columns', False, 'the floorplan DEF has no M4 tracks')
+        return
+    pins = bank_pins(lef_dir, master, dbu)
+    columns = {}
+    for name, component in banks.items():
+        columns.setdefault(round(component['x'] * dbu), []).append(name)
+
+    faults = []
+    if len(banks) != 6 or sorted(len(names) for names in columns.values()) != [3, 3]:
+        faults.append('%d banks in columns of %s, two columns of three expected'
+                      % (len(banks), sorted(len(names) for names in columns.values())))
+    for x, names in sorted(columns.items()):
+        names.sort(key=lambda name: banks[name]['y'])
+        steps = [round((banks[upper]['y'] - banks[lower]['y']) * dbu) for lower, upper in zip(names, names[1:])]
+        if any(step != pitch or 2 * step < pins[1] for step in steps):
+            faults.append('column at x %.3f um in steps of %s um with gaps of %s um, the bank pitch of %.3f um '
+                          'expected (banks %.3f um tall)'
+                          % (x / dbu, ', '.join('%.3f' % (step / dbu) for step in steps),
+                             ', '.join('%.3f' % ((step - pins[1] / 2) / dbu) for step in steps), pitch / dbu, pins[1] / 2 / dbu))
+        if len({banks[name]['orient'] for name in names}) != 1:
+            faults.append('column at x %.3f um mixes orientations' % (x / dbu))
+    for name in sorted(banks):
+        missed = pins_off_track(banks[name], pins, floorplan.m4_tracks, dbu)
+        if missed:
+            faults.append('%d of %d M4 pins of %s off the M4 tracks' % (missed, len(pins[0]), plain(name)))
+    origin, _, step = floorplan.m4_tracks
+    checker.check('buffer_columns', not faults,
+                  '%d columns of %d banks at a pitch of %.3f um, all %d M4 signal pins of each on the M4 tracks (%.3f um from %.3f)'
+                  % (len(columns), len(banks) // max(len(columns), 1), pitch / dbu, len(pins[0]), step / dbu, origin / dbu)
+                  if not faults else '; '.join(faults))
+
+
+def check_floorplan(checker, floorplan, sizes, settings, die_goal, lef_dir):
     core = floorplan.core(float(settings['core_margin']))
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     cell_area = 0.0
     macro_area = 0.0
+    tap_area = 0.0
     for component in floorplan.components.values():
         lef = sizes.get(component['master'])
         if lef is None or lef['size'] is None:
@@ -162,19 +366,37 @@ def check_floorplan(checker, floorplan, sizes, settings):
             macro_area += area
         elif 'WELLTAP' not in lef['class'] and 'ENDCAP' not in lef['class']:
             cell_area += area
+        else:
+            tap_area += area
+    row_height = float(settings['row_height'])
     outside = [row for row in floorplan.rows if row[0] < core[0] - 1e-6 or row[2] > core[2] + 1e-6
-               or row[1] < core[1] - 1e-6 or row[3] + float(settings['row_height']) > core[3] + 1e-6]
+               or row[1] < core[1] - 1e-6 or row[3] + row_height > core[3] + 1e-6]
     checker.check('rows_in_core', floorplan.rows and not outside, '%d rows inside the core' % len(floorplan.rows))
     utilization = (cell_area + macro_area) / core_area
-    target = float(settings['start_utilization'])
-    checker.check('start_utilization', abs(utilization - target) <= 0.02,
-                  '%.2f%% of the core (cells %.0f um2, macros %.0f um2), target %.0f%% +- 2'
-                  % (100 * utilization, cell_area, macro_area, 100 * target))
 
-    die = floorplan.die
-    aspect = (die[2] - die[0]) / (die[3] - die[1])
-    checker.check('die_aspect', abs(aspect - float(settings['die_aspect'])) <= 0.05,
-                  'die %.3f x %.3f um, %.3f:1' % (die[2] - die[0], die[3] - die[1], aspect))
+    if 'core_sites' in settings:
+        check_outline(checker, floorplan, settings, die_goal)
+
+        # A fixed outline has no utilization target. What still binds is the placer's: the cells
+        # must fit the rows left beside the SRAMs and taps at the placement density.
+        free_area = sum((row[2] - row[0]) * row_height for row in floorplan.rows) - tap_area
+        density = float(settings['place_density'])
+        limit = (macro_area + density * free_area) / core_area
+        checker.check('start_utilization', utilization <= limit,
+                      '%.2f%% of the core (cells %.0f um2, macros %.0f um2), at most %.2f%%, at which the cells '
+                      'would fill the %.0f um2 of free rows to the placement density of %.0f%% (now %.1f%%)'
+                      % (100 * utilization, cell_area, macro_area, 100 * limit, free_area, 100 * density,
+                         100 * cell_area / free_area))
+    else:
+        target = float(settings['start_utilization'])
+        checker.check('start_utilization', abs(utilization - target) <= 0.02,
+                      '%.2f%% of the core (cells %.0f um2, macros %.0f um2), target %.0f%% +- 2'
+                      % (100 * utilization, cell_area, macro_area, 100 * target))
+
+        die = floorplan.die
+        aspect = (die[2] - die[0]) / (die[3] - die[1])
+        checker.check('die_aspect', abs(aspect - float(settings['die_aspect'])) <= 0.05,
+                      'die %.3f x %.3f um, %.3f:1' % (die[2] - die[0], die[3] - die[1], aspect))
 
     halo = float(settings['macro_halo'])
     blocked = []
@@ -189,13 +411,17 @@ def check_floorplan(checker, floorplan, sizes, settings):
     checker.check('macro_halo', not blocked, 'no row within %.2f um of an SRAM' % halo if not blocked
                   else 'rows inside the halo of %s' % ', '.join(blocked))
 
+    if 'buffer_bank_pitch' in settings:
+        check_sram_spacing(checker, floorplan, sizes, settings)
+        check_bank_columns(checker, floorplan, settings, lef_dir)
+
     density = float(settings['channel_max_density'])
     channels = [box for value, box in floorplan.blockages if abs(value - density) < 1e-6]
     checker.check('channel_density_caps', len(channels) == 2,
                   '%d placement blockages of %.0f%% in the floorplan, 2 expected' % (len(channels), density))
 
 
-def check_macros(checker, placed, sizes, settings):
+def check_macros(checker, placed, sizes, settings, lef_dir):
     core = placed.core(float(settings['core_margin']))
     scale = (core[2] - core[0]) / float(settings['region_core_width'])
     site_width = float(settings['site_width'])
@@ -220,13 +446,23 @@ def check_macros(checker, placed, sizes, settings):
         if placed.m4_pitch is None:
             checker.check('%s_grid' % label, False, 'the placed DEF has no M4 tracks')
             continue
-        off_grid = [name for name, component in found.items()
-                    if component['status'] != 'FIXED'
-                    or not on_grid(component['x'], core[0], site_width)
-                    or not above_row(component['y'], core[1], row_height, placed.m4_pitch)]
-        checker.check('%s_grid' % label, not off_grid,
-                      'fixed, on sites and less than one M4 track (%.3f um) above a row' % placed.m4_pitch if not off_grid
-                      else 'off grid or not fixed: %s' % off_grid)
+        if label == 'buffer' and 'buffer_bank_pitch' in settings:
+            # Abutted banks sit off the rows, so their pins are held to the tracks directly
+            pins = bank_pins(lef_dir, master, placed.dbu)
+            off_grid = [plain(name) for name, component in sorted(found.items())
+                        if component['status'] != 'FIXED' or not on_grid(component['x'], core[0], site_width)
+                        or pins_off_track(component, pins, placed.m4_tracks, placed.dbu)]
+            checker.check('buffer_grid', not off_grid,
+                          'fixed, on sites and every M4 signal pin on an M4 track (%.3f um)' % placed.m4_pitch if not off_grid
+                          else 'off sites or tracks, or not fixed: %s' % off_grid)
+        else:
+            off_grid = [name for name, component in found.items()
+                        if component['status'] != 'FIXED'
+                        or not on_grid(component['x'], core[0], site_width)
+                        or not above_row(component['y'], core[1], row_height, placed.m4_pitch)]
+            checker.check('%s_grid' % label, not off_grid,
+                          'fixed, on sites and less than one M4 track (%.3f um) above a row' % placed.m4_pitch if not off_grid
+                          else 'off grid or not fixed: %s' % off_grid)
 
         middle = (low + high) / 2
         west = [name for name, box in boxes.items() if box[2] <= middle]
@@ -258,6 +494,50 @@ def check_macros(checker, placed, sizes, settings):
                 break
     checker.check('halo_keep_out', not intruders, 'no cell within %.2f um of an SRAM' % halo if not intruders
                   else '%d cells inside SRAM halos, such as %s' % (len(intruders), intruders[:3]))
+
+
+def check_pin_order(checker, placed, settings, side):
+    (width, height), pins = read_lef_pins(settings['pin_order_lef'], settings['design'])
+    supplies = {name for name, pin in pins.items() if pin['use'] in ('POWER', 'GROUND')}
+
+    def lef_edge(pin):
+        _, x0, y0, x1, y1 = pin['rects'][0]
+        x = (x0 + x1) / 2
+        y = (y0 + y1) / 2
+        distances = {'west': x, 'east': width - x, 'south': y, 'north': height - y}
+        edge = min(distances, key=distances.get)
+        return edge, x if edge in ('south', 'north') else y
+
+    reference = {name: lef_edge(pin) for name, pin in pins.items() if name not in supplies and pin['rects']}
+    current = {}
+    for name, pin in placed.pins.items():
+        if name not in supplies:
+            edge = side(pin)
+            current[name] = (edge, pin['x'] if edge in ('south', 'north') else pin['y'])
+    missing = sorted(set(reference) - set(current))
+    extra = sorted(set(current) - set(reference))
+    moved = sorted('%s %s, was %s' % (name, current[name][0], reference[name][0])
+                   for name in set(reference) & set(current) if current[name][0] != reference[name][0])
+
+    faults = []
+    counts = []
+    for edge in ('west', 'east', 'north', 'south'):
+        before = [name for name in sorted(reference, key=lambda name: reference[name][1])
+                  if reference[name][0] == edge and name in current]
+        now = [name for name in sorted(current, key=lambda name: current[name][1])
+               if current[name][0] == edge and name in reference]
+        counts.append('%s %d' % (edge, len(now)))
+        if before != now:
+            first = next((index for index, pair in enumerate(zip(before, now)) if pair[0] != pair[1]), min(len(before), len(now)))
+            wrong = len([index for index, pair in enumerate(zip(before, now)) if pair[0] != pair[1]])
+            faults.append('%s: %d of %d places differ, the first is place %d (%s where release 1.1 has %s)'
+                          % (edge, wrong, len(before), first + 1, now[first] if first < len(now) else 'nothing',
+                             before[first] if first < len(before) else 'nothing'))
+    if missing or extra or moved:
+        faults.insert(0, 'not in the placed design %s, not in the abstract %s, on another edge %s' % (missing[:3], extra[:3], moved[:3]))
+    checker.check('pin_order', not faults,
+                  '%d signal pins on the edges of %s and in its order (%s)' % (len(current), settings['pin_order_lef'], ', '.join(counts))
+                  if not faults else '; '.join(faults))
 
 
 def check_pins(checker, placed, settings):
@@ -292,6 +572,9 @@ def check_pins(checker, placed, settings):
     checker.check('pin_sides', not misplaced and not unplanned,
                   'all %d pins on their planned side' % len(placed.pins) if not misplaced and not unplanned
                   else 'misplaced %s, not in the plan %s' % (misplaced[:5], unplanned[:5]))
+
+    if 'pin_order_lef' in settings:
+        check_pin_order(checker, placed, settings, side)
 
     lane_pins = [pin for name, pin in placed.pins.items() if fnmatch.fnmatchcase(name, 'lane_*') or name.startswith('fwd_clk_')]
     outside = [pin for pin in lane_pins if pin['y'] is None or not (die[1] + height / 3 <= pin['y'] <= die[1] + 2 * height / 3)]
@@ -402,31 +685,39 @@ def check_chains(checker, placed, chain_path, settings):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('--settings', default='flow/settings.tcl')
+    parser.add_argument('--derivative', help="a derivative's own settings, which override --settings as in the flow")
+    parser.add_argument('--signoff', help="the derivative's sign-off configuration, whose goal bounds the die area")
     parser.add_argument('--floorplan', default='build/floorplan/cygnus_demod.def')
     parser.add_argument('--placed', default='build/place/cygnus_demod.def')
     parser.add_argument('--chains', default='build/place/scan_chains.txt')
     parser.add_argument('--lef-dir', default=os.path.join(os.environ.get('FLOW_HOME', '/opt/orfs/flow'), 'platforms/asap7/lef'))
     args = parser.parse_args()
 
-    missing = [path for path in (args.settings, args.floorplan, args.placed, args.chains) if not os.path.isfile(path)]
+    inputs = (args.settings, args.floorplan, args.placed, args.chains) + tuple(path for path in (args.derivative, args.signoff) if path)
+    missing = [path for path in inputs if not os.path.isfile(path)]
     lefs = sorted(glob.glob(os.path.join(args.lef_dir, '*.lef')))
     if missing or not lefs:
         print('FAIL inputs: missing %s' % (missing or args.lef_dir))
         print('0 passed, 1 failed')
         return 1
 
-    settings = read_settings(args.settings)
     sizes = read_lef_sizes(lefs)
     checker = Checker()
     try:
+        settings = read_settings(args.settings, args.derivative)
+        die_goal = None
+        if args.signoff:
+            goals = tomllib.load(open(args.signoff, 'rb')).get('goal', [])
+            die_goal = next((float(goal['max']) for goal in goals if goal.get('figure') == 'die_area_um2'), None)
         floorplan = Def(args.floorplan)
         placed = Def(args.placed)
-        check_floorplan(checker, floorplan, sizes, settings)
-        check_macros(checker, placed, sizes, settings)
+        check_floorplan(checker, floorplan, sizes, settings, die_goal, args.lef_dir)
+        check_macros(checker, placed, sizes, settings, args.lef_dir)
         check_pins(checker, placed, settings)
         check_layers(checker, placed, settings)
         check_chains(checker, placed, args.chains, settings)
-    except (KeyError, ValueError, AttributeError, IndexError, TypeError) as error:
+    except (KeyError, ValueError, AttributeError, IndexError, TypeError, OSError, subprocess.SubprocessError,
+            tomllib.TOMLDecodeError) as error:
         checker.check('inputs', False, 'could not be read: %r' % error)
     print('%d passed, %d failed' % (checker.passed, checker.failed))
     return 1 if checker.failed else 0
