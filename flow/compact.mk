@@ -25,7 +25,7 @@ COMPACT_VIEWS_RUN = $(foreach task,slow fast func shift,VIEW_TASK=$(task) $(COMP
   cp $(COMPACT)/eco/cygnus_demod.gds $(COMPACT)/eco/cygnus_demod.def $(COMPACT)/views/
 
 .PHONY: compact-floorplan compact-place compact-cts compact-route compact-finish compact-eco compact-views \
-  compact-handoff compact-picture
+  compact-handoff compact-picture compact-congestion compact-congestion-bad
 
 compact-floorplan: loop-range-synth
 	$(call stage,compact/floorplan,$(COMPACT_FLOORPLAN_INPUTS),$(COMPACT)/floorplan/cygnus_demod.def,$(COMPACT_RUN) flow/floorplan.tcl)
@@ -106,3 +106,20 @@ check-floorplan-compact-bad: compact-place floorplan
 	  echo "FAIL buffer_columns-bad: no bank u_bank[1] to move in $(COMPACT)/floorplan/cygnus_demod.def"; exit 1; fi
 	@sh scripts/expect_fail.sh buffer_columns 'the bank pitch of [0-9.]+ um expected.*M4 pins of u_symbol_buffer\.u_bank\[1\]\.u_macro off' \
 	  $(COMPACT_CHECK_BAD)/bank_lifted.log $(COMPACT_FLOORPLAN_CHECK) --floorplan $(COMPACT_CHECK_BAD)/bank_lifted.def
+
+# Global-route congestion by region against release 1.0's, with a map of each at the same scale
+compact-congestion: compact-route route
+	@$(CONGESTION_RUN) --release 2.0 --settings flow/compact.tcl $(call congestion_inputs,$(COMPACT)/route) \
+	  --out $(COMPACT)/congestion/release_2_0
+	@$(CONGESTION_RUN) --release 1.0 $(call congestion_inputs,build/route) --out $(COMPACT)/congestion/release_1_0
+	@python3 scripts/congestion.py compare $(COMPACT)/congestion/release_1_0 $(COMPACT)/congestion/release_2_0 \
+	  --out $(COMPACT)/congestion/congestion.rst
+
+# The clock tree stage's database, which has no global route, and release 1.0's regions on release
+# 2.0's DEF
+compact-congestion-bad: compact-route
+	@sh scripts/expect_fail.sh congestion 'holds no global route' $(COMPACT)/congestion/bad/no_route.log \
+	  $(CONGESTION_RUN) --release 2.0 --settings flow/compact.tcl --database $(COMPACT)/cts/cygnus_demod.odb \
+	  --def $(COMPACT)/cts/cygnus_demod.def --out $(COMPACT)/congestion/bad/no_route
+	@sh scripts/expect_fail.sh congestion 'region list does not match the DEF' $(COMPACT)/congestion/bad/regions.log \
+	  $(CONGESTION_RUN) --release 2.0 $(call congestion_inputs,$(COMPACT)/route) --out $(COMPACT)/congestion/bad/regions
