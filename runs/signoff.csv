@@ -13,6 +13,21 @@ cygnus_demod,setup_slack_ns,0
 cygnus_demod,synth_cells,43179
 cygnus_demod,timed_endpoints,42469
 cygnus_demod,wire_length_um,329070
+cygnus_demod-compact,bench_lane_rate_ppm,500
+cygnus_demod-compact,bench_symbol_rate_msps,500
+cygnus_demod-compact,cell_area_um2,8402.99
+cygnus_demod-compact,core_area_um2,22558.6
+cygnus_demod-compact,die_area_um2,23221.6
+cygnus_demod-compact,excepted_endpoints,21244
+cygnus_demod-compact,exceptions,38
+cygnus_demod-compact,hold_slack_ns,0.002926
+cygnus_demod-compact,max_delays_ns,0.941
+cygnus_demod-compact,period_ns,0.941
+cygnus_demod-compact,power_mw,52.8598
+cygnus_demod-compact,setup_slack_ns,0
+cygnus_demod-compact,synth_cells,44317
+cygnus_demod-compact,timed_endpoints,42469
+cygnus_demod-compact,wire_length_um,326139
 cygnus_demod-loop_range,bench_lane_rate_ppm,500
 cygnus_demod-loop_range,bench_symbol_rate_msps,500
 cygnus_demod-loop_range,cell_area_um2,8474.54
