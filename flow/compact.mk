@@ -66,7 +66,7 @@ compact-checks: compact-own-checks compact-port-report compact-eq check-floorpla
 
 compact-own-checks: compact-eco
 	$(MAKE) --no-print-directory own-checks CHECK_STAGE=compact/eco CHECK_RTL_ROOT=$(LOOP_RANGE_SRC) \
-	  CHECK_FLOORPLAN=$(COMPACT)/floorplan/cygnus_demod.def
+	  CHECK_FLOORPLAN=$(COMPACT)/floorplan/cygnus_demod.def CHECK_CHAINS=$(COMPACT)/place/scan_chains.txt
 
 compact-port-report: compact-eco
 	$(MAKE) --no-print-directory port-report CHECK_STAGE=compact/eco

@@ -23,3 +23,6 @@ formal-1,2026-12-21,formal,,,,,,,interpolator symbol queue proved for all time w
 release-1.0,2026-12-21,eco,0.0,0.0,4.8,0,0,15924,fresh clone of 94899d0 with an empty build: make signoff (every stage, SIGNOFF PASS 30 passed, own checks and probes pass) then --release on the same build (SIGNOFF PASS)
 loop-range-1,2026-12-21,eco,0.0,0.0,4.8,0,0,15936,release 1.1 ECO on full-6's ECO round: 98 patch cells in and 61 old gates out, 196 added after repair; loop filter setup +8.1 ps at SS (was +88.7); whole sign-off of the ECO's configuration SIGNOFF PASS 30 passed
 release-1.1,2026-12-21,eco,0.0,0.0,4.8,0,0,15936,fresh clone of c063ee5 with an empty build: make signoff (release 1.0 SIGNOFF PASS 30 passed and release 1.1 SIGNOFF PASS 31 passed; own checks, probes, equivalence and replay pass) then --release of release 1.1 on the same build (SIGNOFF PASS), and again at 8850bef (SIGNOFF PASS)
+compact-abutted,2026-12-21,route,0.0,0.0,8.0,0,4,15768,release 2.0 floorplan with the buffer banks abutted at 42.0 um: 4 M4 spacing violations left at rd_out[0] of the upper banks; core_clk setup +28.5 ps at SS (runs/compact_floorplan.rst)
+compact-876,2026-12-21,route,0.0,0.0,9.4,0,4,15866,banks 876 M4 pitches (42.048 um) apart: 4 M4 spacing violations left between the banks' obstructions; core_clk setup +27.2 ps at SS
+compact-1,2026-12-21,eco,0.0,0.0,2.9,0,0,15841,release 2.0 at effb6c3: banks 877 M4 pitches (42.096 um) apart; 0 router violations; ECO round 4 hold buffers (-1.3 to +5.5 ps at FF); core_clk setup +24.9 ps at SS; whole sign-off with --record SIGNOFF PASS 29 passed (hold is the sign-off's 2.9 ps in shift at FF)
