@@ -21,6 +21,11 @@ Release 1.1, which narrows the timing loop's clamp as a functional ECO on
 release 1.0's layout, was reviewed in the same way before its work began. That
 review found seven cases (E1 to E7).
 
+Release 2.0, which lays release 1.1's netlist out afresh in a die of at most
+80% of release 1.0's, was reviewed in the same way. That review found five
+cases (C1 to C5). The fix of C1 was changed once the router had tried it, and
+its row says how.
+
 The last column names what covers each case: a run of the top-level testbench
 (``+test=NAME``), a check of the reference model, an assertion in the RTL,
 one of the project's own scripts, or a layout run from the run records. It
@@ -442,3 +447,80 @@ marked so.
      - minor
      - Releases are named by commit.
      - the README and runs/release_1_0.rst, runs/release_1_1.rst
+   * - C1
+     - The middle bank of each buffer column is off the M4 tracks. Banks on
+       rows 0, 156 and 312 sit at 0, 42.12 and 84.24 um, which is 0, 877.5
+       and 1,755 M4 pitches. With banks 0 and 2 on the tracks every M4 pin of
+       bank 1 is 0.024 um off them, and the banks are 0.12 um apart, so the
+       abutment that the plan wanted checked is never built.
+     - serious
+     - The banks of a column stand off the rows at a whole number of M4
+       pitches, from the lowest point in the core at which their pins, taken
+       from the LEF, sit on the tracks (y = 1.104 um). The fix differs from
+       the plan, which abutted them at 875 pitches (42.0 um). Abutted, the
+       router left a spacing violation at the lowest pin of each upper bank,
+       because the kit's abstract obstructs M4 over the whole bank and wide
+       metal needs 72 nm on M4, while that pin is 48 nm from the bank below.
+       At 876 pitches the two obstructions were 48 nm apart and broke the M4
+       spacing themselves. The banks now stand at 877 pitches (42.096 um),
+       96 nm apart, and the column still fits the core with 0.414 um to
+       spare.
+     - the floorplan check's ``buffer_columns`` and ``buffer_grid`` on
+       compact-1 (two columns at 42.096 um, all 139 M4 signal pins of every
+       bank on the tracks), compact-1's detailed route with 0 violations,
+       and the merged GDS through the DRC of compact-1's sign-off, which
+       passed. The kit's SRAMs have no layout and stand in the GDS as their
+       LEF pins, and the deck ran on 50 of the die's 247 windows, so the gap
+       between two banks' own shapes is not checked
+   * - C2
+     - The fallback of three columns of two did not fit. Three columns need
+       2.16 + 16.72 + 16.1 + 2 x 16.72 + 2.16 = 70.6 um, and only 67.8 um
+       lies east of a 26 um return band.
+     - serious
+     - The fallback narrows the band to 23 um (its pins need 12.3 um) and
+       takes 0.5 um from the west units.
+     - No run. Two columns of three routed with no violation once the banks
+       stood 877 pitches apart (C1), so the fallback was neither built nor
+       checked
+   * - C3
+     - The plan did not say which target the derivative replaces. The
+       floorplan check tests 52% starting utilization and the 2.16 um
+       keep-outs, so it fails on every compact layout.
+     - serious
+     - The outline is the one target replaced: a fixed die of 3,299 sites by
+       469 rows with its own goal, and no starting-utilization target. The
+       floorplan check reads the derivative's outline, aspect, pin sides and
+       order, and keep-outs, with the bank pitch of a column as the one
+       exception to the SRAM spacing. It holds the starting utilization to
+       the placer's bound, the SRAM area plus 62% of the free rows over the
+       core (65.62% against 69.59% on compact-1).
+     - ``make check-floorplan-compact`` on compact-1 (27 items pass), and
+       ``make check-floorplan-compact-bad``. Release 1.0's floorplan fails
+       ``outline`` (29,056.3 um2 over the goal, 3,692 sites by 526 rows) and
+       ``buffer_columns``, and a copy of compact-1's floorplan with ``u_bank[1]`` 0.12 um higher
+       fails ``buffer_columns`` (steps of 42.216 and 41.976 um, 139 of 139
+       pins off the M4 tracks) and ``sram_spacing``
+   * - C4
+     - The die was not 20% smaller. 23,319.1 / 29,056.3 = 80.26%, and the
+       goal of 23,320 um2 came from the plan's own die, so it could not fail.
+     - serious
+     - 3,299 sites by 469 rows: core 178.146 x 126.630 um, die
+       180.306 x 128.790 um, 23,221.6 um2 (79.92%), 1.4:1. The goal is
+       23,245 um2, 80% of release 1.0's die.
+     - the sign-off goal ``die_area_um2`` at most 23,245 in release 2.0's
+       configuration, which compact-1's sign-off passed with 23,221.6 um2.
+       The floorplan check's ``outline`` reads the same goal
+   * - C5
+     - Routing demand was understated. The plan scaled the wire length with
+       the core area and got 12%, but the SRAMs do not shrink, so the area
+       left for cells falls to 0.69 of release 1.0's, and demand per unit of
+       cell area rises by about 20%, more in the west.
+     - minor
+     - The specification derives the demand from the free rows (0.724 of
+       release 1.0's, about 18%) and compares it with compact-1's routed
+       wire length. Congestion is judged at global route for each region
+       (west, band, channel, east strip).
+     - global-route congestion per region, with its map, in the floorplan
+       record of compact-1 (``runs/compact_floorplan.rst``), and the wire
+       length of compact-1's sign-off (326,139 um against 329,664 um in
+       release 1.1, 37% more per unit of free row area)

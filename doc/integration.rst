@@ -14,14 +14,20 @@ the SoC and the converter must do around them. Figures come from run full-6
 1.0). Release 1.1 changes only the timing loop's clamp, by an ECO on that
 layout (run loop-range-1), and keeps its outline, pins, clock tree, chains and
 placement, so the figures hold for both releases unless a paragraph says
-otherwise. ``views/README.rst`` lists the views of each release.
+otherwise. Release 2.0 is release 1.1's netlist laid out afresh in a smaller
+die (run compact-1). Its ports, the order of the pins along each edge, its
+budgets and its behaviour are release 1.1's, but its outline, pin positions,
+supply straps and clock arrival differ, and the paragraphs below give both
+layouts where they do. ``views/README.rst`` lists the views of each release,
+and release 2.0's are in ``views/compact/``.
 
 Outline and pins
 ----------------
 
-The block is 201.528 um wide and 144.180 um high (29,056 um2, 1.40:1), and
-it is placed unrotated or mirrored about either axis. Its standard-cell rows
-start 1.08 um inside the west edge and 1.35 um inside the south edge, and its
+Releases 1.0 and 1.1 are 201.528 um wide and 144.180 um high (29,056.3 um2,
+1.40:1). Release 2.0 is 180.306 um wide and 128.790 um high (23,221.6 um2,
+1.40:1), 79.9% of that area. Either is placed unrotated or mirrored about
+either axis. The standard-cell rows start 1.08 um inside every edge, and the
 abstract obstructs M1 to M7 over the whole outline. The SoC routes over the
 block on M8 and M9 only. The block needs no placement halo for its own rules,
 because its rows and taps are inset from its edges. The pins sit on the edge
@@ -29,50 +35,66 @@ and reach 84 nm into the block, so the SoC should keep its own cells 1 um
 clear of the edges that carry pins and leave the tracks in front of each
 pin group free for its wires.
 
-.. list-table:: Pin groups (positions along the edge, from the south-west corner)
+Every pin keeps its edge, its layer and its place in the order along that
+edge in release 2.0, but every group moves, so the SoC's wires to the block
+must be routed again when it changes release. The positions below are pin
+centres, in um along the edge from the block's south-west corner, taken from
+the final DEF of each release (full-6 and loop-range-1 have the same pins).
+
+.. list-table:: Pin groups
    :header-rows: 1
-   :widths: 30 12 10 48
+   :widths: 27 8 7 29 29
 
    * - Ports
      - Edge
      - Layer
-     - Position
+     - Releases 1.0 and 1.1
+     - Release 2.0
    * - ``lane_q_data``, ``lane_q_valid``, ``fwd_clk_q``
      - west
      - M4
-     - y = 61 to 69 um, the clock among its data pins
+     - y = 61.404 to 68.460, clock at 64.668
+     - y = 53.868 to 60.876, clock at 57.084
    * - ``lane_i_data``, ``lane_i_valid``, ``fwd_clk_i``
      - west
      - M4
-     - y = 75 to 83 um, the clock among its data pins
+     - y = 75.468 to 82.476, clock at 78.684
+     - y = 67.884 to 74.940, clock at 71.148
    * - ``sym_data``, ``sym_valid``, ``sym_ready``
      - east
      - M4
-     - y = 78 to 85 um
+     - y = 78.540 to 84.780
+     - y = 37.452 to 43.692
    * - ``return_in``
      - north
      - M5
-     - x = 102 to 127 um
+     - x = 102.156 to 126.636, 0.096 apart
+     - x = 92.652 to 104.892, 0.048 apart
    * - ``return_out``
      - south
      - M5
-     - x = 102 to 127 um, under ``return_in``
-   * - register port, ``reg_clk``, ``reg_rst_n``
+     - x = 102.444 to 126.924, 0.096 apart
+     - x = 92.652 to 104.892, 0.048 apart, under ``return_in``
+   * - register port, ``reg_clk``, ``reg_rst_n``, ``beam_switch``
      - south
      - M5
-     - x = 45 to 60 um
-   * - ``beam_switch``
-     - south
-     - M5
-     - x = 55 um
+     - x = 44.940 to 59.916, ``beam_switch`` at 54.924
+     - x = 41.004 to 48.780, ``beam_switch`` at 48.588
    * - ``core_clk``, ``core_rst_n``
      - south
      - M5
-     - x = 101 um
+     - x = 100.764 and 101.244
+     - x = 90.156 and 90.636
    * - ``scan_clk``, ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``
      - south
      - M5
-     - x = 129 to 199 um
+     - x = 129.036 to 198.252
+     - x = 113.868 to 117.132
+
+In release 2.0 the return bus pins are one M5 track apart, half the pitch of
+release 1.x, because the bus shares a 26 um band of the core with the
+``core_clk`` and ``core_rst_n`` pins. The SoC's wires that meet them must
+therefore start on every M5 track in front of each group, over 12.24 um.
 
 Converter
 ---------
@@ -159,7 +181,13 @@ the slow corner (SS) and 180.9 ps at the fast corner (FF), with the latest
 register at 311.6 ps and 191.9 ps and a skew of 18.2 ps and 20.8 ps (the
 project's clock report on the ECO round). Release 1.1 keeps the clock tree, and
 its clock report gave the same figures. The timing views give the same
-latency, so an SoC that balances to them lands on these figures.
+latency, so an SoC that balances to them lands on these figures. Release 2.0
+has a tree of its own, built the same way over the smaller core. In compact-1
+the mean arrival is 291.9 ps at SS and 172.7 ps at FF, with the latest
+register at 311.0 ps and 185.1 ps and a skew of 34.4 ps and 22.3 ps (the same
+report on its ECO round). An SoC that changes between release 1.x and 2.0
+must therefore balance its flops again, to the mean of the release that it
+takes, whose timing views carry that release's own tree.
 
 Port timing
 -----------
@@ -173,7 +201,9 @@ still pays is its own offset from the mean, which is held within 30 ps, and
 The offset is measured from the first clock tree on. In run full-6, after its
 ECO round, the port registers lay between -8.1 and +9.0 ps of the mean at the
 slow corner and between -6.1 and +8.9 ps at the fast corner (run record
-"The first whole sign-off of the frozen RTL").
+"The first whole sign-off of the frozen RTL"). In release 2.0 (compact-1)
+they lay between -14.6 and +11.7 ps at the slow corner and between -6.9 and
++8.0 ps at the fast corner.
 
 .. list-table:: Core-clock ports at the slow corner (941 ps period, 25 ps
    setup uncertainty)
@@ -213,18 +243,38 @@ reaches its lane's capture flops within 150 ps with 20 ps of spread, and the
 13 pin-to-flop delays of a lane match within 30 ps. In full-6 the forwarded
 clocks reached their capture flops in at most 118.4 ps with at most 11.2 ps of
 spread, and data less clock lay within -101.1 to -41.6 ps, over SS and FF. The
-per-lane table is ``runs/full_6_lane_spread.rst``.
+per-lane table is ``runs/full_6_lane_spread.rst``. In compact-1 the forwarded
+clocks reached their capture flops in at most 115.8 ps with at most 10.5 ps of
+spread, and data less clock lay within -98.6 to -41.3 ps.
 
 Power
 -----
 
 The block's supply pins (``VDD`` and ``VSS``) are its M7 straps. They run
-vertically from y = 1.071 um to y = 143.109 um, each 0.544 um wide, and
-``VDD`` and ``VSS`` alternate 5.4 um apart, so each net has a strap every
-10.8 um. Measured from the block's origin (its south-west corner), the 19
-``VSS`` straps are centred at x = 3.08 + 10.8 k um and the 18 ``VDD`` straps
-at x = 8.48 + 10.8 k um. Under them the block has M5 and M6 straps at a 5.4 um
-pitch, over the SRAMs too, and M1 and M2 rails along the rows.
+vertically over the whole core, each 0.544 um wide, and ``VDD`` and ``VSS``
+alternate 5.4 um apart, so each net has a strap every 10.8 um. Measured from
+the block's origin (its south-west corner), the ``VSS`` straps are centred at
+x = 3.08 + 10.8 k um and the ``VDD`` straps at x = 8.48 + 10.8 k um in both
+layouts, so release 2.0 keeps the first strap of each net in place and loses
+two of each at the east end. Under them the block has M5 and M6 straps at a
+5.4 um pitch, over the SRAMs too, and M1 and M2 rails along the rows.
+
+.. list-table:: M7 supply straps
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Straps
+     - Releases 1.0 and 1.1
+     - Release 2.0
+   * - Length
+     - y = 1.071 to 143.109 um
+     - y = 1.071 to 127.719 um
+   * - ``VSS``
+     - 19, x = 3.08 to 197.48 um
+     - 17, x = 3.08 to 175.88 um
+   * - ``VDD``
+     - 18, x = 8.48 to 192.08 um
+     - 16, x = 8.48 to 170.48 um
 
 The SoC's M8 grid runs across the block and lands on the M7 straps where it
 crosses them. The static IR-drop limit is 2.5% per rail, from the M7 pins to
@@ -238,7 +288,12 @@ estimate, because the macros have a typical timing view only. The sign-off
 of full-6 found a static drop of 1.27% (8.9 mV) on the worst rail with the
 workload's power of 53.0 mW at the typical corner (0.70 V), of which 39.9 mW
 are the SRAMs' estimate. That is a supply current of about 76 mA at the
-bench's workload run, a sustained 500 Msym/s with ``sym_ready`` high.
+bench's workload run, a sustained 500 Msym/s with ``sym_ready`` high. The
+sign-off of release 1.1 (loop-range-1) found the same power, 53.0 mW. The
+sign-off of release 2.0 (compact-1) found 52.9 mW and a static drop of 0.68%
+(4.74 mV) on ``VDD`` and 0.53% (3.74 mV) on ``VSS``, so the smaller block
+draws the same supply current over fewer straps. The specification's section
+Layout discusses the drop.
 
 Resets and start-up
 -------------------
@@ -332,11 +387,14 @@ shifting never resets a flop. The scan ports have 4.0 ns each way against
 
 A chain that begins on falling-edge flops and passes to rising-edge ones
 shifts in one cycle fewer than its flop count, and the project's scan shift
-check on the routed netlist counts each chain's cycles from its flop order.
-It passed on full-6 with 605 to 620 cycles. The chains hold 9,905 scan flops in
-all, and the 12 flops of the reset synchronizers are on none. The kit's scan
-flops have an inverted output only, so a bit is inverted at every flop of a
-chain.
+check on the routed netlist counts each chain's cycles from its flop order. It
+passed on full-6 with 605 to 620 cycles. Release 2.0 (compact-1) has the same
+16 chains with the same lengths and lockup latches, but they are stitched from
+its own placement, so the order of the flops in each chain differs from
+release 1.x, and test patterns must come from release 2.0's netlist. The
+chains hold 9,905 scan flops in all, and the 12 flops of the reset
+synchronizers are on none. The kit's scan flops have an inverted output only,
+so a bit is inverted at every flop of a chain.
 
 The tester runs this sequence:
 

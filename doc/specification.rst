@@ -678,3 +678,303 @@ Each SRAM sits behind a wrapper (``sram_256x64``, ``sram_64x256``). Both
 macros are single-port. Read data is undefined while ``ce_in`` is low, so the
 wrappers hold it in a register. Both have a typical timing view only, so every
 figure that rests on them is an estimate.
+
+Layout
+------
+
+Releases 1.0 and 1.1 share one layout. Its die is 201.528 by 144.180 um
+(29,056.3 um2), sized from the first synthesis at 52% starting utilization
+and 1.4:1 with a 1.08 um core margin. The SRAMs, the regions, the power grid
+and the clock trees follow the architecture's floorplan, and the integration
+notes give the pins and supply straps. Release 2.0 takes release 1.1's
+synthesized netlist (commit 8850bef) and lays it out afresh in a die of at
+most 80% of release 1.0's. The ports, the order of the pins along each edge,
+the power grid and the clock structure stay those of release 1.1. The flow's
+stage scripts read the derivative's settings from ``flow/compact.tcl``, which
+``flow/settings.tcl`` sources. The figures in this section come from run
+compact-1, the flow from the floorplan to the ECO round at commit effb6c3
+(``make compact-views``), unless they name another run.
+
+Outline of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+The die must stay within 80% of release 1.0's, which is 23,245 um2, at 1.4:1
+and with the same core margin. At 1.4:1 that area allows a die 128.85 um
+high, and the core inside the margins must be a whole number of 0.27 um rows.
+469 rows (126.630 um) is the most that fits, so the die is 128.790 um high
+and 1.4 times that, 180.306 um, wide. The core is then 178.146 um wide, which
+is 3,299 sites of 0.054 um with nothing left over, and the die is 23,221.6 um2,
+79.92% of release 1.0's. One more row would give 23,319.1 um2 (80.26%). The
+flow therefore fixes the outline as 3,299 sites by 469 rows rather than
+sizing it from the utilization.
+
+Release 1.1's netlist has 7,476.6 um2 of cells once the scan flops are
+swapped in, and the SRAMs take 7,325.6 um2, so the starting utilization is
+65.62% of the 22,558.6 um2 core. The 52% target of release 1.x does not apply
+to a fixed outline. What limits the utilization is the placer, which spreads
+the cells to a density of 62% over the rows that the SRAMs, their halos and
+the taps leave free. Those rows cover 13,504 um2, and the cells fit as long
+as the starting utilization stays below the SRAM area plus 62% of the free
+rows, over the core area. That bound is 69.59%, and the floorplan check holds
+the floorplan to it.
+
+Regions
+~~~~~~~
+
+The regions are x ranges from the core's west edge, as in release 1.x. The
+SRAM regions take their widths from the macros (see Memories) and the 2.16 um
+halo, and the east strip is sized for the derotator. The return band gets
+what is left, 178.146 - 84.7 - 53.8 - 13.6 = 26.0 um, which is twice what its
+pins need.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 10 56
+
+   * - Region
+     - x (um)
+     - Width (um)
+     - Content and width
+   * - Sequence SRAMs, south edge
+     - 0 to 82.5
+     - 82.5
+     - The two 64x256 SRAMs (33.25 um each), mirrored about their 15 um
+       channel with the staging register and read multiplexer. They take
+       2 x 33.25 + 15 = 81.5 um, centred in the region.
+   * - West units, above the sequence SRAMs
+     - 0 to 84.7
+     - 84.7
+     - Lane capture and FIFOs at the west pins, pairing, interpolator, timing
+       loop, header detector, pilot estimator, smoother and the register
+       port. The region ends one halo east of the sequence SRAMs
+       (82.5 + 2.16 = 84.66 um).
+   * - Return band
+     - 84.7 to 110.7
+     - 26.0
+     - The return bus's two stages under its north and south pins, the core
+       clock and reset pins at its west end, and the cells of the west units
+       that spread into it. Its 256 pins a side need 12.29 um.
+   * - Buffer SRAMs
+     - 110.7 to 164.5
+     - 53.8
+     - Two columns of three 256x64 SRAMs with their pin edges facing a 16 um
+       channel that holds the buffer controller. With the halos they take
+       2.16 + 16.72 + 16.0 + 16.72 + 2.16 = 53.76 um.
+   * - East strip
+     - 164.5 to 178.1
+     - 13.6
+     - Derotator and symbol output at the east pins. Its rows
+       (13.6 x 126.6 um, less the taps) hold the plan's 1,000 um2 at about
+       60%.
+
+The return bus has 256 pins on each of the north and south edges, on M5. In
+release 1.x the pin placer set them two tracks (0.096 um) apart over 24.5 um.
+Here ``core_clk`` and ``core_rst_n`` sit in the middle of the south edge,
+where the clock tree starts, at x = 90.16 and 90.64 um from the die's origin,
+which is 4.4 um inside the band's west end, so a bus 24.5 um wide would run
+into them. The flow therefore places each side's 256 pins by hand, one M5
+track apart (256 x 0.048 = 12.29 um) and centred in the band, from
+x = 92.652 to 104.892 um on both edges. The pin placer places the other
+groups, each in the order that it has in release 1.1's abstract. The
+floorplan check compares each pin's edge and order with that abstract (west
+28, east 66, north 256 and south 375 signal pins).
+
+Buffer SRAM columns
+~~~~~~~~~~~~~~~~~~~
+
+Three 256x64 SRAMs stacked are 126.0 um high and the core is 126.63 um, so the
+gaps of about 4 um that release 1.x leaves between the banks of a column
+cannot stay. The banks of a column are stacked off the rows at a fixed pitch
+instead. The kit puts their pins on M4, and the pitch is a whole number of M4
+track pitches (0.048 um), so every bank's pins land on the tracks once the
+lowest bank's do. The lowest pins' centres are 0.060 um above a bank's origin
+and the M4 tracks lie at 0.012 + 0.048 k um, so the column starts at y = 1.104
+um from the die's origin, the lowest point in the core at which the pins sit
+on a track (1.164 um is track 24).
+
+The plan abutted the banks at 875 pitches (42.0 um). The router left
+violations there, and the two trial routes that preceded compact-1 and
+compact-1 itself found the pitch that routes cleanly:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Bank pitch
+     - Gap between banks
+     - Detailed route
+   * - 875 M4 pitches (42.000 um)
+     - none (abutted)
+     - 4 M4 spacing violations, one at the lowest pin of each upper bank
+       (banks 0, 1, 3 and 4)
+   * - 876 M4 pitches (42.048 um)
+     - 48 nm
+     - 4 M4 spacing violations, between the obstructions of two banks
+   * - 877 M4 pitches (42.096 um)
+     - 96 nm
+     - no violation (compact-1)
+
+The kit's abstract of ``fakeram_256x64`` puts an obstruction over the whole
+bank on M1 to M4, and the PDK asks for 72 nm between wide and minimum-width
+metal on M4. Abutted, the lowest pin of the upper bank (``rd_out[0]``, 48 to
+72 nm above its bottom edge) lies only 48 nm from the obstruction of the bank
+below, so no wire can reach it legally. At 876 pitches the pin is clear, but
+the two obstructions are only 48 nm apart. At 877 pitches the gap is 96 nm
+and the route is clean. The banks therefore stand at a pitch of 42.096 um, at
+y = 1.104, 43.200 and 85.296 um, and the top bank ends at 127.296 um, 0.414 um
+under the top of the core. The columns are 16.11 um apart at their pin edges.
+The floorplan check holds the pitch and the pins on the tracks, and the
+banks of a column are the one exception to the 2.16 um spacing between SRAMs.
+
+Placement density and routing demand
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cells fill 55.4% of the 13,504 um2 of free rows at the floorplan, and
+57.4% once placement has added its repair buffers, against 43.0% of
+18,651 um2 in release 1.0 (full-6). The table takes the cells of compact-1's
+placed and final DEFs by the region in which their centre lies. The routed
+column includes the clock tree and the buffers of timing repair, but no fill.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Region
+     - Free rows (um2)
+     - Cells placed (um2)
+     - Density placed
+     - Density routed
+   * - West units
+     - 7,080
+     - 4,272
+     - 60.3%
+     - 64.8%
+   * - Return band
+     - 3,265
+     - 1,985
+     - 60.8%
+     - 66.2%
+   * - Buffer controller channel
+     - 1,463
+     - 425
+     - 29.1%
+     - 32.4%
+   * - East strip
+     - 1,696
+     - 1,076
+     - 63.4%
+     - 69.4%
+   * - Whole core
+     - 13,504
+     - 7,758
+     - 57.4%
+     - 62.2%
+   * - Release 1.0, whole core (full-6)
+     - 18,651
+     - 8,028
+     - 43.0%
+     - 45.4%
+
+Parts of the header detector, pilot estimator and smoother lie in the band,
+as the plan expected, and the band is as full as the west. The controller channel keeps
+its 45% cap because every bank pin is routed out through it.
+
+The SRAMs block M1 to M4, so most of the cells' wiring must fit over the free
+rows, which are 0.724 of release 1.0's (the plan took 0.69). If the total wire
+length falls with the square root of the area over which the cells spread, the
+usual estimate, the wire length per unit of that area rises by 1/sqrt(0.724) =
+1.18, about 18% (20% at the plan's 0.69). Scaling with the whole core (0.797)
+gives only 12%, since that leaves out the SRAMs, which do not shrink. In
+compact-1 the wire length hardly fell. Its sign-off counts 326,139 um of wire
+against 329,664 um in release 1.1 (loop-range-1), so the demand rose by 37%
+per unit of free row area and by 24% per unit of core area, well beyond the
+estimate. The floorplan record of compact-1 measures it for each region from
+the route stage's last global route. Wire per um2 of region rose by 33% in
+the west, 36% in the band, 11% in the controller channel and 72% in the east
+strip, while wire per um2 of cell area stayed within 6% of release 1.0's in
+each of them. The busiest layer's mean use of its free tracks rose from 0.25
+to 0.32 in the west, 0.34 to 0.43 in the band, 0.29 to 0.32 in the channel
+and 0.17 to 0.27 in the east strip, and its 99th percentile stayed at 0.75 or
+less in all four. Global route left 22 gcell edges one track over their
+adjusted capacity, each with free tracks left (release 1.0 had one). 18 of
+them lie at the pin edge of the east sequence SRAM, in the lowest 16 um of its
+channel, and 4 at the two ends of the return band, where the bus pins and
+their registers are. Detailed route finished with no violation.
+
+Power grid
+~~~~~~~~~~
+
+The grid is release 1.x's on the smaller core: M1 and M2 rails along the rows,
+M5 straps 0.12 um wide and M6 straps 0.288 um wide at a 5.4 um pitch over the
+whole core, the SRAMs included, and M7 straps 0.544 um wide, 10.8 um apart on
+each net, which are the block's supply pins. The first ``VSS`` strap stays at
+x = 3.08 um and the first ``VDD`` strap at x = 8.48 um. The narrower die holds
+17 ``VSS`` and 16 ``VDD`` straps, 33 against 37 in release 1.x, which is 11%
+fewer for the same power. The plan expected the static drop to rise from
+release 1.x's 1.27% to about 1.5% for that reason. It fell instead. The
+sign-off of compact-1 found 0.68% (4.74 mV) on ``VDD`` and 0.53% (3.74 mV) on
+``VSS`` with the workload's 52.9 mW at the typical corner, against 0.68% and
+1.27% (8.9 mV) in release 1.1 (loop-range-1). Both rest on the SRAMs'
+estimated power, so both are estimates. The analysis feeds every M7 strap as
+an ideal supply, so the drop depends on the strap pitch, which has not
+changed, and on the current drawn near the worst point, not on the number of
+straps. Release 1.1's worst ``VSS`` point is a clock buffer near the south
+edge, midway between two ``VSS`` straps, while compact-1's is a clock buffer
+1.4 um from one. We have not traced the difference further.
+
+Clock trees
+~~~~~~~~~~~
+
+The core tree is built as in release 1.x, from ``core_clk`` in the middle of
+the south edge through the scan clock multiplexer and a trunk to the centre of
+the core. The die is 10.5% narrower and 10.7% lower. The mean arrival at the
+registers falls with it, by 10.3 ps at the slow corner, but there the latest
+arrival stays where it was, and the skew almost doubles because the earliest
+registers now get the clock about 17 ps sooner. All three figures stay well
+inside their limits of 350 ps insertion, 80 ps skew and 30 ps for a port
+register against the mean. The figures come from the project's clock report on
+the ECO round of each run, with extracted wires.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - ``core_clk``
+     - Release 1.0 (full-6)
+     - Release 2.0 (compact-1)
+   * - Insertion delay, SS / FF
+     - 311.6 / 191.9 ps
+     - 311.0 / 185.1 ps
+   * - Mean arrival, SS / FF
+     - 302.2 / 180.9 ps
+     - 291.9 / 172.7 ps
+   * - Skew, SS / FF
+     - 18.2 / 20.8 ps
+     - 34.4 / 22.3 ps
+   * - Port registers against the mean, SS
+     - -8.1 to +9.0 ps
+     - -14.6 to +11.7 ps
+   * - Port registers against the mean, FF
+     - -6.1 to +8.9 ps
+     - -6.9 to +8.0 ps
+
+The flow's own clock report, which takes the midpoint of the early and late
+arrival, shows the same change. At the slow corner its mean falls from 289.7
+to 279.5 ps and its skew rises from 18.2 to 33.6 ps after the ECO round, and
+compact-1's clock tree stage, with wires estimated from placement, already
+had 293.1 ps and 32.6 ps. The lane trees and capture flops are placed as
+before. In compact-1 the forwarded clocks reach their capture flops in at
+most 115.8 ps with at most 10.5 ps of spread, and data less clock lies within
+-98.6 to -41.3 ps over SS and FF.
+
+Timing of release 2.0
+~~~~~~~~~~~~~~~~~~~~~
+
+After the ECO round, on extracted wires, the worst ``core_clk`` setup slack at
+SS is +24.9 ps, against +32.9 ps in release 1.0 at the same stage and +8.1 ps
+in release 1.1, whose new loop filter cells were fitted into a finished
+layout. Hold at FF was -1.3 ps after routing, at a data pin of buffer bank 3,
+and the ECO round's four hold buffers left +5.5 ps on ``core_clk`` and
++5.7 ps on ``reg_clk``. The sign-off of compact-1 passed setup and hold in both
+modes at every corner. Its least hold slack was 2.9 ps, in the shift mode at
+FF, and 5.6 ps in the functional mode at FF.
