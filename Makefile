@@ -255,6 +255,17 @@ formal-loop-range-ci: loop-range-src
 # Port groups' worst setup and hold slack in each mode at SS and FF, a report for the README's table
 PORT_REPORTS = $(foreach mode,func shift,$(foreach corner,SS FF,build/checks/$(CHECK_STAGE)/port_report/$(mode)_$(corner).tsv))
 
+# The core tree's branches behind each clock gate at SS: a report for the run records
+.PHONY: clock-gates
+clock-gates: build/checks/$(CHECK_STAGE)/clock_gates_SS.tsv
+	@python3 scripts/clock_gates.py $<
+
+build/checks/$(CHECK_STAGE)/clock_gates_SS.tsv: $(CHECK_DB) scripts/clock_gates.tcl scripts/timing_session.tcl scripts/read_layout.tcl constraints/func.sdc
+	@mkdir -p $(@D)
+	@CHECK_DB=$(CHECK_DB) CHECK_CORNER=SS CHECK_OUT=$@.tmp $(CHECK_PNR_RUN) scripts/clock_gates.tcl > $(@D)/clock_gates_SS.log 2>&1 \
+	  || { echo "FAIL clock gates: see $(@D)/clock_gates_SS.log"; exit 1; }
+	@mv $@.tmp $@
+
 .PHONY: port-report
 port-report: $(PORT_REPORTS)
 	@python3 scripts/port_table.py $(PORT_REPORTS)
