@@ -918,9 +918,20 @@ sign-off of compact-1 found 0.68% (4.74 mV) on ``VDD`` and 0.53% (3.74 mV) on
 estimated power, so both are estimates. The analysis feeds every M7 strap as
 an ideal supply, so the drop depends on the strap pitch, which has not
 changed, and on the current drawn near the worst point, not on the number of
-straps. Release 1.1's worst ``VSS`` point is a clock buffer near the south
-edge, midway between two ``VSS`` straps, while compact-1's is a clock buffer
-1.4 um from one. We have not traced the difference further.
+straps. The worst points, read from the sign-off's
+voltage maps of both releases in run release-2.0, show where the difference
+lies. Release 1.1's worst ``VSS`` point is at the east end of the rows that
+stop at the west edge of buffer bank 2 (x = 125.1 um, y = 9.7 um), among the
+return bus's output registers and output buffers. Along that row the drop
+climbs from 4.2 mV at x = 118.8 um to 8.9 mV at the row's end. The nearest
+``VSS`` straps stand at x = 121.6 um and, over the bank, at x = 132.4 um. In
+release 2.0 the return bus's output registers moved west with their pins into
+the band. The rows that stop at the bank column's west edge then reach at most
+3.1 mV, and the worst ``VSS`` point, 3.74 mV, lies among the output registers
+at x = 91 um, 1.4 um from a strap. So the drop fell because the output
+registers left the row ends by the bank, not because of the number of straps.
+We did not trace why the rail's drop rises past the strap at x = 121.6 um in
+release 1.1.
 
 Clock trees
 ~~~~~~~~~~~
