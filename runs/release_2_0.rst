@@ -149,5 +149,8 @@ Both runs were made at commit 075b3e1. The commits after it add the clock-gate r
 (``scripts/clock_gates.tcl``, ``make compact-clock-gates``) and the GDS comparison
 (``scripts/gds_compare.py``), neither of which ``make signoff`` runs, and documents and run records.
 None changes an RTL file, patch, bench, vector, constraint, flow or ECO script, sign-off configuration
-or view. The release commit is the one that adds this record, once ``--release`` has passed again
-there on the same build.
+or view. We pulled the clone forward to commit 3dabcd1, which adds this record, and ran ``--release``
+of release 2.0 once more on the same build. It ended the same way (``SIGNOFF PASS
+cygnus_demod-compact: 30 passed; not applicable: frozen, antenna, levels, faults``, bench 26.6 s of
+simulation, mutants 93.3% and 90%, 34 minutes while a CI trial shared the machine). Commit 3dabcd1
+is release 2.0. Releases are named by commit, since the repository carries no tags.

@@ -26,4 +26,4 @@ release-1.1,2026-12-21,eco,0.0,0.0,4.8,0,0,15936,fresh clone of c063ee5 with an 
 compact-abutted,2026-12-21,route,0.0,0.0,8.0,0,4,15768,release 2.0 floorplan with the buffer banks abutted at 42.0 um: 4 M4 spacing violations left at rd_out[0] of the upper banks; core_clk setup +28.5 ps at SS (runs/compact_floorplan.rst)
 compact-876,2026-12-21,route,0.0,0.0,9.4,0,4,15866,banks 876 M4 pitches (42.048 um) apart: 4 M4 spacing violations left between the banks' obstructions; core_clk setup +27.2 ps at SS
 compact-1,2026-12-21,eco,0.0,0.0,2.9,0,0,15841,release 2.0 at effb6c3: banks 877 M4 pitches (42.096 um) apart; 0 router violations; ECO round 4 hold buffers (-1.3 to +5.5 ps at FF); core_clk setup +24.9 ps at SS; whole sign-off with --record SIGNOFF PASS 29 passed (hold is the sign-off's 2.9 ps in shift at FF)
-release-2.0,2026-12-21,eco,0.0,0.0,2.9,0,0,15841,"fresh clone of 075b3e1 with an empty build: make signoff (releases 1.0 1.1 and 2.0 SIGNOFF PASS with 30 31 and 30 passed; own checks on the three databases, probes, equivalence, replay and floorplan checks pass; 104 min) then --release of release 2.0 on the same build (SIGNOFF PASS, 25 min)"
+release-2.0,2026-12-21,eco,0.0,0.0,2.9,0,0,15841,"fresh clone of 075b3e1 with an empty build: make signoff (releases 1.0 1.1 and 2.0 SIGNOFF PASS with 30 31 and 30 passed; own checks on the three databases, probes, equivalence, replay and floorplan checks pass; 104 min) then --release of release 2.0 on the same build (SIGNOFF PASS, 25 min), and again at 3dabcd1 (SIGNOFF PASS)"
