@@ -135,7 +135,10 @@ What was not run
 ----------------
 
 The formal checks are not part of ``make signoff`` and were not run in this clone; release 2.0 has the
-same RTL and formal files as release 1.1. The DRC check of release 2.0 ran on the sign-off's draw of
+same RTL and formal files as release 1.1. In the clean clone of commit 3dabcd1 that the CI trial
+used, with an empty ``HOME``, ``make formal-all`` passed its 13 task sets (the longest, the symbol
+buffer's miter, in 320 s) and ``make formal-loop-range`` its five (``mutant_release`` in 490 s,
+``release`` in 68 s, which fail on release 1.0's loop as they must). The DRC check of release 2.0 ran on the sign-off's draw of
 50 of 247 windows here, and on four more draws (``--seed 1`` to ``4``) in the main checkout's build of
 the same commit (the same DEF). All four passed, with 20,458, 21,077, 19,751 and 20,064 markers in 14, 15, 12 and
 14 of the rules that the kit's own blocks also break, which are not judged; they took 23 to 28
