@@ -973,7 +973,15 @@ The flow's own clock report, which takes the midpoint of the early and late
 arrival, shows the same change. At the slow corner its mean falls from 289.7
 to 279.5 ps and its skew rises from 18.2 to 33.6 ps after the ECO round, and
 compact-1's clock tree stage, with wires estimated from placement, already
-had 293.1 ps and 32.6 ps. The lane trees and capture flops are placed as
+had 293.1 ps and 32.6 ps. The project's clock-gate report on both final
+databases traces the change. In both releases the latest registers sit behind
+clock gates whose registers spread along a narrow region: release 1.1's
+derotator stages up the east strip, and in release 2.0 the phase smoother's
+four gates, whose registers run 89 um along the return band. The 2,028
+registers behind no gate arrive at 293.4 to 311.4 ps in release 1.1 and at
+276.6 to 306.3 ps in release 2.0, since the tree builder does not delay the
+shorter branches of the smaller die to match the gated ones
+(``runs/compact_clock_trees.rst``). The lane trees and capture flops are placed as
 before. In compact-1 the forwarded clocks reach their capture flops in at
 most 115.8 ps with at most 10.5 ps of spread, and data less clock lies within
 -98.6 to -41.3 ps over SS and FF.
