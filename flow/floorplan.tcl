@@ -101,10 +101,10 @@ set sram_height [expr {double([$sram_master getHeight]) / $dbu}]
 set centre [expr {$core_x + $scale * ([lindex $buffer_region 0] + [lindex $buffer_region 1]) / 2}]
 set west_x [expr {$centre - $buffer_channel / 2 - $sram_width - $site_width}]
 set east_x [expr {$centre + $buffer_channel / 2 + $site_width}]
-if {[info exists buffer_bank_pitch]} {
-  # Each column's banks stand at a fixed pitch, closer than the halo. The column's foot is the
-  # lowest point in the core at which the banks' M4 pins, taken from the LEF, sit on the M4 tracks,
-  # and the pitch is a whole number of track pitches, so every bank stays on them.
+# The lowest bank of a column sits at the lowest point at or above y (in dbu) at which the banks' M4
+# pins, taken from the LEF, lie on the M4 tracks. A pitch of a whole number of track pitches then keeps
+# every bank of the column on them.
+proc bank_foot {block sram_master pitch lowest} {
   set tech_m4 [[ord::get_db_tech] findLayer M4]
   lassign [[$block findTrackGrid $tech_m4] getGridPatternY 0] track_origin - track_step
   set pin_y ""
@@ -117,12 +117,48 @@ if {[info exists buffer_bank_pitch]} {
       }
     }
   }
-  set pitch [expr {round($buffer_bank_pitch * $dbu)}]
   if {$pitch % $track_step != 0} {
-    error "floorplan: bank pitch $buffer_bank_pitch um is not a whole number of M4 track pitches"
+    error "floorplan: bank pitch [expr {double($pitch) / [$block getDbUnitsPerMicron]}] um is not a whole number of M4 track pitches"
   }
-  set foot [expr {round($core_y * $dbu)}]
-  set foot [expr {$foot + (($track_origin - $foot - $pin_y) % $track_step + $track_step) % $track_step}]
+  return [expr {$lowest + (($track_origin - $lowest - $pin_y) % $track_step + $track_step) % $track_step}]
+}
+
+# The buffer controller's channel lies between these two banks' pin edges
+set channel_banks [list [lindex $buffer_srams 2] [lindex $buffer_srams 3]]
+if {[info exists buffer_column_count] && $buffer_column_count == 3} {
+  # Fallback of the compact outline: three columns of two, centred in the core's height, with the
+  # derotator above and below them. The west column faces the middle one across the channel, and the
+  # middle column stands back to back with the east one, whose pins face the east edge.
+  set pitch [expr {round($buffer_bank_pitch * $dbu)}]
+  set lowest [expr {round(($core_y + ($core_height - $buffer_bank_pitch - $sram_height) / 2) * $dbu)}]
+  set foot [bank_foot $block $sram_master $pitch $lowest]
+  set top [expr {$foot + $pitch + round($sram_height * $dbu)}]
+  if {$top > round(($core_y + $core_height) * $dbu)} {
+    error "floorplan: two banks at $buffer_bank_pitch um do not fit the core height"
+  }
+  set west_x [expr {$core_x + $scale * [lindex $buffer_region 0] + $macro_halo}]
+  set west_x [expr {round(($core_x + round(($west_x - $core_x) / $site_width) * $site_width) * $dbu)}]
+  set middle_x [expr {double($west_x) / $dbu + $sram_width + $buffer_channel}]
+  set middle_x [expr {round(($core_x + round(($middle_x - $core_x) / $site_width) * $site_width) * $dbu)}]
+  set east_x [expr {$middle_x + round($sram_width * $dbu)}]
+  if {$east_x + round(($sram_width + $macro_halo) * $dbu) > round(($core_x + $core_width) * $dbu)} {
+    error "floorplan: three columns of two do not fit east of x = [lindex $buffer_region 0] um"
+  }
+  foreach index {0 1 2 3 4 5} x [list $west_x $west_x $middle_x $middle_x $east_x $east_x] \
+    orientation {MY MY R0 R0 MY MY} {
+    set inst [lindex $buffer_srams $index]
+    $inst setOrient $orientation
+    $inst setLocation $x [expr {$foot + (1 - $index % 2) * $pitch}]
+    $inst setPlacementStatus FIRM
+  }
+  set channel_banks [list [lindex $buffer_srams 1] [lindex $buffer_srams 2]]
+  # The symbol pins leave the east edge above the columns, beside the derotator's north half
+  set symbol_pin_range [list [expr {double($top) / $dbu + $macro_halo}] [expr {$die_height - $corner_keepout}]]
+} elseif {[info exists buffer_bank_pitch]} {
+  # Each column's banks stand at a fixed pitch, closer than the halo. The column's foot is the
+  # lowest point in the core at which the banks' M4 pins sit on the M4 tracks.
+  set pitch [expr {round($buffer_bank_pitch * $dbu)}]
+  set foot [bank_foot $block $sram_master $pitch [expr {round($core_y * $dbu)}]]
   if {$foot + 3 * $pitch > round(($core_y + $core_height) * $dbu)} {
     error "floorplan: three banks at $buffer_bank_pitch um do not fit the core height"
   }
@@ -175,7 +211,7 @@ proc cap_channel {west_sram east_sram} {
     [expr {double($channel_west) / $dbu + $::macro_halo}] [expr {double($low) / $dbu}] \
     [expr {double($channel_east) / $dbu - $::macro_halo}] [expr {double($high) / $dbu}]]
 }
-cap_channel [lindex $buffer_srams 2] [lindex $buffer_srams 3]
+cap_channel {*}$channel_banks
 cap_channel [lindex $sequence_srams 0] [lindex $sequence_srams 1]
 
 # Taps
@@ -268,8 +304,12 @@ if {[info exists return_pin_tracks]} {
 }
 
 # Symbols leave from the middle of the east edge, next to the derotator
-set low [expr {$die_height / 2 - $symbol_pin_span / 2}]
-set high [expr {$die_height / 2 + $symbol_pin_span / 2}]
+if {[info exists symbol_pin_range]} {
+  lassign $symbol_pin_range low high
+} else {
+  set low [expr {$die_height / 2 - $symbol_pin_span / 2}]
+  set high [expr {$die_height / 2 + $symbol_pin_span / 2}]
+}
 set_io_pin_constraint -region right:$low-$high -pin_names [port_names sym_data* sym_valid sym_ready] -group -order
 
 # Register port and beam switch on the south edge at the sequence store channel, scan ports east of

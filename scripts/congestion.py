@@ -19,7 +19,7 @@ SEQUENCE_DWELL = re.compile(r'^u_sequence_store\.u_dwell\\?\[(\d+)\\?\]\.u_macro
 # Regions with cells on less than this share of their area get no figures per cell area
 SPARSE = 0.02
 REGION_ORDER = ('west', 'sequence channel', 'sequence SRAMs', 'band', 'buffer columns', 'channel', 'east strip',
-                'block')
+                'east pin strip', 'derotator', 'block')
 
 
 class Failure(Exception):
@@ -228,10 +228,10 @@ def regions_of(route, def_path):
     if len(banks) != 6 or len(dwells) != 2:
         fail('the DEF holds %d buffer banks and %d sequence SRAMs, not 6 and 2' % (len(banks), len(dwells)))
     column_edges = sorted({round(boxes[name][0], 3) for name in banks})
-    if len(column_edges) != 2:
-        fail('the buffer banks stand in %d columns, not 2' % len(column_edges))
-    west_column = [boxes[name] for name in banks if round(boxes[name][0], 3) == column_edges[0]]
-    east_column = [boxes[name] for name in banks if round(boxes[name][0], 3) == column_edges[1]]
+    if len(column_edges) not in (2, 3):
+        fail('the buffer banks stand in %d columns, not 2 or 3' % len(column_edges))
+    columns = [[boxes[name] for name in banks if round(boxes[name][0], 3) == edge] for edge in column_edges]
+    west_column, east_column = columns[0], columns[1]
 
     # Settings, scaled to the core as the floorplan does
     try:
@@ -269,6 +269,8 @@ def regions_of(route, def_path):
     channel = (max(box[2] for box in west_column), min(box[0] for box in east_column))
     if channel[1] <= channel[0]:
         problems.append('the buffer columns overlap')
+    if len(columns) == 3 and max(box[2] for box in columns[1]) > min(box[0] for box in columns[2]) + 0.001:
+        problems.append('the middle and east buffer columns overlap')
     if problems:
         fail('the region list does not match the DEF %s: %s' % (def_path, '; '.join(problems)))
 
@@ -279,9 +281,22 @@ def regions_of(route, def_path):
     regions['sequence channel'] = ([(boxes[dwells[0]][2], 0.0, boxes[dwells[1]][0], sequence_top)], [])
     regions['sequence SRAMs'] = ([(boxes[name][0], 0.0, boxes[name][2], boxes[name][3]) for name in dwells], [])
     regions['band'] = ([(band[0], 0.0, band[1], height)], [])
-    regions['buffer columns'] = ([(band[1], 0.0, channel[0], height), (channel[1], 0.0, buffer_region[1], height)], [])
-    regions['channel'] = ([(channel[0], 0.0, channel[1], height)], [])
-    regions['east strip'] = ([(buffer_region[1], 0.0, width, height)], [])
+    if len(columns) == 2:
+        regions['buffer columns'] = ([(band[1], 0.0, channel[0], height), (channel[1], 0.0, buffer_region[1], height)],
+                                     [])
+        regions['channel'] = ([(channel[0], 0.0, channel[1], height)], [])
+        regions['east strip'] = ([(buffer_region[1], 0.0, width, height)], [])
+    else:
+        # Three columns of two, the middle one back to back with the east one: the columns' height
+        # holds the channel and the strip between the east column's pins and the core's edge, and the
+        # derotator lies above and below them
+        low = min(box[1] for column in columns for box in column)
+        high = max(box[3] for column in columns for box in column)
+        east_edge = max(box[2] for box in columns[2])
+        regions['buffer columns'] = ([(band[1], low, channel[0], high), (channel[1], low, east_edge, high)], [])
+        regions['channel'] = ([(channel[0], low, channel[1], high)], [])
+        regions['east pin strip'] = ([(east_edge, low, width, high)], [])
+        regions['derotator'] = ([(band[1], 0.0, width, low), (band[1], high, width, height)], [])
     regions['block'] = ([(0.0, 0.0, width, height)], [])
     return regions, boxes, (width, height)
 
@@ -585,8 +600,11 @@ def draw_map(path, route, worst, summary, release):
         shift = glyphs.bbox().width() / 2 if centre else 0
         top.shapes(text_layer).insert(glyphs.moved(int((x - shift * layout.dbu) / layout.dbu), int(y / layout.dbu)))
 
-    labels = {'west': 'west', 'band': 'band', 'channel': 'channel', 'east strip': 'east', 'sequence channel': 'sequence channel'}
-    for name in ('west', 'sequence channel', 'band', 'channel', 'east strip'):
+    labels = {'west': 'west', 'band': 'band', 'channel': 'channel', 'east strip': 'east', 'sequence channel': 'sequence channel',
+              'derotator': 'derotator'}
+    for name in ('west', 'sequence channel', 'band', 'channel', 'east strip', 'derotator'):
+        if name not in summary['regions']:
+            continue
         rectangles, holes = summary['regions'][name]
         shape = db.Region()
         for rectangle in rectangles:
@@ -597,7 +615,7 @@ def draw_map(path, route, worst, summary, release):
         top.shapes(outline_layer).insert(edges - edges.sized(-int(0.35 / layout.dbu)))
         x0 = min(rectangle[0] for rectangle in rectangles) + origin_x / dbu
         x1 = max(rectangle[2] for rectangle in rectangles) + origin_x / dbu
-        if name == 'sequence channel':
+        if name in ('sequence channel', 'derotator'):
             label(labels[name], (x0 + x1) / 2, -4.0)
         else:
             label(labels[name], (x0 + x1) / 2, die_height + 1.5)
