@@ -479,9 +479,15 @@ marked so.
      - serious
      - The fallback narrows the band to 23 um (its pins need 12.3 um) and
        takes 0.5 um from the west units.
-     - No run. Two columns of three routed with no violation once the banks
-       stood 877 pitches apart (C1), so the fallback was neither built nor
-       checked
+     - run compact-fallback (``runs/compact_fallback.rst``, ``make
+       compact-fallback``): the fallback built with release 2.0's netlist
+       through detailed routing, band 23.3 um, with its global route per
+       region beside release 2.0's: 6 gcell edges over the adjusted capacity
+       against 22, none in the band, 0 router violations, setup +28.9 ps at
+       SS extracted. The floorplan check, run on it, fails the four items
+       that hold release 2.0's columns. Release 2.0 keeps two columns of
+       three, since the fallback stacks its banks at the same 96 nm and the
+       plan's reasons to take it did not arise
    * - C3
      - The plan did not say which target the derivative replaces. The
        floorplan check tests 52% starting utilization and the 2.16 um

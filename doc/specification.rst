@@ -826,6 +826,15 @@ under the top of the core. The columns are 16.11 um apart at their pin edges.
 The floorplan check holds the pitch and the pins on the tracks, and the
 banks of a column are the one exception to the 2.16 um spacing between SRAMs.
 
+The plan's fallback, three columns of two with the band narrowed to 23.3 um
+and the derotator above and below the columns, was laid out through detailed
+routing to compare (run compact-fallback). It routed clean, with 6 gcell
+edges over the router's adjusted capacity against 22 and 4.0 ps more setup at
+SS, which is within the spread of the runs that changed only the bank pitch.
+Its columns still stack two banks at 877 pitches, and it took 1.7% more wire
+and a core-clock tree 22 ps longer on average. The release keeps two columns
+of three.
+
 Placement density and routing demand
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

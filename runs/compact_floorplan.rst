@@ -65,7 +65,8 @@ Hold at FF, extracted (ps)      +8.0               +9.4               -1.3 (ECO:
 =============================== ================== ================== ==================
 
 These figures decided the floorplan. The columns stay two of three, as the plan has them, 96 nm
-apart rather than abutted, and the fallback of three columns of two was not built. The banks of a
+apart rather than abutted. The fallback of three columns of two was built later to compare
+(``runs/compact_fallback.rst``) and did not change the choice. The banks of a
 column are the floorplan check's one exception to the 2.16 um spacing, at the bank pitch of the
 settings. Nothing but the pitch differed between the three runs, and the differences in setup and
 congestion are within what a new placement moves. The sign-off's DRC reads the SRAMs as their LEF
@@ -122,7 +123,8 @@ Detailed routing of compact-1 left no violation in either place.
 What was not checked
 --------------------
 
-- The fallback of three columns of two (design review, finding C2) was not built or routed.
+- The fallback of three columns of two (design review, finding C2) is compared in its own record,
+  ``runs/compact_fallback.rst``, through detailed routing only.
 - The congestion figures count the global route, not the detailed wires, and leave out wires inside
   one gcell.
 - The three bank pitches were compared on one placement each, so the setup and congestion
