@@ -45,7 +45,11 @@ def main(def_file, gds_file):
     if missing:
         sys.exit(f"finish_gds: {len(missing)} cells have no layout, first {missing[0]}")
 
-    layout.write(gds_file)
+    # No dates in the library and structure headers, so that a rebuild gives the same bytes
+    save_options = db.SaveLayoutOptions()
+    save_options.format = "GDS2"
+    save_options.gds2_write_timestamps = False
+    layout.write(gds_file, save_options)
     print(f"finish_gds: wrote {gds_file}, top cell {top.name}, {layout.cells()} cells")
 
 

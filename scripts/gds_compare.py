@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Compares two GDS files record by record, leaving out the dates that the merge writes from the clock.
+"""Compares two GDS files record by record, leaving out the dates that the merge wrote up to release 2.0.
 
 gds_compare.py A B passes when every record is equal apart from the modification and access dates of
 the library (BGNLIB) and structure (BGNSTR) records. It fails on any other difference, on a file that
