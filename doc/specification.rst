@@ -939,8 +939,22 @@ the band. The rows that stop at the bank column's west edge then reach at most
 3.1 mV, and the worst ``VSS`` point, 3.74 mV, lies among the output registers
 at x = 91 um, 1.4 um from a strap. So the drop fell because the output
 registers left the row ends by the bank, not because of the number of straps.
-We did not trace why the rail's drop rises past the strap at x = 121.6 um in
-release 1.1.
+
+The rise past the strap in release 1.1 comes from the grid's geometry and
+three clock buffers, read from the same run's voltage and current maps, its
+instance power and the final DEF (die coordinates). The M7 strap at x = 121.6
+to 122.2 um reaches the rails only through the M6 and M5 straps, and the last
+``VSS`` via stack from an M5 strap down to the rails of that row is at
+x = 120.18 um. The next ``VSS`` M5 strap, at x = 125.58 um, lies over the
+bank's halo, 0.41 um past the rails' end at x = 125.17 um, so it has no vias
+to them. The rails' last 5.0 um are therefore fed from their west end alone.
+On the rail at y = 9.72 um that stub holds 15 cells drawing about 54 uW, of
+which 44 uW are three clock buffers of the core tree (a BUFx12f of its fifth
+level and two leaf buffers), beside three return-bus output registers and
+three output buffers. Along it the drop climbs from 3.87 mV at the via stack
+to 8.90 mV at the leaf buffer at x = 124.58 um. The rails above and below,
+with the same stub and no clock buffer, end at 3.1 and 4.4 mV. ``VDD``'s last
+via stack in those rows is at x = 122.88 um, 2.3 um from the end.
 
 Clock trees
 ~~~~~~~~~~~
