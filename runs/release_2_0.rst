@@ -157,3 +157,32 @@ of release 2.0 once more on the same build. It ended the same way (``SIGNOFF PAS
 cygnus_demod-compact: 30 passed; not applicable: frozen, antenna, levels, faults``, bench 26.6 s of
 simulation, mutants 93.3% and 90%, 34 minutes while a CI trial shared the machine). Commit 3dabcd1
 is release 2.0. Releases are named by commit, since the repository carries no tags.
+
+Rebuild after the release
+-------------------------
+
+Commits 26868ac and f4a97d0 changed two flow files after the release: the floorplan script gained
+the branch for the fallback floorplan of three columns of two (``runs/compact_fallback.rst``), and the
+GDS merge no longer writes dates. From a fresh clone of f4a97d0 with ``build/`` linked to an empty
+folder and an environment without ``HOME``, ``make signoff`` ended with exit 0 in 109 minutes (16:12
+to 18:02, a CI trial sharing the machine for its first 13), and ``signoff run
+signoff/cygnus_demod_compact.toml --release`` then passed on the same build in 24 minutes::
+
+    SIGNOFF PASS cygnus_demod: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS cygnus_demod-loop_range: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS cygnus_demod-compact: 30 passed; not applicable: frozen, antenna, levels, faults
+    PASS own-checks: check-scan-shift check-reset-xcheck check-clock-report check-lane-spread
+      check-vt-share check-exception-proof on compact/eco
+    27 passed, 0 failed                      (floorplan check of release 2.0)
+    PASS loop_range_replay: symbol queue overflow at 31677.000 ns in segment 2 of upper_limit (+lane_ppm=500)
+
+    signoff run signoff/cygnus_demod_compact.toml --release
+    PASS  mutants      2 of 2 items passed, 1096 s
+    SIGNOFF PASS cygnus_demod-compact: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Every ``rebuilt`` check passed, so the views equal the committed ones, and the mutants stayed at 93.3%
+of all and 90% of control with the same four survivors. The final DEF files of releases 1.0, 1.1 and
+2.0 are byte for byte those of the release build above. The GDS files of releases 1.0 and 2.0 had
+one checksum each in this clone and in the main checkout's build of the same flow files, and
+``scripts/gds_compare.py`` found release 2.0's equal to the release build's apart from the dates.
+Release 2.0 stays commit 3dabcd1; the figures of this record are unchanged.

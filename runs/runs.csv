@@ -28,3 +28,4 @@ compact-876,2026-12-21,route,0.0,0.0,9.4,0,4,15866,banks 876 M4 pitches (42.048 
 compact-1,2026-12-21,eco,0.0,0.0,2.9,0,0,15841,release 2.0 at effb6c3: banks 877 M4 pitches (42.096 um) apart; 0 router violations; ECO round 4 hold buffers (-1.3 to +5.5 ps at FF); core_clk setup +24.9 ps at SS; whole sign-off with --record SIGNOFF PASS 29 passed (hold is the sign-off's 2.9 ps in shift at FF)
 release-2.0,2026-12-21,eco,0.0,0.0,2.9,0,0,15841,"fresh clone of 075b3e1 with an empty build: make signoff (releases 1.0 1.1 and 2.0 SIGNOFF PASS with 30 31 and 30 passed; own checks on the three databases, probes, equivalence, replay and floorplan checks pass; 104 min) then --release of release 2.0 on the same build (SIGNOFF PASS, 25 min), and again at 3dabcd1 (SIGNOFF PASS)"
 compact-fallback,2026-12-21,route,0.0,0.0,0.3,0,0,15968,"release 2.0's fallback floorplan (three columns of two, band 23.3 um) through detailed routing: 0 router violations; 6 gcell edges over the adjusted capacity against 22; core_clk setup +28.9 ps at SS and hold +0.3 ps at FF before an ECO round; not signed off (runs/compact_fallback.rst)"
+release-2.0-rebuild,2026-12-21,eco,0.0,0.0,2.9,0,0,15841,"fresh clone of f4a97d0 (fallback floorplan branch and undated GDS merge) with an empty build and no HOME: make signoff passed (releases 1.0 1.1 and 2.0 SIGNOFF PASS with 30 31 and 30 passed; own checks, probes, equivalence, replay and floorplan checks; 109 min) then --release of release 2.0 SIGNOFF PASS (24 min); final DEFs equal to the release build's"
