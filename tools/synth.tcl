@@ -45,6 +45,16 @@ set_design_rules -needed_arms
 
 read_sdc -read_dir /opt/signoff $sdc
 
+# A grade can give the timing loop's integrator, filter output and NCO phase a margin of their own
+# (SYNTH_LOOP_MARGIN_PS), as a tighter bound that synthesis alone sees. Each steps on consecutive
+# cycles, so no register can be added to them, and synthesis otherwise builds their adders as
+# ripple chains.
+if {[info exists env(SYNTH_LOOP_MARGIN_PS)] && $env(SYNTH_LOOP_MARGIN_PS) ne ""} {
+  set loop_registers [get_cells {u_timing_loop.integ[* u_timing_loop.filter_out[* u_timing_loop.eta[*}]
+  set setup_uncertainty 25
+  set_max_delay [expr {$env(CORE_PERIOD_PS) - $setup_uncertainty - $env(SYNTH_LOOP_MARGIN_PS)}] -to $loop_registers
+}
+
 # The instantiated clock gates stay, also where an enable is constant.
 set clock_gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 if {[llength $clock_gates]} {

@@ -2,9 +2,12 @@
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-# Synthesis: writes build/synth/cygnus_demod.v, its reports and the stages folder for equivalence
+# Synthesis: writes build/synth/cygnus_demod.v, its reports and the stages folder for equivalence.
+# The constraints read the core period from CORE_PERIOD_PS: $(call synth_at,PS) synthesizes at PS,
+# and SYNTH_COMMAND at release 1.x's 941 ps.
 SYNTH_INPUTS = design.json $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk
-SYNTH_COMMAND = gatesyn tools/synth.tcl
+synth_at = CORE_PERIOD_PS=$(1) gatesyn tools/synth.tcl
+SYNTH_COMMAND = $(call synth_at,941)
 SYNTH_RUN = $(SYNTH_COMMAND) build/synth constraints/func.sdc $(RTL_FILES)
 
 # Place and route: one Tcl script of OpenROAD commands on 8 threads
@@ -33,3 +36,11 @@ CONE_EQ_RUN = eqcheck --mode strict --threads 4 --wall 600
 
 # Equivalence of release 2.0's layout netlist with the patched RTL
 COMPACT_EQ_RUN = DESIGN_JSON=eco/loop_range/design.json tools/equivalence.sh build/compact_eq build/loop_range_synth/stages
+
+# Release 3.0: synthesis at the grade's core period, and equivalence of its layout netlist with the
+# patched RTL, guided by its own synthesis stages
+FAST_SYNTH_COMMAND = SYNTH_LOOP_MARGIN_PS=$(FAST_LOOP_MARGIN_PS) $(call synth_at,$(FAST_PERIOD_PS))
+
+# Synthesis's timing of the timing loop's registers on a netlist: $(call loop_report_at,PS) NETLIST SDC OUT
+loop_report_at = CORE_PERIOD_PS=$(1) gatesyn tools/loop_report.tcl
+FAST_EQ_RUN = DESIGN_JSON=eco/loop_range/design.json tools/equivalence.sh build/fast_eq build/fast_synth/stages
