@@ -1,7 +1,11 @@
 # Cygnus-DEMOD functional mode (ps, fF)
 
 # Clocks
-create_clock -name core_clk -period 941 [get_ports core_clk]
+# The core clock's period in ps, from CORE_PERIOD_PS: each sign-off configuration sets it for its modes,
+# and the layout's settings and the synthesis command for their runs. Every bound below that is one
+# core period reads it.
+set core_period $::env(CORE_PERIOD_PS)
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 25 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
@@ -96,7 +100,7 @@ set_false_path -to [get_ports scan_out*]
 set scan_data [get_pins -quiet -hierarchical */SI]
 if {[llength $scan_data]} {
   # scan_en is 0, so every scan flop loads D and ignores SI. Case analysis can't cut these paths because the library's SI checks are unconditional, and where a chain passes between clock domains they are bounded like a crossing.
-  set_max_delay 941 -ignore_clock_latency -to $scan_data
+  set_max_delay $core_period -ignore_clock_latency -to $scan_data
   # With SE at 0 the flop's next state in the library, (!D * !SE) + (!D * !SI) + (SE * !SI), reduces to !D, so SI has no hold requirement in this mode.
   set_false_path -hold -to $scan_data
 }
@@ -104,72 +108,72 @@ if {[llength $scan_data]} {
 # Asynchronous resets
 # The reset ports reach only the reset synchronizers, which assert at once and release on their own clock. Each path is bounded by one core period.
 set reset_ports [get_ports {core_rst_n reg_rst_n}]
-set_max_delay 941 -ignore_clock_latency -from $reset_ports
+set_max_delay $core_period -ignore_clock_latency -from $reset_ports
 # Removal is judged against the synchronizer's clock, which the ports do not share.
 set_false_path -hold -from $reset_ports
 
 # Lane I crossings
 # Gray write pointer, reset report, clock-alive toggle and fault flag into the core, each into the first stage of a synchronizer.
 set lane_i_to_core [get_cells {u_lane_fifo_i.u_wr_gray_sync.meta* u_lane_fifo_i.u_in_reset_sync.meta* u_lane_fifo_i.u_alive_sync.meta* u_lane_fifo_i.u_fault_sync.meta*}]
-set_max_delay 941 -ignore_clock_latency -from [get_clocks fwd_clk_i] -to $lane_i_to_core
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks fwd_clk_i] -to $lane_i_to_core
 # Synchronizer input, no hold requirement.
 set_false_path -hold -from [get_clocks fwd_clk_i] -to $lane_i_to_core
 
 # FIFO words are read only after their write pointer has crossed, two core cycles or more after the write.
-set_max_delay 941 -ignore_clock_latency -from [get_cells u_lane_fifo_i.g_word*.word*] -to [get_cells u_lane_fifo_i.rd_word*]
+set_max_delay $core_period -ignore_clock_latency -from [get_cells u_lane_fifo_i.g_word*.word*] -to [get_cells u_lane_fifo_i.rd_word*]
 # Held word, no hold requirement.
 set_false_path -hold -from [get_cells u_lane_fifo_i.g_word*.word*] -to [get_cells u_lane_fifo_i.rd_word*]
 
 # Gray read pointer back to the write side.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks core_clk] -to [get_cells u_lane_fifo_i.u_rd_gray_sync.meta*]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_cells u_lane_fifo_i.u_rd_gray_sync.meta*]
 # Synchronizer input, no hold requirement.
 set_false_path -hold -from [get_clocks core_clk] -to [get_cells u_lane_fifo_i.u_rd_gray_sync.meta*]
 
 # The core holds the write side in reset through its reset synchronizer.
-set_max_delay 941 -ignore_clock_latency -from [get_cells u_lane_fifo_i.lane_hold*] -to [get_cells u_lane_i_rst_sync.stage*]
+set_max_delay $core_period -ignore_clock_latency -from [get_cells u_lane_fifo_i.lane_hold*] -to [get_cells u_lane_i_rst_sync.stage*]
 # Reset synchronizer input, no removal requirement.
 set_false_path -hold -from [get_cells u_lane_fifo_i.lane_hold*] -to [get_cells u_lane_i_rst_sync.stage*]
 
 # Lane Q crossings
 # Gray write pointer, reset report, clock-alive toggle and fault flag into the core, as for lane I.
 set lane_q_to_core [get_cells {u_lane_fifo_q.u_wr_gray_sync.meta* u_lane_fifo_q.u_in_reset_sync.meta* u_lane_fifo_q.u_alive_sync.meta* u_lane_fifo_q.u_fault_sync.meta*}]
-set_max_delay 941 -ignore_clock_latency -from [get_clocks fwd_clk_q] -to $lane_q_to_core
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks fwd_clk_q] -to $lane_q_to_core
 # Synchronizer input, no hold requirement.
 set_false_path -hold -from [get_clocks fwd_clk_q] -to $lane_q_to_core
 
 # FIFO words are read only after their write pointer has crossed.
-set_max_delay 941 -ignore_clock_latency -from [get_cells u_lane_fifo_q.g_word*.word*] -to [get_cells u_lane_fifo_q.rd_word*]
+set_max_delay $core_period -ignore_clock_latency -from [get_cells u_lane_fifo_q.g_word*.word*] -to [get_cells u_lane_fifo_q.rd_word*]
 # Held word, no hold requirement.
 set_false_path -hold -from [get_cells u_lane_fifo_q.g_word*.word*] -to [get_cells u_lane_fifo_q.rd_word*]
 
 # Gray read pointer back to the write side.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks core_clk] -to [get_cells u_lane_fifo_q.u_rd_gray_sync.meta*]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_cells u_lane_fifo_q.u_rd_gray_sync.meta*]
 # Synchronizer input, no hold requirement.
 set_false_path -hold -from [get_clocks core_clk] -to [get_cells u_lane_fifo_q.u_rd_gray_sync.meta*]
 
 # The core holds the write side in reset through its reset synchronizer.
-set_max_delay 941 -ignore_clock_latency -from [get_cells u_lane_fifo_q.lane_hold*] -to [get_cells u_lane_q_rst_sync.stage*]
+set_max_delay $core_period -ignore_clock_latency -from [get_cells u_lane_fifo_q.lane_hold*] -to [get_cells u_lane_q_rst_sync.stage*]
 # Reset synchronizer input, no removal requirement.
 set_false_path -hold -from [get_cells u_lane_fifo_q.lane_hold*] -to [get_cells u_lane_q_rst_sync.stage*]
 
 # Register port crossings
 # Request level into the core's synchronizer.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_cells u_register_port.u_request_sync.meta*]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_cells u_register_port.u_request_sync.meta*]
 # Synchronizer input, no hold requirement.
 set_false_path -hold -from [get_clocks reg_clk] -to [get_cells u_register_port.u_request_sync.meta*]
 
 # Address, write flag and data are held from before the request rises until the acknowledge has crossed back.
 set register_hold [get_cells {u_register_port.creg_write* u_register_port.creg_addr* u_register_port.creg_wdata*}]
-set_max_delay 941 -ignore_clock_latency -from $register_hold -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from $register_hold -to [get_clocks core_clk]
 # Held data, no hold requirement.
 set_false_path -hold -from $register_hold -to [get_clocks core_clk]
 
 # Acknowledge level into the register side's synchronizer.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks core_clk] -to [get_cells u_register_port.u_acknowledge_sync.meta*]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_cells u_register_port.u_acknowledge_sync.meta*]
 # Synchronizer input, no hold requirement.
 set_false_path -hold -from [get_clocks core_clk] -to [get_cells u_register_port.u_acknowledge_sync.meta*]
 
 # Read data is held in the core from before the acknowledge rises until the request falls.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks core_clk] -to [get_cells u_register_port.reg_rdata*]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_cells u_register_port.reg_rdata*]
 # Held data, no hold requirement.
 set_false_path -hold -from [get_clocks core_clk] -to [get_cells u_register_port.reg_rdata*]

@@ -43,6 +43,9 @@ set signal_layers M2-M7
 set clock_layers M2-M7
 set top_routing_layer M7
 
+# Core clock: its period in ps, which the constraints read from CORE_PERIOD_PS
+set core_period_ps 941
+
 # Power grid: straps as width, pitch and offset in um
 set rail_width 0.018
 set m5_strap {0.12 5.4 0.3}
@@ -75,4 +78,12 @@ set setup_margin 0
 # A derivative's own settings file overrides the values above for every stage.
 if {[info exists ::env(FLOW_SETTINGS)]} {
   source $::env(FLOW_SETTINGS)
+}
+
+# The constraints read the core period from the environment. A check that times a derivative's
+# layout gives the derivative's settings file, so a period already in the environment must agree.
+if {![info exists ::env(CORE_PERIOD_PS)]} {
+  set ::env(CORE_PERIOD_PS) $core_period_ps
+} elseif {$::env(CORE_PERIOD_PS) != $core_period_ps} {
+  error "settings: CORE_PERIOD_PS is $::env(CORE_PERIOD_PS) in the environment and $core_period_ps in the settings"
 }

@@ -1,14 +1,6 @@
-# Cygnus-DEMOD sign-off settings that releases 1.0 and 1.1 share
-
-# Modes
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
+# Cygnus-DEMOD sign-off settings that every release shares
+#
+# The modes are in each release's own file, since each sets the core period for its constraints.
 
 # Memories
 

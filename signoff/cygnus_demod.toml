@@ -3,6 +3,18 @@
 include = ["signoff/cygnus_demod.limits.toml", "signoff/cygnus_demod.common.toml"]
 design = "design.json"
 
+# Modes, with the core clock's period in ps for the constraints
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD_PS = "941" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+vars = { CORE_PERIOD_PS = "941" }
+
 [files]
 synth = "build/synth/cygnus_demod.v"
 def = "build/eco/cygnus_demod.def"

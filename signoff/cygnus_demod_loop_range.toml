@@ -4,6 +4,18 @@ include = ["signoff/cygnus_demod.limits.toml", "signoff/cygnus_demod.common.toml
 name = "cygnus_demod-loop_range"
 design = "eco/loop_range/design.json"
 
+# Modes, with the core clock's period in ps for the constraints
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD_PS = "941" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+vars = { CORE_PERIOD_PS = "941" }
+
 [files]
 synth = "build/loop_range_synth/cygnus_demod.v"
 def = "build/loop_range_eco/cygnus_demod.def"
