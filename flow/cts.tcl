@@ -226,6 +226,31 @@ foreach inst [$block getInsts] {
 }
 puts "cts: $swapped clock gates are now LVT"
 
+# A derivative can move every clock gate to the median of the registers behind it before the trees
+# are built
+if {[info exists clock_gates_at_registers] && $clock_gates_at_registers} {
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach flop [flops_behind [output_net $inst]] {
+      lassign [[$flop findITerm CLK] getAvgXY] - x y
+      lappend xs $x
+      lappend ys $y
+    }
+    if {![llength $xs]} {
+      continue
+    }
+    set middle [expr {[llength $xs] / 2}]
+    $inst setLocation [lindex [lsort -integer $xs] $middle] [lindex [lsort -integer $ys] $middle]
+    incr moved
+  }
+  puts "cts: $moved clock gates moved to the median of their registers"
+}
+
 detailed_placement
 save_stage 1_prepared
 

@@ -220,116 +220,154 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
 
 # Pins
 #
-# Each lane's 13 data pins sit two rows apart on the west edge, with the forwarded clock in the
-# middle, so that each bit can have its capture flops in the row beside its pin. Lane I is above
-# the middle of the edge and lane Q below it. Pins are snapped to the nearest M4 track.
-set middle_row [expr {round($core_height / 2 / $row_height)}]
-set rows_apart [expr {round($lane_pin_pitch / $row_height)}]
-foreach lane {i q} side {1 -1} {
-  set pins {}
-  for {set bit 0} {$bit < 6} {incr bit} {
-    lappend pins "lane_${lane}_data\[$bit\]"
-  }
-  lappend pins fwd_clk_$lane
-  for {set bit 6} {$bit < 12} {incr bit} {
-    lappend pins "lane_${lane}_data\[$bit\]"
-  }
-  lappend pins lane_${lane}_valid
-  set first_row [expr {$middle_row + $side * round($lane_offset_from_middle / $row_height) - 7 * $rows_apart}]
-  foreach pin $pins {
-    set y [expr {$core_y + ($first_row + 0.5) * $row_height}]
-    place_pin -pin_name $pin -layer $pin_layer_horizontal -location [list 0 $y] -force_to_die_boundary
-    incr first_row $rows_apart
-  }
-}
-
-# Core clock and reset in the middle of the south edge, where the clock tree starts
-set middle_x [expr {$die_width / 2}]
-place_pin -pin_name core_clk -layer $pin_layer_vertical -location [list $middle_x 0] -force_to_die_boundary
-place_pin -pin_name core_rst_n -layer $pin_layer_vertical -location [list [expr {$middle_x + 0.48}] 0] -force_to_die_boundary
-
-proc port_names {args} {
-  set names {}
-  foreach pattern $args {
-    foreach port [get_ports $pattern] {
-      lappend names [get_full_name $port]
-    }
-  }
-  return $names
-}
-
-# A derivative keeps each group's order from the earlier release's abstract
-if {[info exists pin_order_lef]} {
-  set lef [open $pin_order_lef]
-  set pin_x [dict create]
+# A physical drop-in takes every pin's layer and rectangle from the earlier release's abstract, by
+# name, and the pin placer places none.
+if {[info exists pin_place_lef]} {
+  set lef [open $pin_place_lef]
+  set pin_shapes [dict create]
   set name ""
   foreach line [split [read $lef] "\n"] {
     if {[regexp {^\s*PIN (\S+)} $line -> name]} {
       continue
     }
-    if {$name ne "" && [regexp {^\s*RECT\s+(\S+)} $line -> x]} {
-      dict set pin_x $name $x
+    if {[regexp {^\s*USE (POWER|GROUND)} $line]} {
+      set name ""
+    }
+    if {$name ne "" && [regexp {^\s*LAYER (\S+)} $line -> layer]} {
+      continue
+    }
+    if {$name ne "" && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x0 y0 x1 y1]} {
+      dict set pin_shapes $name [list $layer $x0 $y0 $x1 $y1]
       set name ""
     }
   }
   close $lef
-  proc in_lef_order {pin_x names} {
-    return [lsort -command [list apply {{pin_x a b} {
-      expr {[dict get $pin_x $a] < [dict get $pin_x $b] ? -1 : 1}
-    }} $pin_x] $names]
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {![dict exists $pin_shapes $name]} {
+      error "floorplan: $name has no pin in $pin_place_lef"
+    }
+    lassign [dict get $pin_shapes $name] layer x0 y0 x1 y1
+    place_pin -pin_name $name -layer $layer -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
+      -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+    dict unset pin_shapes $name
   }
-}
-
-# The return bus crosses north to south in its own channel
-set bus_from [expr {$core_x + $scale * [lindex $return_channel 0]}]
-set bus_to [expr {$core_x + $scale * [lindex $return_channel 1]}]
-if {[info exists return_pin_tracks]} {
-  # A narrow band: each side's 256 pins are placed by hand, centred and one M5 track apart, so that
-  # they clear the core clock and reset at the band's west end on the south edge.
-  set tech_m5 [[ord::get_db_tech] findLayer M5]
-  lassign [[$block findTrackGrid $tech_m5] getGridPatternX 0] track_origin - track_step
-  foreach {pattern y} [list return_in* $die_height return_out* 0] {
-    set names [in_lef_order $pin_x [port_names $pattern]]
-    set first [expr {round((($bus_from + $bus_to) / 2 * $dbu - ([llength $names] - 1) * $return_pin_tracks * $track_step / 2.0 \
-      - $track_origin) / $track_step) * $track_step + $track_origin}]
-    foreach name $names {
-      place_pin -pin_name $name -layer $pin_layer_vertical -location [list [expr {double($first) / $dbu}] $y] \
-        -force_to_die_boundary
-      incr first [expr {$return_pin_tracks * $track_step}]
+  if {[dict size $pin_shapes]} {
+    error "floorplan: [dict size $pin_shapes] pins of $pin_place_lef are not ports: [dict keys $pin_shapes]"
+  }
+} else {
+  #
+  # Each lane's 13 data pins sit two rows apart on the west edge, with the forwarded clock in the
+  # middle, so that each bit can have its capture flops in the row beside its pin. Lane I is above
+  # the middle of the edge and lane Q below it. Pins are snapped to the nearest M4 track.
+  set middle_row [expr {round($core_height / 2 / $row_height)}]
+  set rows_apart [expr {round($lane_pin_pitch / $row_height)}]
+  foreach lane {i q} side {1 -1} {
+    set pins {}
+    for {set bit 0} {$bit < 6} {incr bit} {
+      lappend pins "lane_${lane}_data\[$bit\]"
+    }
+    lappend pins fwd_clk_$lane
+    for {set bit 6} {$bit < 12} {incr bit} {
+      lappend pins "lane_${lane}_data\[$bit\]"
+    }
+    lappend pins lane_${lane}_valid
+    set first_row [expr {$middle_row + $side * round($lane_offset_from_middle / $row_height) - 7 * $rows_apart}]
+    foreach pin $pins {
+      set y [expr {$core_y + ($first_row + 0.5) * $row_height}]
+      place_pin -pin_name $pin -layer $pin_layer_horizontal -location [list 0 $y] -force_to_die_boundary
+      incr first_row $rows_apart
     }
   }
-} else {
-  set_io_pin_constraint -region top:$bus_from-$bus_to -pin_names [port_names return_in*] -group -order
-  set_io_pin_constraint -region bottom:$bus_from-$bus_to -pin_names [port_names return_out*] -group -order
-}
 
-# Symbols leave from the middle of the east edge, next to the derotator
-if {[info exists symbol_pin_range]} {
-  lassign $symbol_pin_range low high
-} else {
-  set low [expr {$die_height / 2 - $symbol_pin_span / 2}]
-  set high [expr {$die_height / 2 + $symbol_pin_span / 2}]
-}
-set_io_pin_constraint -region right:$low-$high -pin_names [port_names sym_data* sym_valid sym_ready] -group -order
+  # Core clock and reset in the middle of the south edge, where the clock tree starts
+  set middle_x [expr {$die_width / 2}]
+  place_pin -pin_name core_clk -layer $pin_layer_vertical -location [list $middle_x 0] -force_to_die_boundary
+  place_pin -pin_name core_rst_n -layer $pin_layer_vertical -location [list [expr {$middle_x + 0.48}] 0] -force_to_die_boundary
 
-# Register port and beam switch on the south edge at the sequence store channel, scan ports east of
-# the return bus
-lassign [sram_box [lindex $sequence_srams 0]] - - west_edge -
-lassign [sram_box [lindex $sequence_srams 1]] east_edge - - -
-if {[info exists pin_order_lef]} {
-  set reg_pins [in_lef_order $pin_x [port_names reg_* beam_switch]]
-  set scan_pins [in_lef_order $pin_x [port_names scan_*]]
-  set_io_pin_constraint -region bottom:[expr {double($west_edge) / $dbu}]-[expr {double($east_edge) / $dbu}] \
-    -pin_names $reg_pins -group -order
-  set_io_pin_constraint -region bottom:[expr {$bus_to + 2}]-[expr {$die_width - $corner_keepout}] \
-    -pin_names $scan_pins -group -order
-} else {
-  set_io_pin_constraint -region bottom:[expr {double($west_edge) / $dbu}]-[expr {double($east_edge) / $dbu}] \
-    -pin_names [port_names reg_* beam_switch]
-  set_io_pin_constraint -region bottom:[expr {$bus_to + 2}]-[expr {$die_width - $corner_keepout}] \
-    -pin_names [port_names scan_*]
+  proc port_names {args} {
+    set names {}
+    foreach pattern $args {
+      foreach port [get_ports $pattern] {
+        lappend names [get_full_name $port]
+      }
+    }
+    return $names
+  }
+
+  # A derivative keeps each group's order from the earlier release's abstract
+  if {[info exists pin_order_lef]} {
+    set lef [open $pin_order_lef]
+    set pin_x [dict create]
+    set name ""
+    foreach line [split [read $lef] "\n"] {
+      if {[regexp {^\s*PIN (\S+)} $line -> name]} {
+        continue
+      }
+      if {$name ne "" && [regexp {^\s*RECT\s+(\S+)} $line -> x]} {
+        dict set pin_x $name $x
+        set name ""
+      }
+    }
+    close $lef
+    proc in_lef_order {pin_x names} {
+      return [lsort -command [list apply {{pin_x a b} {
+        expr {[dict get $pin_x $a] < [dict get $pin_x $b] ? -1 : 1}
+      }} $pin_x] $names]
+    }
+  }
+
+  # The return bus crosses north to south in its own channel
+  set bus_from [expr {$core_x + $scale * [lindex $return_channel 0]}]
+  set bus_to [expr {$core_x + $scale * [lindex $return_channel 1]}]
+  if {[info exists return_pin_tracks]} {
+    # A narrow band: each side's 256 pins are placed by hand, centred and one M5 track apart, so that
+    # they clear the core clock and reset at the band's west end on the south edge.
+    set tech_m5 [[ord::get_db_tech] findLayer M5]
+    lassign [[$block findTrackGrid $tech_m5] getGridPatternX 0] track_origin - track_step
+    foreach {pattern y} [list return_in* $die_height return_out* 0] {
+      set names [in_lef_order $pin_x [port_names $pattern]]
+      set first [expr {round((($bus_from + $bus_to) / 2 * $dbu - ([llength $names] - 1) * $return_pin_tracks * $track_step / 2.0 \
+        - $track_origin) / $track_step) * $track_step + $track_origin}]
+      foreach name $names {
+        place_pin -pin_name $name -layer $pin_layer_vertical -location [list [expr {double($first) / $dbu}] $y] \
+          -force_to_die_boundary
+        incr first [expr {$return_pin_tracks * $track_step}]
+      }
+    }
+  } else {
+    set_io_pin_constraint -region top:$bus_from-$bus_to -pin_names [port_names return_in*] -group -order
+    set_io_pin_constraint -region bottom:$bus_from-$bus_to -pin_names [port_names return_out*] -group -order
+  }
+
+  # Symbols leave from the middle of the east edge, next to the derotator
+  if {[info exists symbol_pin_range]} {
+    lassign $symbol_pin_range low high
+  } else {
+    set low [expr {$die_height / 2 - $symbol_pin_span / 2}]
+    set high [expr {$die_height / 2 + $symbol_pin_span / 2}]
+  }
+  set_io_pin_constraint -region right:$low-$high -pin_names [port_names sym_data* sym_valid sym_ready] -group -order
+
+  # Register port and beam switch on the south edge at the sequence store channel, scan ports east of
+  # the return bus
+  lassign [sram_box [lindex $sequence_srams 0]] - - west_edge -
+  lassign [sram_box [lindex $sequence_srams 1]] east_edge - - -
+  if {[info exists pin_order_lef]} {
+    set reg_pins [in_lef_order $pin_x [port_names reg_* beam_switch]]
+    set scan_pins [in_lef_order $pin_x [port_names scan_*]]
+    set_io_pin_constraint -region bottom:[expr {double($west_edge) / $dbu}]-[expr {double($east_edge) / $dbu}] \
+      -pin_names $reg_pins -group -order
+    set_io_pin_constraint -region bottom:[expr {$bus_to + 2}]-[expr {$die_width - $corner_keepout}] \
+      -pin_names $scan_pins -group -order
+  } else {
+    set_io_pin_constraint -region bottom:[expr {double($west_edge) / $dbu}]-[expr {double($east_edge) / $dbu}] \
+      -pin_names [port_names reg_* beam_switch]
+    set_io_pin_constraint -region bottom:[expr {$bus_to + 2}]-[expr {$die_width - $corner_keepout}] \
+      -pin_names [port_names scan_*]
+  }
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance $corner_keepout
 }
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance $corner_keepout
 
 # Power grid
 source flow/pdn.tcl

@@ -135,6 +135,15 @@ proc stitch_scan_chains {chain_file} {
   set start 0
   for {set index 0} {$index < $::scan_chain_count} {incr index} {
     set chain [lindex $chains $index]
+    if {[info exists ::scan_chain_even] && $::scan_chain_even} {
+      # Each chain aims at an even share of what is left, so that the flops that follow a
+      # synchronizer's first stage into a chain do not all come off the last one
+      set left [expr {[llength $main] - $start}]
+      foreach later [lrange $chains $index end] {
+        incr left [chain_length $later]
+      }
+      set length [expr {($left + $::scan_chain_count - $index - 1) / ($::scan_chain_count - $index)}]
+    }
     set room [expr {$length - [chain_length $chain]}]
     if {$index == $::scan_chain_count - 1} {
       set room [expr {[llength $main] - $start}]
