@@ -68,10 +68,10 @@ eco: finish
 # DEF. Release 1.1's set is built too (loop-range-views). `make handoff` copies the abstract and the
 # timing views of both releases into views/, where they are committed and the sign-off compares
 # them with the ones it finds built.
-views: eco loop-range-views compact-views
+views: eco loop-range-views compact-views fast-views
 	$(call stage,views,$(VIEWS_INPUTS),$(VIEWS_RESULT),$(foreach task,slow fast func shift,VIEW_TASK=$(task) $(PNR_RUN) flow/views.tcl &&) $(VIEWS_STAMP) build/views/cygnus_demod.lef build/views/cygnus_demod_slow.lib build/views/cygnus_demod_fast.lib && cp build/eco/cygnus_demod.gds build/eco/cygnus_demod.def build/views/)
 
-handoff: views loop-range-handoff compact-handoff
+handoff: views loop-range-handoff compact-handoff fast-handoff
 	mkdir -p views
 	cp build/views/cygnus_demod.lef build/views/cygnus_demod_slow.lib build/views/cygnus_demod_fast.lib views/
 
@@ -89,7 +89,8 @@ check-floorplan-bad: place
 #
 # Each check reads the latest stage that has a database and builds nothing of the flow, so it runs
 # after the stage. CHECK_STAGE, CHECK_DB, CHECK_DEF, CHECK_NETLIST and CHECK_CHAINS point it
-# elsewhere. A -bad target gives its check a faulty copy of its input and passes only when the
+# elsewhere, and CHECK_DESIGN names the design file whose RTL and core period the reset check takes.
+# A -bad target gives its check a faulty copy of its input and passes only when the
 # check fails there, for the expected cause.
 
 CHECK_STAGE ?= $(lastword $(foreach stage,place cts route finish eco,$(if $(wildcard build/$(stage)/cygnus_demod.odb),$(stage))))
@@ -98,6 +99,7 @@ CHECK_DEF ?= build/$(CHECK_STAGE)/cygnus_demod.def
 CHECK_NETLIST ?= build/checks/$(CHECK_STAGE)/cygnus_demod.v
 CHECK_MODELS = build/checks/models/asap7_cells.v
 CHECK_RTL_ROOT ?= .
+CHECK_DESIGN ?= design.json
 CHECK_BAD = build/checks/bad
 OWN_CHECKS = check-scan-shift check-reset-xcheck check-clock-report check-lane-spread check-vt-share \
   check-exception-proof
@@ -139,8 +141,8 @@ check-scan-shift-bad: $(CHECK_NETLIST) $(CHECK_MODELS)
 
 # Four-state reset simulation of the RTL and the netlist
 check-reset-xcheck: $(CHECK_NETLIST) $(CHECK_MODELS)
-	@python3 scripts/reset_xcheck.py --root $(CHECK_RTL_ROOT) --netlist $(CHECK_NETLIST) --models $(CHECK_MODELS) \
-	  --sim "$(CHECK_SIM_RUN)" --out build/checks/$(CHECK_STAGE)/reset_xcheck
+	@python3 scripts/reset_xcheck.py --design $(CHECK_DESIGN) --root $(CHECK_RTL_ROOT) --netlist $(CHECK_NETLIST) \
+	  --models $(CHECK_MODELS) --sim "$(CHECK_SIM_RUN)" --out build/checks/$(CHECK_STAGE)/reset_xcheck
 
 check-reset-xcheck-bad: $(CHECK_MODELS)
 	@mkdir -p $(CHECK_BAD)
@@ -291,18 +293,21 @@ congestion: route
 # probe and formal checks of both releases, the flow through placement with its checks, equivalence
 # of the placed netlist with the RTL, early sign-off on the placed DEF, the floorplan check and the
 # proof of the exceptions inside one clock on the placed netlist, and release 2.0's lock, placement,
-# early sign-off and floorplan check. A warning that a constraint names nothing fails the flow here.
-# Release 1.0's mutants run in make signoff, since both releases' mutants do not fit CI's time.
+# early sign-off and floorplan check, and release 3.0's design file, lock, synthesis with its timing
+# loop check, placement, early sign-off and floorplan check. A warning that a constraint names
+# nothing fails the flow here. Release 1.0's mutants run in make signoff, since both releases'
+# mutants do not fit CI's time.
 
 .PHONY: ci model-check vectors bench-signoff flow-log-check eq early-signoff signoff layout-picture
 
-# The four groups run side by side, each in order, once release 1.1's sources are in place. The
-# compact floorplan check's faulty inputs need release 1.0's floorplan, so they run last.
-.PHONY: ci-function ci-formal ci-flow ci-compact
+# The five groups run side by side, each in order, once release 1.1's sources are in place. The
+# compact floorplan check's faulty inputs need release 1.0's floorplan, and the grade's loop check's
+# faulty input needs release 1.1's netlist, so they run last.
+.PHONY: ci-function ci-formal ci-flow ci-compact ci-fast
 
 ci: loop-range-src
-	$(MAKE) -j4 --output-sync=recurse --no-print-directory ci-function ci-formal ci-flow ci-compact
-	$(MAKE) --no-print-directory check-floorplan-compact-bad
+	$(MAKE) -j5 --output-sync=recurse --no-print-directory ci-function ci-formal ci-flow ci-compact ci-fast
+	$(MAKE) --no-print-directory check-floorplan-compact-bad fast-loop-slack-bad
 
 ci-function:
 	$(MAKE) -j1 --no-print-directory model-check loop-range-model-check bench-signoff loop-range-bench-signoff \
@@ -317,6 +322,10 @@ ci-flow:
 
 ci-compact:
 	$(MAKE) -j1 --no-print-directory compact-lock compact-place compact-early-signoff check-floorplan-compact
+
+ci-fast:
+	$(MAKE) -j1 --no-print-directory fast-design-check fast-design-check-bad fast-lock fast-place fast-early-signoff \
+	  check-floorplan-fast check-floorplan-fast-bad
 
 model-check:
 	python3 tests/model/search_coverage.py
@@ -344,20 +353,25 @@ early-signoff: place
 	signoff run signoff/cygnus_demod.toml --early build/place/cygnus_demod.def --out build/signoff_early
 
 # Whole sign-off from a clean checkout: every stage to GDS with its ECO round, release 1.1's ECO,
-# release 2.0's layout, the command on all three releases, and our own checks on each
+# release 2.0's and release 3.0's layouts, the command on all four releases, and our own checks on each
 signoff: views
 	signoff run signoff/cygnus_demod.toml
 	signoff run signoff/cygnus_demod_loop_range.toml
 	signoff run signoff/cygnus_demod_compact.toml
+	signoff run signoff/cygnus_demod_fast.toml
 	$(MAKE) own-checks check-probes
 	$(MAKE) loop-range-checks
 	$(MAKE) compact-checks
+	$(MAKE) fast-checks formal-fast
 
 # The README's picture, from the newest release's finished layout
-layout-picture: compact-finish
-	convert $(COMPACT)/finish/cygnus_demod.png -resize 640x -colors 64 \
-	  -set comment "generated by make layout-picture from release 2.0's finished layout" doc/layout.png
+layout-picture: fast-finish
+	convert $(FAST)/finish/cygnus_demod.png -resize 640x -colors 64 \
+	  -set comment "generated by make layout-picture from release 3.0's finished layout" doc/layout.png
 
 # Release 1.1
 include eco/loop_range/eco.mk
 include flow/compact.mk
+include flow/fast.mk
+include flow/fast_checks.mk
+include formal/fast.mk

@@ -119,7 +119,7 @@ fast-checks: fast-own-checks fast-port-report fast-eq check-floorplan-fast check
   fast-probes-bad fast-loop-slack-bad fast-design-check fast-design-check-bad
 
 fast-own-checks: fast-eco
-	FLOW_SETTINGS=flow/fast.tcl $(MAKE) --no-print-directory own-checks CHECK_STAGE=fast/eco CHECK_RTL_ROOT=$(LOOP_RANGE_SRC) \
+	FLOW_SETTINGS=flow/fast.tcl $(MAKE) --no-print-directory own-checks CHECK_STAGE=fast/eco \
 	  CHECK_DESIGN=designs/fast.json CHECK_FLOORPLAN=$(FAST)/floorplan/cygnus_demod.def CHECK_CHAINS=$(FAST)/place/scan_chains.txt
 
 fast-port-report: fast-eco

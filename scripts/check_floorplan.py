@@ -10,6 +10,7 @@ import re
 import subprocess
 import sys
 import tomllib
+from decimal import Decimal
 
 
 def read_settings(path, derivative=None):
@@ -76,6 +77,122 @@ def read_lef_pins(path, macro):
     return size, pins
 
 
+def lef_pin_shapes(path, macro, dbu):
+    """Pin rectangles of one LEF macro in the DEF's database units, from the macro's lower left corner.
+
+    Gives the macro's size, a list of (layer, x0, y0, x1, y1) for each pin, and what could not be read."""
+    size = None
+    origin = (Decimal(0), Decimal(0))
+    pins = {}
+    faults = []
+    inside = False
+    name = None
+    layer = None
+
+    def units(value):
+        scaled = Decimal(value) * dbu
+        if scaled != scaled.to_integral_value():
+            faults.append('%s: %s um is no whole number of database units' % (name, value))
+        return int(scaled)
+
+    for line in open(path):
+        words = line.replace(';', ' ').split()
+        if words[:1] == ['MACRO']:
+            inside = words[1] == macro
+        elif not inside or not words:
+            continue
+        elif name is None and words[0] == 'SIZE':
+            size = (Decimal(words[1]), Decimal(words[3]))
+        elif name is None and words[0] == 'ORIGIN':
+            origin = (Decimal(words[1]), Decimal(words[2]))
+        elif words[0] == 'PIN':
+            name = words[1]
+            pins[name] = []
+        elif name and words == ['END', name]:
+            name = None
+        elif name and words[0] == 'LAYER':
+            layer = words[1]
+        elif name and words[0] == 'RECT':
+            x0, y0, x1, y1 = (Decimal(value) for value in words[-4:])
+            box = (x0 + origin[0], y0 + origin[1], x1 + origin[0], y1 + origin[1])
+            box = tuple(units(value) for value in box)
+            pins[name].append((layer, min(box[0], box[2]), min(box[1], box[3]), max(box[0], box[2]), max(box[1], box[3])))
+        elif name and words[0] in ('POLYGON', 'VIA'):
+            faults.append('%s: %s shapes are not compared' % (name, words[0]))
+        elif words == ['END', macro]:
+            inside = False
+    if size is None or not pins:
+        raise ValueError('no macro %s with pins in %s' % (macro, path))
+    return (units(size[0]), units(size[1])), pins, faults
+
+
+# A DEF pin shape is turned about its pin's location by the orientation
+DEF_PIN_ORIENT = {
+    'N': lambda x, y: (x, y),
+    'S': lambda x, y: (-x, -y),
+    'W': lambda x, y: (-y, x),
+    'E': lambda x, y: (y, -x),
+    'FN': lambda x, y: (-x, y),
+    'FS': lambda x, y: (x, -y),
+    'FW': lambda x, y: (y, x),
+    'FE': lambda x, y: (-y, -x),
+}
+DEF_PIN_SKIPPED = ('NET', 'SPECIAL', 'DIRECTION', 'USE', 'NETEXPR', 'SUPPLYSENSITIVITY', 'GROUNDSENSITIVITY')
+DEF_PIN_LAYER = re.compile(r'^LAYER (\S+)(?: MASK \d+)?(?: (?:SPACING|DESIGNRULEWIDTH) \d+)? '
+                           r'\( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)$')
+DEF_PIN_PLACE = re.compile(r'^(?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)$')
+
+
+def def_pin_shapes(path):
+    """Pin rectangles of a DEF in its database units, from the die's lower left corner.
+
+    Gives the units, the die size, a list of (layer, x0, y0, x1, y1) for each pin, and what could not be read."""
+    text = open(path).read()
+    dbu = int(re.search(r'UNITS DISTANCE MICRONS (\d+)', text).group(1))
+    die = [int(value) for value in re.search(r'DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)', text).groups()]
+    pins = {}
+    faults = []
+    for entry in def_section(text, 'PINS').split(';'):
+        parts = [' '.join(part.split()) for part in re.split(r'(?:^|\s)\+\s', entry)]
+        if not parts[0]:
+            continue
+        match = re.match(r'^- (\S+)$', parts[0])
+        if not match:
+            faults.append('not understood: %s' % parts[0][:60])
+            continue
+        name = plain(match.group(1))
+        ports = []
+        for part in parts[1:]:
+            keyword = part.split()[0]
+            layer = DEF_PIN_LAYER.match(part)
+            place = DEF_PIN_PLACE.match(part)
+
+            # A pin without PORT statements has one port
+            if part == 'PORT' or ((layer or place) and not ports):
+                ports.append({'shapes': [], 'place': None})
+            if part == 'PORT' or keyword in DEF_PIN_SKIPPED or keyword.startswith('ANTENNA'):
+                continue
+            if layer:
+                ports[-1]['shapes'].append((layer.group(1),) + tuple(int(value) for value in layer.groups()[1:]))
+            elif place and place.group(3) in DEF_PIN_ORIENT:
+                ports[-1]['place'] = (int(place.group(1)), int(place.group(2)), place.group(3))
+            else:
+                faults.append('%s: not understood: %s' % (name, part[:60]))
+        shapes = []
+        for port in ports:
+            if port['shapes'] and port['place'] is None:
+                faults.append('%s: a port with shapes and no location' % name)
+                continue
+            for layer, x0, y0, x1, y1 in port['shapes']:
+                x, y, orient = port['place']
+                corners = [DEF_PIN_ORIENT[orient](cx, cy) for cx, cy in ((x0, y0), (x1, y1))]
+                xs = [x + cx - die[0] for cx, _ in corners]
+                ys = [y + cy - die[1] for _, cy in corners]
+                shapes.append((layer, min(xs), min(ys), max(xs), max(ys)))
+        pins[name] = shapes
+    return dbu, (die[2] - die[0], die[3] - die[1]), pins, faults
+
+
 def read_lef_sizes(paths):
     sizes = {}
     name = None
@@ -101,6 +218,7 @@ def def_section(text, name):
 
 class Def:
     def __init__(self, path):
+        self.path = path
         text = open(path).read()
         self.dbu = float(re.search(r'UNITS DISTANCE MICRONS (\d+)', text).group(1))
         die = re.search(r'DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)', text)
@@ -420,6 +538,9 @@ def check_floorplan(checker, floorplan, sizes, settings, die_goal, lef_dir):
     checker.check('channel_density_caps', len(channels) == 2,
                   '%d placement blockages of %.0f%% in the floorplan, 2 expected' % (len(channels), density))
 
+    if 'pin_place_lef' in settings:
+        check_pin_positions(checker, 'floorplan', floorplan, settings)
+
 
 def check_macros(checker, placed, sizes, settings, lef_dir):
     core = placed.core(float(settings['core_margin']))
@@ -540,6 +661,44 @@ def check_pin_order(checker, placed, settings, side):
                   if not faults else '; '.join(faults))
 
 
+def check_pin_positions(checker, label, design, settings):
+    abstract = settings['pin_place_lef']
+    if not os.path.isfile(abstract):
+        checker.check('pin_positions_%s' % label, False, 'no abstract %s' % abstract)
+        return
+    dbu, die, pins, faults = def_pin_shapes(design.path)
+    size, reference, lef_faults = lef_pin_shapes(abstract, settings['design'], dbu)
+    faults += lef_faults
+    if size != die:
+        faults.append('die %d x %d, abstract %d x %d' % (die + size))
+    missing = sorted(set(reference) - set(pins))
+    extra = sorted(set(pins) - set(reference))
+    moved = sorted(name for name in set(reference) & set(pins) if sorted(pins[name]) != sorted(reference[name]))
+
+    def shape(box):
+        return '%s (%d %d %d %d)' % box if box else 'nothing'
+
+    differences = []
+    for name in moved:
+        here = next((box for box in sorted(pins[name]) if box not in reference[name]), None)
+        there = next((box for box in sorted(reference[name]) if box not in pins[name]), None)
+        if here or there:
+            differences.append('%s %s where the abstract has %s' % (name, shape(here), shape(there)))
+        else:
+            differences.append('%s %d shapes where the abstract has %d' % (name, len(pins[name]), len(reference[name])))
+    if missing:
+        faults.append("%d of the abstract's pins are missing (%s)" % (len(missing), ', '.join(missing[:5])))
+    if extra:
+        faults.append('%d pins are not in the abstract (%s)' % (len(extra), ', '.join(extra[:5])))
+    if moved:
+        faults.append('%d of %d pins differ: %s' % (len(moved), len(pins), '; '.join(differences[:8])))
+    shapes = sum(len(boxes) for boxes in pins.values())
+    checker.check('pin_positions_%s' % label, not faults,
+                  '%d pins with %d shapes, each on the layer and at the rectangle of %s, in units of 1/%d um'
+                  % (len(pins), shapes, abstract, dbu) if not faults
+                  else 'against %s in units of 1/%d um: %s' % (abstract, dbu, '; '.join(faults)))
+
+
 def check_pins(checker, placed, settings):
     die = placed.die
     width = die[2] - die[0]
@@ -575,6 +734,8 @@ def check_pins(checker, placed, settings):
 
     if 'pin_order_lef' in settings:
         check_pin_order(checker, placed, settings, side)
+    if 'pin_place_lef' in settings:
+        check_pin_positions(checker, 'placed', placed, settings)
 
     lane_pins = [pin for name, pin in placed.pins.items() if fnmatch.fnmatchcase(name, 'lane_*') or name.startswith('fwd_clk_')]
     outside = [pin for pin in lane_pins if pin['y'] is None or not (die[1] + height / 3 <= pin['y'] <= die[1] + 2 * height / 3)]
@@ -717,7 +878,7 @@ def main():
         check_layers(checker, placed, settings)
         check_chains(checker, placed, args.chains, settings)
     except (KeyError, ValueError, AttributeError, IndexError, TypeError, OSError, subprocess.SubprocessError,
-            tomllib.TOMLDecodeError) as error:
+            tomllib.TOMLDecodeError, ArithmeticError) as error:
         checker.check('inputs', False, 'could not be read: %r' % error)
     print('%d passed, %d failed' % (checker.passed, checker.failed))
     return 1 if checker.failed else 0

@@ -10,9 +10,15 @@ import sys
 
 import check_common
 
-# Limits of the specification
+# Limits of the specification. The smoothing bound is three pilot intervals of 2 ns symbols plus 32
+# core cycles, so it follows the core period of the design file.
 LOOP_UPDATE_CYCLES = 16
-SMOOTHING_BOUND_NS = 4428 * 2.0 + 32 * 0.941
+SMOOTHING_SYMBOLS = 4428
+SYMBOL_NS = 2.0
+SMOOTHING_CYCLES = 32
+
+# With +lane_ppm the bench runs core_clk at its nominal 1.0625 GHz and ignores +period_ns
+BENCH_LANE_PPM_CORE_NS = 1 / 1.0625
 
 PROBE_LINE = re.compile(r'^PROBE (\S+)(?: (\S+))? (-?[0-9.]+)$')
 
@@ -36,6 +42,13 @@ def read_probes(path):
     return probes, passed
 
 
+def core_period_ns(design):
+    periods = [clock['period_ns'] for clock in design['clocks'] if clock['port'] == 'core_clk']
+    if len(periods) != 1:
+        raise ValueError('%d core_clk entries among the clocks' % len(periods))
+    return periods[0]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('--sim', required=True, help="the simulator's command line")
@@ -44,11 +57,23 @@ def main():
     parser.add_argument('--design', default='design.json', help="design file, whose bench folder holds the probes")
     parser.add_argument('--covers', help='covers that each run must hit (default: probe_covers.json beside the bench)')
     parser.add_argument('--out', default='build/probes')
-    parser.add_argument('--smoothing-bound-ns', type=float, default=SMOOTHING_BOUND_NS)
+    parser.add_argument('--smoothing-bound-ns', type=float, help='bound on the smoothing delay (default: from the core period)')
     parser.add_argument('--timeout', type=int, default=600)
+    parser.add_argument('--listed-misses', nargs='+', default=[], metavar='RUN',
+                        help='runs known to fail, each still run and reported; one that passes fails the check')
     args = parser.parse_args()
 
     design = json.load(open(args.design))
+    try:
+        period = core_period_ns(design)
+    except (KeyError, TypeError, ValueError) as error:
+        return check_common.verdict('probes', False, '%s: no core period (%s)' % (args.design, error))
+    if args.smoothing_bound_ns is None:
+        args.smoothing_bound_ns = SMOOTHING_SYMBOLS * SYMBOL_NS + SMOOTHING_CYCLES * period
+        print('probes: smoothing bound %d x %.1f ns + %d x %.3f ns = %.1f ns, with core_clk at %.3f ns from %s'
+              % (SMOOTHING_SYMBOLS, SYMBOL_NS, SMOOTHING_CYCLES, period, args.smoothing_bound_ns, period, args.design))
+    else:
+        print('probes: smoothing bound %.1f ns, given on the command line' % args.smoothing_bound_ns)
     bench_dir = os.path.dirname(design['bench']['files'][0])
     args.covers = args.covers or os.path.join(bench_dir, 'probe_covers.json')
     covers = json.load(open(args.covers)) if os.path.isfile(args.covers) else None
@@ -66,12 +91,23 @@ def main():
     problems = []
     figures = []
     loop_worst = 0
+    smoothing_delay = None
     for run in args.runs:
         log = os.path.join(args.out, '%s.log' % run)
         plusargs = next((entry.split() for entry in design['bench']['plusargs'] if entry.split()[0] == '+test=' + run),
                         ['+test=' + run])
+
+        # The bench takes the first +period_ns it sees, and the design file's comes last as in the
+        # sign-off, so a run that sets its own would hide the design file's period
+        if any(word.startswith('+period_ns=') for word in plusargs):
+            problems.append('%s: its plusargs set their own +period_ns' % run)
+            continue
+        if any(word.startswith('+lane_ppm=') for word in plusargs):
+            print('probes: %s runs with %s, so the bench runs core_clk at %.3f ps and not at the %.3f ns of %s'
+                  % (run, ' '.join(word for word in plusargs if word.startswith('+lane_ppm=')),
+                     1000 * BENCH_LANE_PPM_CORE_NS, period, args.design))
         command = shlex.split(args.sim) + ['--top', design['bench']['top'], '-I' + bench_dir, '-DBENCH_PROBES'] + sources + \
-            plusargs + ['+period_ns=%s' % design['clocks'][0]['period_ns']]
+            plusargs + ['+period_ns=%s' % period]
         status = check_common.run_tool(command, log, args.timeout)
         if status is None:
             problems.append('%s: no end after %d s' % (run, args.timeout))
@@ -81,25 +117,30 @@ def main():
         except ValueError as error:
             problems.append(str(error))
             continue
-        if status != 0 or not passed:
+        failed = status != 0 or not passed
+        if failed:
             problems.append('%s: the run failed (exit %d), see %s' % (run, status, log))
-            continue
 
-        # Timing loop in every run that ran the loop
+        # Timing loop in every run that ran the loop. A failed run's figure counts too, since the RTL's
+        # own assertion on the same bound fails the run.
         updates = probes.get('loop_updates')
         cycles = probes.get('loop_update_cycles')
         if updates is None or cycles is None:
-            problems.append('%s: no loop probe in %s' % (run, log))
+            if not failed:
+                problems.append('%s: no loop probe in %s' % (run, log))
         elif updates > 0:
             loop_worst = max(loop_worst, int(cycles))
             if cycles > LOOP_UPDATE_CYCLES:
                 problems.append('%s: NCO update %d cycles after its earliest sample' % (run, cycles))
+        if failed:
+            continue
 
         # Smoothing delay in the workload run, which drops and restarts nothing
         if run == 'workload':
             words = probes.get('smoothing_words', 0)
             lost = probes.get('smoothing_lost')
             delay = probes.get('smoothing_delay_ns')
+            smoothing_delay = delay
             if not words or lost is None or lost > 0 or delay is None:
                 problems.append('workload: smoothing delay not measured (%s words, %s positions lost)' % (words, lost))
             elif delay > args.smoothing_bound_ns:
@@ -117,9 +158,25 @@ def main():
             else:
                 figures.append('%s %s %d' % (run, cover, count))
 
+    print('probes: NCO update at most %d cycles after its earliest sample (bound %d)' % (loop_worst, LOOP_UPDATE_CYCLES))
+    print('probes: smoothing delay %s (bound %.1f ns)'
+          % ('not measured' if smoothing_delay is None else '%.1f ns' % smoothing_delay, args.smoothing_bound_ns))
     figures.insert(0, 'NCO update at most %d cycles (bound %d)' % (loop_worst, LOOP_UPDATE_CYCLES))
     if args.design != 'design.json':
         figures.insert(0, 'design %s' % args.design)
+
+    # Listed misses stay in and are reported, and one that no longer fails must leave the list
+    misses = [problem for problem in problems if problem.split(':', 1)[0] in args.listed_misses]
+    problems = [problem for problem in problems if problem not in misses]
+    for miss in misses:
+        print('probes: listed miss, %s' % miss)
+    for run in args.listed_misses:
+        if run not in args.runs:
+            problems.append('%s: listed as a miss but not run' % run)
+        elif not any(miss.split(':', 1)[0] == run for miss in misses):
+            problems.append('%s: listed as a miss but passes now' % run)
+    if misses:
+        figures.append('listed misses %s' % ' '.join(args.listed_misses))
     if problems:
         return check_common.verdict('probes', False, '; '.join(problems))
     return check_common.verdict('probes', True, '%d runs; %s' % (len(args.runs), ', '.join(figures)))

@@ -11,9 +11,9 @@ import sys
 import check_common
 
 
-def simulate(sim, files, log, timeout):
-    status = check_common.run_tool(shlex.split(sim) + ['--top', 'reset_xcheck_tb'] + files + ['scripts/reset_xcheck_tb.sv'],
-                              log, timeout)
+def simulate(sim, files, period, log, timeout):
+    status = check_common.run_tool(shlex.split(sim) + ['--top', 'reset_xcheck_tb'] + files + ['scripts/reset_xcheck_tb.sv',
+                                   '+period_ns=%s' % period], log, timeout)
     line = check_common.verdict_line(log, 'reset_xcheck')
     if status is None:
         return False, 'no end after %d s' % timeout
@@ -24,7 +24,8 @@ def simulate(sim, files, log, timeout):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument('--root', default='.', help='folder that holds the RTL files of design.json')
+    parser.add_argument('--design', default='design.json', help='design file, which gives the RTL files and the core period')
+    parser.add_argument('--root', default='.', help="folder that holds the design file's RTL files")
     parser.add_argument('--netlist', help='layout netlist (default: written from the latest stage)')
     parser.add_argument('--no-netlist', action='store_true', help='simulate the RTL alone')
     parser.add_argument('--models', default='build/checks/models/asap7_cells.v')
@@ -33,7 +34,13 @@ def main():
     parser.add_argument('--timeout', type=int, default=1800)
     args = parser.parse_args()
 
-    rtl = [os.path.join(args.root, path) for path in json.load(open('design.json'))['files']]
+    design = json.load(open(args.design))
+    periods = [clock['period_ns'] for clock in design.get('clocks', []) if clock.get('port') == 'core_clk']
+    if len(periods) != 1:
+        return check_common.verdict('reset_xcheck', False, '%s: %d core_clk periods' % (args.design, len(periods)))
+    period = periods[0]
+    print('reset_xcheck: core_clk at %.3f ns from %s' % (period, args.design))
+    rtl = [os.path.join(args.root, path) for path in design['files']]
     srams = sorted(glob.glob('tb/models/*.sv'))
     views = [('RTL', rtl)]
     if not args.no_netlist:
@@ -48,7 +55,7 @@ def main():
             results.append((name, False, 'missing %s' % (missing or 'SRAM models in tb/models')))
             continue
         log = os.path.join(args.out, '%s.log' % ('rtl' if name == 'RTL' else 'netlist'))
-        ok, detail = simulate(args.sim, [args.models] + srams + files, log, args.timeout)
+        ok, detail = simulate(args.sim, [args.models] + srams + files, period, log, args.timeout)
         results.append((name, ok, detail))
         print('reset_xcheck: %s %s: %s' % (name, 'passes' if ok else 'fails', detail))
 

@@ -8,7 +8,7 @@ module reset_xcheck_tb;
   localparam logic [31:0] ID_VALUE       = 32'h4347_4E31;
 
   // Reset has acted once every domain has seen a few edges with its reset asserted: 100 ns
-  // are 106 core cycles, 50 lane cycles and 12 register cycles.
+  // are at least 106 core cycles, 50 lane cycles and 12 register cycles.
   localparam real RESET_ACTED_NS = 100.0;
   localparam real END_NS = 3200.0;
   localparam int  ACK_TIMEOUT_CYCLES = 24;
@@ -67,12 +67,21 @@ module reset_xcheck_tb;
     .scan_out     (scan_out)
   );
 
-  // Clocks, each with its own phase
+  // Clocks, each with its own phase. The core period comes from the design file, and an odd
+  // picosecond goes to the high phase.
+  real core_period_ns;
+
   initial begin
+    int period_ps;
+    if (!$value$plusargs("period_ns=%f", core_period_ns)) begin
+      $display("FAIL reset_xcheck: no +period_ns for core_clk");
+      $fatal(1);
+    end
+    period_ps = int'(core_period_ns * 1000.0);
     #0.3;
     forever begin
-      #0.470 core_clk = 1'b1;
-      #0.471 core_clk = 1'b0;
+      #((period_ps / 2) / 1000.0) core_clk = 1'b1;
+      #((period_ps - period_ps / 2) / 1000.0) core_clk = 1'b0;
     end
   end
 

@@ -1,0 +1,1 @@
+# Formal checks of release 3.0
