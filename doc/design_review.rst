@@ -26,6 +26,12 @@ Release 2.0, which lays release 1.1's netlist out afresh in a die of at most
 cases (C1 to C5). The fix of C1 was changed once the router had tried it, and
 its row says how.
 
+Release 3.0, the 870 ps grade of release 2.0, was reviewed in the same way.
+That review found six cases (G1 to G6). One fault that it did not find came up
+in the first bench runs at 870 ps: the bench's ``clock_stop`` run cannot place
+its 30-cycle stop of lane I at that period. The G3 row and the specification's
+section on release 3.0 give the cause.
+
 The last column names what covers each case: a run of the top-level testbench
 (``+test=NAME``), a check of the reference model, an assertion in the RTL,
 one of the project's own scripts, or a layout run from the run records. It
@@ -530,3 +536,68 @@ marked so.
        record of compact-1 (``runs/compact_floorplan.rst``), and the wire
        length of compact-1's sign-off (326,139 um against 329,664 um in
        release 1.1, 37% more per unit of free row area)
+   * - G1
+     - Nothing held the drop-in's pin positions. Only the lanes, the return
+       bus, ``core_clk`` and ``core_rst_n`` were placed by position, and the
+       floorplan check compared edge and order only, so a grade with its
+       symbol group one track or 40 um away passed every check.
+     - serious
+     - Every pin is placed by name at its layer and rectangle in release
+       2.0's abstract, none by the pin placer. The floorplan check compares
+       both DEFs with that abstract in database units. The grade's sign-off
+       keeps release 2.0's ports, pins, pin order and outline in ``[frozen]``
+       and compares its abstract with release 2.0's in ``[[rebuilt]]``.
+     - the grade's ``frozen`` and ``rebuilt`` items in run fast-2, ``make
+       check-floorplan-fast`` and ``make check-floorplan-fast-bad``
+       (``sym_data[5]`` one M4 track higher must fail)
+   * - G2
+     - The RTL retiming step could not serve the worst class. The integrator,
+       the filter output and the NCO phase each loop through one register and
+       step on consecutive cycles, so a register added to any of them breaks
+       the model, the bench and the step assertion.
+     - serious
+     - That class closes by cell choice and structure. Synthesis gives its 68
+       registers a 60 ps margin of their own, and they must meet in
+       synthesis's own timing before the netlist is laid out. The layout
+       netlist is proved equal to release 1.1's RTL.
+     - the loop check of ``make fast-synth`` (``scripts/loop_slack.py``) and
+       ``make fast-loop-slack-bad``, ``make fast-class-slack`` at placement,
+       global route and the ECO round, the bench with the RTL's assertions at
+       870 ps and the ``equiv`` and ``rtl`` items in run fast-2, ``make
+       fast-eq``
+   * - G3
+     - The lanes were never run against an 870 ps core, because with
+       ``lane_ppm`` set the locked bench runs the core at 941.176 ps.
+     - minor
+     - A formal task takes release 1.1's queue proof and the loop assertions
+       with arrivals from 500 ppm slow to 500 ppm fast against 870 ps. The
+       same locked bench also cannot run ``clock_stop`` at 870 ps, which the
+       review missed. That run stays open in the grade's sign-off, and the
+       same run at 880 ps stands in for it.
+     - ``make formal-fast``, with its task that must fail, and ``make
+       fast-clock-stop``
+   * - G4
+     - Our own checks wrote the period as 941 ps: the probe check's smoothing
+       bound and the reset X-check's clock.
+     - minor
+     - Both read the core period from the design file they are given.
+     - ``make fast-probes`` (bound 8,883.8 ns) and ``make fast-probes-bad``
+       (a copy at 700 ps must fail on the loop bound), the reset X-check in
+       ``make fast-own-checks`` at 870 ps
+   * - G5
+     - The shared sign-off settings defined the modes without variables, so
+       the grade would have read the constraints at 941 ps.
+     - minor
+     - The constraints read ``CORE_PERIOD_PS``. Each configuration defines
+       its own modes with it, and releases 1.0 to 2.0 keep 941 ps.
+     - ``signoff validate`` of each configuration, ``period_ns`` = 0.87 in
+       run fast-2, and the rebuild of releases 1.0 to 2.0 byte for byte in
+       run release-3.0
+   * - G6
+     - "One slot" ignored the core clock's mean arrival, which can move by
+       several picoseconds between two layouts.
+     - minor
+     - The drop-in is physical only. The SoC times the grade with the grade's
+       own Liberty, and the integration notes give both mean arrivals.
+     - the grade's clock report beside release 2.0's in run fast-2, and the
+       integration notes, section on release 3.0

@@ -21,6 +21,17 @@ supply straps and clock arrival differ, and the paragraphs below give both
 layouts where they do. ``views/README.rst`` lists the views of each release,
 and release 2.0's are in ``views/compact/``.
 
+Release 3.0 is a faster grade of release 2.0 with ``core_clk`` at 870 ps
+(1.149 GHz) in place of 941 ps (run fast-2). It is release 1.1's RTL
+synthesized again and laid out afresh, but its die, every pin's layer and
+rectangle, the M7 supply straps and the obstructions are release 2.0's, and
+its abstract is release 2.0's byte for byte, so the SoC can take either grade
+in one slot without routing again. Everything else that the SoC sees is the
+grade's own: its Liberty (``views/fast/``), its SDC for both modes, and the
+core clock's mean arrival at its registers, which is 20.6 ps later at SS and
+12.9 ps later at FF than release 2.0's (see "Clocks"). Every port budget in
+picoseconds, the other clocks and the lane windows are release 2.0's.
+
 Outline and pins
 ----------------
 
@@ -146,7 +157,7 @@ Clocks
      - Period
      - What the SoC provides
    * - ``core_clk``
-     - 941 ps (1.0625 GHz)
+     - 941 ps (1.0625 GHz), 870 ps (1.149 GHz) in release 3.0
      - from the SoC PLL, balanced to the block's mean register arrival
        below. The block's budgets allow 25 ps of setup and 8 ps of hold
        uncertainty
@@ -187,7 +198,14 @@ the mean arrival is 291.9 ps at SS and 172.7 ps at FF, with the latest
 register at 311.0 ps and 185.1 ps and a skew of 34.4 ps and 22.3 ps (the same
 report on its ECO round). An SoC that changes between release 1.x and 2.0
 must therefore balance its flops again, to the mean of the release that it
-takes, whose timing views carry that release's own tree.
+takes, whose timing views carry that release's own tree. Release 3.0 has a
+tree of its own too. In fast-2 the mean arrival is 312.5 ps at SS and
+185.6 ps at FF, with the latest register at 328.7 ps and 198.7 ps and a skew
+of 27.3 ps and 21.1 ps. An SoC that keeps release 2.0's balance with the grade
+clocks the block 20.6 ps late at SS and 12.9 ps late at FF. Paths into the
+block then lose that much hold. ``beam_switch``, for one, keeps 25.8 ps at FF
+against the grade's own mean (5.8 ps in release 2.0) and would keep about
+13 ps. Balance to the grade's own mean, which its timing views carry.
 
 Port timing
 -----------

@@ -1020,3 +1020,223 @@ and the ECO round's four hold buffers left +5.5 ps on ``core_clk`` and
 +5.7 ps on ``reg_clk``. The sign-off of compact-1 passed setup and hold in both
 modes at every corner. Its least hold slack was 2.9 ps, in the shift mode at
 FF, and 5.6 ps in the functional mode at FF.
+
+Release 3.0: the 870 ps grade
+-----------------------------
+
+Release 3.0 runs ``core_clk`` at 870 ps (1.149 GHz) and is otherwise release
+2.0: release 1.1's RTL, bench, model and vectors, synthesized again at the new
+period and laid out afresh in release 2.0's outline, with every pin at its
+layer and rectangle in release 2.0's abstract and the same M7 supply straps.
+The forwarded clocks, ``reg_clk`` and ``scan_clk``, every uncertainty and
+every port budget in picoseconds are release 2.0's. The SoC takes either grade
+in one slot and times the grade with the grade's own Liberty and SDC
+(``views/fast/``). The figures below come from run fast-2, the grade's layout
+through its ECO round with the sign-off and our own checks on it.
+
+Period
+~~~~~~
+
+The period is set by the timing loop's bound of 16 core cycles from a sample
+to the NCO update that it causes (see "Loop latency"). The update comes at
+most 12 sample steps after the sample enters. Samples arrive in pairs every
+2 ns, so 12 steps take at most 13 ns plus one cycle of read jitter, and the
+bound holds while ceil(13 ns / T) + 1 is at most 16, that is for T of 866.7 ps
+or more. We took 870 ps, the nearest round figure, which leaves 50 ps over
+the 13 ns. Lanes up to 3,800 ppm slow still meet the bound. The other
+cycle-counted targets get easier. The smoothing bound of 4,428 symbols plus
+32 cycles becomes 8,883.8 ns, and the symbol queue sees 16 samples in 18.4
+core cycles rather than 17, so it balances at an NCO step of 0.575 against
+the clamp's 0.53076. The model's clock-stop outcomes are unchanged, since a
+10-cycle stop is 4.35 words and is absorbed and a 30-cycle stop is 13.05 words
+and overflows.
+
+With the probes bound in, every bench run at 870 ps gave an NCO update at most
+14 cycles after its earliest sample, and the workload's smoothing delay was
+6,000.4 ns against the bound of 8,883.8 ns (``make fast-probes``).
+
+Budgets at 870 ps
+~~~~~~~~~~~~~~~~~
+
+At SS a core register path has 870 - 25 = 845 ps before derates, against
+916 ps at 941 ps. An SRAM read takes 218 ps to its output, 240 ps with the
+SRAMs' 10% derate, which leaves about 560 ps for the logic behind it. Write
+and address paths must meet the SRAM's 55 ps setup. Every crossing and
+scan-input bound of one core period (``set_max_delay``) is now 870 ps, since
+the constraints take the period from ``CORE_PERIOD_PS``. The port budgets
+stay in picoseconds, so each port path loses 71 ps of slack. The table gives
+the worst slack of each core-clock port group at SS from our port report on
+the ECO round, without derates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Port group, SS
+     - Release 2.0 (compact-1)
+     - Release 3.0 (fast-2)
+   * - ``return_in`` setup
+     - +183.8 ps
+     - +60.2 ps
+   * - ``return_out`` setup
+     - +207.2 ps
+     - +144.3 ps
+   * - ``sym_ready`` setup
+     - +173.2 ps
+     - +91.1 ps
+   * - ``sym_data``, ``sym_valid`` setup
+     - +148.7 ps
+     - +148.0 ps
+   * - ``beam_switch`` setup
+     - +359.3 ps
+     - +239.0 ps
+   * - ``beam_switch`` hold at FF
+     - +5.8 ps
+     - +25.8 ps
+
+The timing loop
+~~~~~~~~~~~~~~~
+
+The integrator (``integ`` from ``integ`` and the scaled error, clamped), the
+filter output that feeds the NCO step (``filter_out``) and the NCO phase
+(``eta`` from ``eta`` and the step) are each a loop through one register, and
+the two samples of a pair step them on consecutive cycles. A register added to
+any of them moves the first use of an error from W(n + 12) to W(n + 13) or
+makes the integrator skip a step, which the model and the RTL's step assertion
+reject. This class can therefore only close by cell choice, placement and
+logic structure between the same registers.
+
+Synthesized at 870 ps as release 1.x was at 941 ps, the class missed in
+synthesis's own timing by 20.5 ps at ``integ`` and 13.2 ps at ``filter_out``,
+because synthesis built its 22-bit adders as ripple chains. Synthesis now
+gives these 68 registers a margin of 60 ps that only it sees, the shortfall
+that release 1.1's +8.1 ps at 941 ps foretold. The netlist must meet the class
+in synthesis's own timing under the plain constraints before it is laid out
+(``make fast-synth``). It gives +73.7 ps at ``integ``, +61.9 ps at
+``filter_out`` and +56.0 ps at ``eta``. The layout netlist is proved equal to
+release 1.1's RTL by the equivalence check and by the sign-off. The class
+keeps +63.9 ps at placement, +54.1 ps after global route and +60.3 ps after
+the ECO round at SS, more than any other class (``make fast-class-slack``).
+No RTL was restructured and no class was retimed.
+
+.. list-table:: Worst setup slack of ``core_clk`` at SS by class, ECO round of fast-2
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Class
+     - Worst slack
+     - Failing ends
+   * - Timing loop (``integ``, ``filter_out``, ``eta``)
+     - +60.3 ps
+     - 0
+   * - Pilot estimator
+     - +25.6 ps
+     - 0
+   * - Derotator
+     - +27.6 ps
+     - 0
+   * - Interpolator
+     - +31.6 ps
+     - 0
+   * - Header detector
+     - +32.7 ps
+     - 0
+   * - Rest of the timing loop
+     - +33.9 ps
+     - 0
+   * - Phase smoother
+     - +39.2 ps
+     - 0
+   * - Symbol buffer
+     - +54.7 ps
+     - 0
+
+Threshold voltages
+~~~~~~~~~~~~~~~~~~
+
+Synthesis mixes the three threshold voltages and gave 16.0% SLVT cells at
+870 ps, against 11.0% at 941 ps. The layout swaps every flop for its RVT scan
+twin and repair takes no SLVT cell, as in release 2.0, so the final layout has
+1,965 SLVT cells of 57,759, or 3.4%, against 32% allowed and the 20% budget
+that the plan set for repair. No class needed more.
+
+Core clock tree
+~~~~~~~~~~~~~~~
+
+Release 2.0's skew of 34.4 ps at SS came from clock gates whose registers
+spread along the return band. We tried the grade's tree with every clock gate
+moved to the median of its registers before the tree was built (``make
+fast-gate-trial``). The gated registers then arrived within 294.0 to 312.6 ps,
+but the two lowest buffer banks' SRAM clocks, fed from a leaf one level deeper
+than its neighbours, came at 336.6 ps, so the skew rose to 42.6 ps. With the
+gates where placement puts them, as in release 2.0, the grade's skew is
+27.3 ps, and release 3.0 keeps that tree. The figures come from our clock
+report on each ECO round with extracted wires.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - ``core_clk``
+     - Release 2.0 (compact-1)
+     - Release 3.0 (fast-2)
+     - Gates at registers (fast-1)
+   * - Insertion delay, SS / FF
+     - 311.0 / 185.1 ps
+     - 328.7 / 198.7 ps
+     - 336.6 / 200.7 ps
+   * - Mean arrival, SS / FF
+     - 291.9 / 172.7 ps
+     - 312.5 / 185.6 ps
+     - 303.7 / 180.8 ps
+   * - Skew, SS / FF
+     - 34.4 / 22.3 ps
+     - 27.3 / 21.1 ps
+     - 42.6 / 27.9 ps
+   * - Port registers against the mean, SS
+     - -14.6 to +11.7 ps
+     - -5.3 to +8.5 ps
+     - -9.3 to +7.3 ps
+
+The mean arrival is 20.6 ps later at SS and 12.9 ps later at FF than in
+release 2.0. We did not trace the cause beyond the clock report. An SoC that changes grade must balance its core-clock flops to the mean
+of the grade it takes, which the grade's timing views carry.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The sign-off's power run on the bench workload at TT gives 56.0 mW, against
+52.9 mW for release 2.0. Leakage is 1.08 mW against 1.07 mW, since SLVT rose
+only from 2.7% to 3.4% of the cells, and the clock tree draws 2.80 mW against
+2.45 mW. The SRAMs' share, 41.8 mW against 39.9 mW, rests on their typical
+Liberty and on the specification's estimate of 2.0 mW a macro, which is
+release 1.x's frequency. At 870 ps that estimate would be 2.0 x 941 / 870 =
+2.16 mW, 1.3 mW more for the eight macros. The sign-off finds a static drop of
+0.82% (5.75 mV) on ``VDD`` and 0.75% (5.26 mV) on ``VSS``, against 0.68% and
+0.53% in release 2.0, both within 2.5%. Scaled by hand to the total power with
+the higher SRAM estimate (57.3 mW), the ``VDD`` drop would be about 0.84%. The
+worst ``VDD`` point lies at (109.1, 10.0) um, at the foot of the buffer bank
+columns, and the worst ``VSS`` point at a clock buffer at (101.5, 9.7) um.
+
+Function at 870 ps
+~~~~~~~~~~~~~~~~~~
+
+The grade's design file is release 1.1's with ``core_clk`` at 0.87 ns, and
+the sign-off runs every bench run at that period. With ``lane_ppm`` set, the
+locked bench runs the core at 941.176 ps whatever the period says, so the
+``upper_limit`` run measures the 941 ps case. A formal task covers the lanes
+against an 870 ps core instead (``make formal-fast``).
+
+The bench's ``clock_stop`` run cannot run at 870 ps. It stops lane I for a
+whole number of 2 ns words, and each stop must hold the core for exactly its
+length in cycles. A stop of w words spans 2,000 w / T core periods, so it
+holds floor or ceil of that less one. At any period from 866.7 to 875 ps,
+13 words hold 28 or 29 cycles and 14 words hold 31 or 32, and the run's
+30-cycle stop of lane I has no place. The bench ends the run there. No
+period from the loop bound's 866.7 ps to the grade's 870 ps avoids it, and
+above 875 ps the 64-cycle stop has no place up to 878 ps. At 880 ps every
+stop of the run (10, 30, 63 and 64 cycles) has a place, and the same run
+passes there (``make fast-clock-stop``). The grade's sign-off keeps the run and the coverage,
+mutant and gate-level checks that need it on its pending list. The RTL and
+the bench are release 1.1's, whose coverage and mutant checks pass at
+941 ps in release 2.0's sign-off.

@@ -53,8 +53,8 @@ check-floorplan-fast-bad: fast-place
 
 # The bench's clock_stop run cannot run at 870 ps. It stops lane I for a whole number of 2 ns words
 # that must hold exactly the stop's core cycles, and from 866.7 to 875 ps 13 words hold 28 or 29
-# cycles and 14 words 31 or 32, so its 30-cycle stop has no place. The same run at 880 ps, the
-# nearest period above where every stop of the run (10, 30, 63 and 64 cycles) has one, stands in.
+# cycles and 14 words 31 or 32, so its 30-cycle stop has no place. The same run at 880 ps, where
+# every stop of the run (10, 30, 63 and 64 cycles) has a place, stands in.
 FAST_CLOCK_STOP = build/checks/fast_clock_stop
 
 .PHONY: fast-clock-stop

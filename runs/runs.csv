@@ -29,3 +29,7 @@ compact-1,2026-12-21,eco,0.0,0.0,2.9,0,0,15841,release 2.0 at effb6c3: banks 877
 release-2.0,2026-12-21,eco,0.0,0.0,2.9,0,0,15841,"fresh clone of 075b3e1 with an empty build: make signoff (releases 1.0 1.1 and 2.0 SIGNOFF PASS with 30 31 and 30 passed; own checks on the three databases, probes, equivalence, replay and floorplan checks pass; 104 min) then --release of release 2.0 on the same build (SIGNOFF PASS, 25 min), and again at 3dabcd1 (SIGNOFF PASS)"
 compact-fallback,2026-12-21,route,0.0,0.0,0.3,0,0,15968,"release 2.0's fallback floorplan (three columns of two, band 23.3 um) through detailed routing: 0 router violations; 6 gcell edges over the adjusted capacity against 22; core_clk setup +28.9 ps at SS and hold +0.3 ps at FF before an ECO round; not signed off (runs/compact_fallback.rst)"
 release-2.0-rebuild,2026-12-21,eco,0.0,0.0,2.9,0,0,15841,"fresh clone of f4a97d0 (fallback floorplan branch and undated GDS merge) with an empty build and no HOME: make signoff passed (releases 1.0 1.1 and 2.0 SIGNOFF PASS with 30 31 and 30 passed; own checks, probes, equivalence, replay and floorplan checks; 109 min) then --release of release 2.0 SIGNOFF PASS (24 min); final DEFs equal to the release build's"
+fast-0,2026-12-21,route,0.0,0.0,,0,0,,"release 3.0's first synthesis at 870 ps without the timing loop's margin (loop -20.5 ps in synthesis's own timing); clock gates at their registers; core_clk setup +40.7 ps after placement, +18.1 after the trees, +25.0 after routing at SS; SLVT 3.9% after placement"
+fast-1,2026-12-21,route,0.0,0.0,,0,0,,"synthesis with a 60 ps margin on the timing loop's 68 registers (loop +56.0 ps in synthesis's own timing); core_clk setup +17.6 ps after placement, +14.5 after the trees, +19.0 after routing at SS; chains of 604 to 621 flops fail chain_balance"
+fast-gate-trial,2026-12-21,eco,0.0,0.0,4.7,0,0,16230,"fast-1 with chains shared evenly (619 to 620) and the clock gates at the median of their registers, through the ECO round: core skew 42.6 ps at SS (insertion 336.6), core_clk setup +23.8 ps; whole sign-off SIGNOFF FAIL, 26 passed, failed only bench, coverage, mutants and gatesim on the clock_stop run, which cannot place its 30-cycle stop at 870 ps"
+fast-2,2026-12-21,eco,0.0,0.0,10.2,0,0,16234,"release 3.0's candidate: gates where placement puts them: core skew 27.3 ps at SS (insertion 328.7, mean 312.5); core_clk setup +25.6 ps at SS (flow), timing loop +60.3 ps; 0 router violations; 21 gcell edges over the adjusted capacity; whole sign-off with --record SIGNOFF OPEN, 26 passed, open only bench, coverage, mutants and gatesim on clock_stop (pending list); own checks, equivalence, floorplan and probe checks pass"

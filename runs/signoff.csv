@@ -28,6 +28,21 @@ cygnus_demod-compact,setup_slack_ns,0
 cygnus_demod-compact,synth_cells,44317
 cygnus_demod-compact,timed_endpoints,42469
 cygnus_demod-compact,wire_length_um,326139
+cygnus_demod-fast,bench_lane_rate_ppm,500
+cygnus_demod-fast,bench_symbol_rate_msps,500
+cygnus_demod-fast,cell_area_um2,8796.01
+cygnus_demod-fast,core_area_um2,22558.6
+cygnus_demod-fast,die_area_um2,23221.6
+cygnus_demod-fast,excepted_endpoints,21244
+cygnus_demod-fast,exceptions,38
+cygnus_demod-fast,hold_slack_ns,0.010199
+cygnus_demod-fast,max_delays_ns,0.87
+cygnus_demod-fast,period_ns,0.87
+cygnus_demod-fast,power_mw,56.0101
+cygnus_demod-fast,setup_slack_ns,0
+cygnus_demod-fast,synth_cells,45073
+cygnus_demod-fast,timed_endpoints,42469
+cygnus_demod-fast,wire_length_um,329858
 cygnus_demod-loop_range,bench_lane_rate_ppm,500
 cygnus_demod-loop_range,bench_symbol_rate_msps,500
 cygnus_demod-loop_range,cell_area_um2,8474.54
