@@ -314,7 +314,7 @@ ci-function:
 	  check-probes check-probes-bad loop-range-probes
 
 ci-formal:
-	$(MAKE) -j1 --no-print-directory formal formal-loop-range-ci
+	$(MAKE) -j1 --no-print-directory formal formal-loop-range-ci formal-fast-ci
 
 ci-flow:
 	$(MAKE) -j1 --no-print-directory place flow-log-check eq early-signoff check-floorplan check-floorplan-bad
