@@ -168,6 +168,36 @@ wrote is release 2.0's byte for byte. The floorplan check holds both DEFs to the
     PASS pin_positions_placed: 727 pins with 758 shapes, each on the layer and at the rectangle of
     views/compact/cygnus_demod.lef, in units of 1/1000 um
 
+Placement and congestion
+------------------------
+
+The placement of fast-2 follows release 2.0's regions, and its global route differs from release
+2.0's by at most 7% in any region's worst-layer demand (``make fast-congestion``, ``make
+fast-record-pictures``). The table gives the global route's wire in each region and the gcell edges
+over the router's adjusted capacity, release 2.0's first.
+
+.. figure:: fast_place.png
+   :width: 480
+
+   fast-2 after placement.
+
+.. figure:: fast_congestion.png
+   :width: 480
+
+   Global-route demand of fast-2 over the free tracks, worst layer of each gcell, with the edges over
+   the router's adjusted capacity numbered.
+
+================ ============== ============== ===================
+Region           Release 2.0    fast-2         Edges over capacity
+================ ============== ============== ===================
+west             123.8 mm       130.2 mm       0 and 0
+sequence channel 27.8 mm        26.4 mm        14 and 14
+band             86.8 mm        90.1 mm        4 and 3
+channel          36.3 mm        36.4 mm        0 and 0
+east strip       23.5 mm        24.2 mm        0 and 0
+block            326.3 mm       334.4 mm       22 and 21
+================ ============== ============== ===================
+
 What failed or was not run
 --------------------------
 

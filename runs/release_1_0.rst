@@ -51,9 +51,10 @@ Commit 39cf76d is release 1.0. Releases are named by commit, since the repositor
 Figures against the README
 --------------------------
 
-We compared every figure of the README's tables with these runs. All matched except coverage, which
-the README gave from outline-1, before the clock_stop run joined the bench; it now gives 98.9% of lines
-and 97.7% of branches, as both release runs measured.
+We compared every figure of the README's tables at that time with these runs. All matched except
+coverage, which the README gave from outline-1, before the clock_stop run joined the bench. It was
+corrected to 98.9% of lines and 97.7% of branches, as both release runs measured, and release 1.0's
+coverage now stands in ``runs/release_2_0.rst``, section "Figures against the targets".
 
 ================================ =========================== ===========================
 Figure                           ``make signoff``            ``--release``

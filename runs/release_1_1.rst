@@ -88,6 +88,9 @@ The release 1.0 figures are those of this build's release 1.0 sign-off, which ma
 ``runs/release_1_0.rst``. The core clock's setup figures come from the flow's own timer on
 extracted wires. The sign-off reports 0.0 ps for both, at a lockup latch that borrows.
 
+Release 1.1's figures against every target of the specification stand beside release 2.0's in
+``runs/release_2_0.rst``, section "Figures against the targets".
+
 What was not run
 ----------------
 
@@ -98,6 +101,11 @@ ran in the main checkout at commit 9f7a776 with the same formal files. It passed
 sets (prove 3 s, mutant 7 s, cover 16 s, and release 65 s and mutant_release 531 s, which fail on
 release 1.0's loop as they must). ``make formal-all`` passed its 13 task sets in a separate checkout
 with the same formal files.
+
+The queue proof rests on invariants that are proved with it, and on a bound on sample
+arrivals that ``formal/README.rst`` derives by hand from the lane FIFO's timing. No trace shows the
+queue holding two symbols on release 1.1. Lanes faster than 500 ppm are outside the accepted
+tolerance, and the proof covers them up to 920 ppm.
 
 The release commit
 ------------------

@@ -131,6 +131,224 @@ flow's timer on extracted wires, since the sign-off reports 0.0 ps for both, at 
 borrows. The IR rows are from this run's sign-off ``ir`` checks; the specification's section on release
 2.0's power grid says where each worst point lies.
 
+Figures against the targets
+---------------------------
+
+These tables give release 2.0's figures against every target of the specification that the table
+above does not already hold, with release 1.1's beside them. Release 2.0's figures are those of run
+compact-1, which this build rebuilt, and release 1.1's are those of run loop-range-1
+(``runs/loop_range_eco.rst``), which release 1.1's release runs rebuilt. Sign-off figures come from
+the whole sign-off of each configuration, own-check figures from ``make compact-own-checks`` and
+``make loop-range-own-checks``, port slacks from ``make port-report`` on each release's final
+database, and the latency figures from the probe check. SS is 0.63 V and 100 C. Figures that rest on
+the SRAMs' timing or power are estimates, because both macros have a typical view only.
+
+.. list-table:: Clocks and timing
+   :header-rows: 1
+   :widths: 24 18 24 20 14
+
+   * - Target
+     - Limit
+     - Release 2.0
+     - Release 1.1
+     - Source
+   * - ``core_clk``, ``fwd_clk_i`` and ``fwd_clk_q``, ``reg_clk``, ``scan_clk``
+     - 941 ps, 2.0 ns, 8.0 ns, 10.0 ns
+     - every register and SRAM meets its period and pulse width at SS, TT and FF
+     - the same
+     - sign-off slack
+   * - Setup, ``func``
+     - 0 ps at SS, TT and FF
+     - met at all three (0.0 ps reported at a lockup latch that borrows), worst core-clock register
+       path +24.9 ps at SS
+     - met, worst core-clock register path +8.1 ps at SS, in the loop filter
+     - sign-off slack, flow report
+   * - Setup, ``shift``
+     - 0 ps at SS, TT and FF
+     - met at all three (0.0 ps reported)
+     - the same
+     - sign-off slack
+   * - Hold, ``func``, SS, TT, FF
+     - 0 ps
+     - +26.5, +14.1, +5.6 ps
+     - +28.1, +13.0, +4.8 ps
+     - sign-off slack
+   * - Hold, ``shift``, SS, TT, FF
+     - 0 ps
+     - +19.3, +8.7, +2.9 ps
+     - +31.3, +20.4, +4.8 ps
+     - sign-off slack
+   * - Core port registers against the mean arrival
+     - within 30 ps
+     - -14.6 to +11.7 ps of 291.9 ps (SS), -6.9 to +8.0 ps of 172.7 ps (FF)
+     - -8.1 to +9.0 ps of 302.2 ps (SS), -6.1 to +8.9 ps of 180.9 ps (FF)
+     - own clock check
+   * - Lane capture, forwarded-clock insertion and its spread
+     - 150 ps, 20 ps
+     - 115.8 ps, 10.5 ps, both lanes at SS and FF
+     - 118.4 ps, 11.2 ps
+     - own lane table
+   * - Lane capture, pin-to-flop delay across the 13 bits, data less clock
+     - within 30 ps, -150 to +100 ps
+     - within 0.2 ps, -98.6 to -41.3 ps
+     - within 0.2 ps, -101.1 to -41.6 ps
+     - own lane table (``runs/full_6_lane_spread.rst``)
+
+.. list-table:: Port budgets, worst slack under the block's constraints from the port report, in ps
+   (SS setup / hold, FF setup / hold)
+   :header-rows: 1
+   :widths: 24 22 27 27
+
+   * - Ports
+     - Budget
+     - Release 2.0
+     - Release 1.1
+   * - ``lane_i_*``, ``lane_q_*``
+     - 200 ps setup and hold at each edge
+     - 180.5 / 86.0, 169.5 / 128.8
+     - 180.7 / 83.3, 169.8 / 127.7
+   * - ``return_in``
+     - 470 ps input delay
+     - 183.8 / 51.0, 313.3 / 14.8
+     - 133.4 / 79.5, 291.8 / 26.1
+   * - ``return_out``
+     - 470 ps output delay
+     - 207.2 / 107.5, 342.6 / 43.6
+     - 221.3 / 97.9, 348.6 / 34.6
+   * - ``sym_data``, ``sym_valid``
+     - 425 ps output delay
+     - 148.7 / 105.7, 322.1 / 42.5
+     - 168.2 / 94.8, 318.1 / 35.3
+   * - ``sym_ready``
+     - 425 ps input delay
+     - 173.2 / 70.6, 324.1 / 29.9
+     - 52.6 / 93.6, 264.7 / 40.4
+   * - ``beam_switch``
+     - 375 ps input delay
+     - 359.3 / 21.9, 442.5 / 5.8
+     - 307.5 / 71.8, 420.0 / 23.4
+   * - Register port inputs
+     - 3.2 ns
+     - 4,285.0 / 27.0, 4,440.3 / 5.7
+     - 4,312.7 / 22.6, 4,451.4 / 4.0
+   * - Register port outputs
+     - 3.2 ns
+     - 4,334.5 / 132.9, 4,473.7 / 58.8
+     - 4,297.7 / 125.8, 4,454.0 / 63.2
+   * - ``scan_in`` (``shift``)
+     - 4.0 ns
+     - 514.5 / 53.4, 733.9 / 2.1
+     - 502.7 / 54.9, 707.2 / 15.3
+   * - ``scan_out`` (``shift``)
+     - 4.0 ns
+     - 5,576.5 / 115.4, 5,771.2 / 54.4
+     - 5,585.5 / 161.6, 5,778.7 / 61.4
+
+The port report's timer extracts the wires with the kit's rules and reads 0.8 ps less hold at FF
+than the sign-off, whose worst FF hold anywhere is +2.9 ps in release 2.0, in the ``shift`` mode, and
++4.8 ps in release 1.1. Release 1.0's port slacks are release 1.1's within 0.1 ps. Release 2.0's
+ports differ from release 1.1's because every pin group moved and the port registers were placed
+afresh.
+
+.. list-table:: Function and throughput
+   :header-rows: 1
+   :widths: 22 20 30 14 14
+
+   * - Target
+     - Limit
+     - Release 2.0
+     - Release 1.1
+     - Source
+   * - Symbol rate, bench workload at 1.0 GS/s per lane
+     - at least 500 Msym/s
+     - 500 Msym/s
+     - the same
+     - sign-off bench
+   * - Return bus, ``return_out`` against ``return_in``
+     - exactly two register stages
+     - two ``core_clk`` edges later on every edge of every bench run, and two flops a bit in the
+       netlist
+     - the same
+     - bench, netlist
+   * - Timing loop, sample to the NCO update that it causes
+     - at most 16 cycles
+     - at most 13 cycles over every bench run, and the RTL's assertion of the bound held in all
+     - the same
+     - probe check
+   * - NCO update
+     - one cycle
+     - the step register takes its new value at every sample step, and the RTL's assertion that the
+       error reaches the NCO at step n + 12 held in every run
+     - the same
+     - RTL, bench
+   * - Smoothing delay, interpolator to output
+     - 4,428 symbols plus 32 cycles (8,886.1 ns)
+     - 6,002.6 ns, the largest over the workload run's 3,196 words
+     - the same
+     - probe check
+   * - Lanes fast against ``core_clk`` (integration notes)
+     - 500 ppm accepted
+     - ``upper_limit`` holds the loop at its upper limit for 1,022 strobes with the lanes measured
+       500 ppm fast against a 941.176 ps core clock, and the queue is proved for arrivals up to
+       920 ppm fast
+     - the same (release 1.0 overflows the queue on the same stimulus)
+     - bench, ``make formal-loop-range``, ``make loop-range-replay``
+   * - Timing loop range, pull-in at the reset gains
+     - none stated, the specification quotes the model's figure
+     - -0.30% to +0.35% of 500 Msym/s, ramps up to 3 ppm per symbol, W limited to 0.46924 to
+       0.53076
+     - the same (release 1.0 limits W to 0.375 to 0.625)
+     - model (``loop_figures.py``)
+
+.. list-table:: Layout and verification
+   :header-rows: 1
+   :widths: 22 22 24 18 14
+
+   * - Target
+     - Limit
+     - Release 2.0
+     - Release 1.1
+     - Source
+   * - Pin sides
+     - lanes west, symbols east, bus in north and out south, register port and strobe south, and in
+       release 2.0 every pin on release 1.1's edge and in its order
+     - 725 signal pins on release 1.1's edges and in its order
+     - as required
+     - floorplan check in CI
+   * - Buffer SRAM columns
+     - two columns of three, every M4 pin on a track (design review, C1)
+     - 877 M4 pitches (42.096 um) from bank to bank, 96 nm apart and not abutted as the plan had it
+       (``runs/compact_floorplan.rst``), every M4 pin on a track
+     - release 1.0's columns
+     - floorplan check, router
+   * - Routing layers
+     - M1 to M7
+     - signal wires on M2 to M7, supply pins on M7, nothing on M8 or M9
+     - the same
+     - sign-off routing figures
+   * - Routing and DRC
+     - no violation
+     - 0 router violations, 0 DRC markers in the judged rules
+     - the same
+     - sign-off routing, drc
+   * - Line and branch coverage of the RTL
+     - 90%
+     - 99.1% lines, 98.2% branches
+     - the same (release 1.0 had 98.9% and 97.7%)
+     - sign-off coverage
+   * - Mutants killed
+     - 26 of 30, and 14 of 20 in control logic
+     - 93.3% of all, 90% of control, with the four survivors of every release
+       (``tests/model/README.rst``)
+     - the same
+     - sign-off mutants
+   * - ECO size (release 1.1's own targets)
+     - at most 215 cells added and 215 removed, none resized, fill left out
+     - no ECO of that kind
+     - 196 added (69 patch cells, 64 that setup repair remapped, 63 buffers), 61 removed, none
+       resized or moved
+     - sign-off goals and frozen
+
 What was not run
 ----------------
 
@@ -144,6 +362,17 @@ the same commit (the same DEF). All four passed, with 20,458, 21,077, 19,751 and
 14 of the rules that the kit's own blocks also break, which are not judged; they took 23 to 28
 minutes each with three cores. The five draws may overlap, and the windows that they cover together
 were not counted.
+The sign-off's own draw on release 2.0 left 19,174 markers in 16 of those rules (about 23,000 in
+release 1.x, ``runs/full_6.rst``).
+
+The kit has no LVS deck. The sign-off traced the GDS's metal and vias to the cells' pins, extracted no
+devices, and took the SRAMs as their LEF pins.
+
+The equivalence of each final netlist with its RTL is not a full proof. In this build 469 of 31,123
+compare points on release 1.0, 458 of 31,123 on release 1.1 and 458 of 31,124 on release 2.0
+(outputs of the derotator) rest on 20,000 random cycles (468 in release 1.0's own release run). Both
+equivalence checks compare with ``scan_en`` at 0 only, and the scan chains are checked by our own
+shift simulation.
 
 The release commit
 ------------------
