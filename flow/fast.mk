@@ -112,11 +112,12 @@ fast-early-signoff: fast-place
 # Checks of release 3.0
 #
 # Our own checks on the final database with the grade's settings and design file, the port report,
-# equivalence of its netlist with the patched RTL, the floorplan, probe and design file checks.
+# equivalence of its netlist with the patched RTL, the floorplan, probe and design file checks, and
+# the clock_stop run at 880 ps that stands in for the one that cannot run at 870 ps.
 .PHONY: fast-checks fast-own-checks fast-port-report fast-eq fast-clock-gates
 
 fast-checks: fast-own-checks fast-port-report fast-eq check-floorplan-fast check-floorplan-fast-bad fast-probes \
-  fast-probes-bad fast-loop-slack-bad fast-design-check fast-design-check-bad
+  fast-probes-bad fast-clock-stop fast-loop-slack-bad fast-design-check fast-design-check-bad
 
 fast-own-checks: fast-eco
 	FLOW_SETTINGS=flow/fast.tcl $(MAKE) --no-print-directory own-checks CHECK_STAGE=fast/eco \
