@@ -52,8 +52,8 @@ CI's twenty minutes. The longer formal tasks run with ``make formal-all`` and ``
 formal-loop-range`` only, and release 3.0's full set (``make formal-fast``) runs in ``make
 signoff``.
 
-We timed ``.ci/run`` on clean clones with an empty ``HOME``. Every trial below passed. They all
-predate release 3.0's group.
+We timed ``.ci/run`` on clean clones with an empty ``HOME``. Every trial below passed. Only the
+last one has release 3.0's group.
 
 ======== ======================================================== =========
 Commit   Other work on the machine                                Minutes
@@ -62,6 +62,7 @@ Commit   Other work on the machine                                Minutes
 aeb2e6b  nothing                                                  11.8
 78026b8  a whole ``make signoff``                                 13.3
 afd5c1d  nothing                                                  12.0
+4e7c848  a whole ``make signoff`` of releases 1.0 to 3.0              12.3
 ======== ======================================================== =========
 
 Whole sign-off
