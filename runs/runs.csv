@@ -33,3 +33,4 @@ fast-0,2026-12-21,route,0.0,0.0,,0,0,,"release 3.0's first synthesis at 870 ps w
 fast-1,2026-12-21,route,0.0,0.0,,0,0,,"synthesis with a 60 ps margin on the timing loop's 68 registers (loop +56.0 ps in synthesis's own timing); core_clk setup +17.6 ps after placement, +14.5 after the trees, +19.0 after routing at SS; chains of 604 to 621 flops fail chain_balance"
 fast-gate-trial,2026-12-21,eco,0.0,0.0,4.7,0,0,16230,"fast-1 with chains shared evenly (619 to 620) and the clock gates at the median of their registers, through the ECO round: core skew 42.6 ps at SS (insertion 336.6), core_clk setup +23.8 ps; whole sign-off SIGNOFF FAIL, 26 passed, failed only bench, coverage, mutants and gatesim on the clock_stop run, which cannot place its 30-cycle stop at 870 ps"
 fast-2,2026-12-21,eco,0.0,0.0,10.2,0,0,16234,"release 3.0's candidate: gates where placement puts them: core skew 27.3 ps at SS (insertion 328.7, mean 312.5); core_clk setup +25.6 ps at SS (flow), timing loop +60.3 ps; 0 router violations; 21 gcell edges over the adjusted capacity; whole sign-off with --record SIGNOFF OPEN, 26 passed, open only bench, coverage, mutants and gatesim on clock_stop (pending list); own checks, equivalence, floorplan and probe checks pass"
+release-3.0,2026-12-21,eco,0.0,0.0,10.2,0,0,16234,"fresh clone of 4e7c848 with an empty build and no HOME: make signoff passed in 136 min (releases 1.0 1.1 and 2.0 SIGNOFF PASS with 30 31 and 30 passed; release 3.0 SIGNOFF OPEN with 27 passed and only the clock_stop items open; own checks, probes, equivalence, replay, floorplan, loop and formal checks on all four); --release of release 3.0 SIGNOFF FAIL on bench, coverage, mutants and gatesim only (24 min); final DEFs of 1.0 1.1 and 2.0 byte for byte those of the f4a97d0 rebuild"
