@@ -50,7 +50,13 @@ else.
 The final DEFs and GDS of releases 1.0 and 2.0, release 1.1's ECO DEF and the netlists of releases
 1.0 and 1.1 are byte for byte those of release 2.0's rebuild at f4a97d0, and release 3.0's final DEF
 is that of run fast-2. The stand-in run ``make fast-clock-stop`` joined ``make fast-checks`` after
-4e7c848, so the release build did not run it. It passed on fast-2's build at 880 ps.
+4e7c848, so ``make signoff`` did not run it there. We ran it afterwards in the same clone, pulled to
+e8f8ed7 (a change of documents and of that target alone), and it passed at 880 ps:
+
+::
+
+    PASS probes: 1 runs; design build/checks/fast_clock_stop/core_880ps.json, NCO update at most 14
+    cycles (bound 16), clock_stop alive_held_63 2, clock_stop alive_dead_64 2, ...
 
 Before and after
 ----------------
