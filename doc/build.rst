@@ -53,7 +53,7 @@ formal-loop-range`` only, and release 3.0's full set (``make formal-fast``) runs
 signoff``.
 
 We timed ``.ci/run`` on clean clones with an empty ``HOME``. Every trial below passed. Only the
-last one has release 3.0's group.
+last two have release 3.0's group.
 
 ======== ======================================================== =========
 Commit   Other work on the machine                                Minutes
@@ -63,6 +63,7 @@ aeb2e6b  nothing                                                  11.8
 78026b8  a whole ``make signoff``                                 13.3
 afd5c1d  nothing                                                  12.0
 4e7c848  a whole ``make signoff`` of releases 1.0 to 3.0              12.3
+e8f8ed7  nothing                                                  13.3
 ======== ======================================================== =========
 
 Whole sign-off
