@@ -15,7 +15,6 @@ RUN = "upper_limit"
 LANE_PPM = 500
 RELEASE_1_0 = "39cf76d"
 ROOT = pathlib.Path(__file__).resolve().parents[2]
-MODEL = ROOT / "tests" / "model"
 OVERFLOW = "interpolator: symbol queue overflow"
 
 # Event types in params.hex that the model run below follows
@@ -55,12 +54,9 @@ def logged(command, log, timeout, step):
 
 
 def check_release(rtl):
-    """The model, and the RTL unless another folder is given, must be release 1.0's as committed."""
+    """The RTL, unless another folder is given, must be release 1.0's as committed."""
     if shutil.which("git") is None:
-        raise ReplayError("git is not installed, so the model cannot be matched to release 1.0")
-    paths = ["tests/model/*.py"]
-    if rtl.resolve() == (ROOT / "rtl").resolve():
-        paths.append("rtl")
+        raise ReplayError("git is not installed, so the RTL and model cannot be matched to release 1.0")
     known = subprocess.run(["git", "-C", str(ROOT), "cat-file", "-e", RELEASE_1_0 + "^{commit}"],
                            capture_output=True, text=True)
     if known.returncode != 0:
@@ -69,21 +65,40 @@ def check_release(rtl):
         raise ReplayError(f"commit {RELEASE_1_0} (release 1.0) is not in this clone"
                           + (", which is shallow: run git fetch --unshallow" if shallow else "")
                           + "; the replay needs the history back to it")
-    result = subprocess.run(["git", "-C", str(ROOT), "diff", "--quiet", RELEASE_1_0, "--", *paths],
+    if rtl.resolve() != (ROOT / "rtl").resolve():
+        return
+    result = subprocess.run(["git", "-C", str(ROOT), "diff", "--quiet", RELEASE_1_0, "--", "rtl"],
                             capture_output=True, text=True)
     if result.returncode != 0:
-        detail = result.stderr.strip() or "they differ from it"
-        raise ReplayError(f"{' and '.join(paths)} are not release 1.0's ({RELEASE_1_0}): {detail}")
-    say(f"{' and '.join(paths)} match release 1.0 ({RELEASE_1_0})")
+        detail = result.stderr.strip() or "it differs from it"
+        raise ReplayError(f"rtl is not release 1.0's ({RELEASE_1_0}): {detail}")
+    say(f"rtl matches release 1.0 ({RELEASE_1_0})")
 
 
-def write_cases(source, cases):
+def export_model(out):
+    """Release 1.0's model as committed, since the working copy's has moved on since."""
+    target = out / "release_1_0"
+    if target.exists():
+        shutil.rmtree(target)
+    target.mkdir(parents=True)
+    archive = subprocess.run(["git", "-C", str(ROOT), "archive", RELEASE_1_0, "tests/model"], capture_output=True)
+    if archive.returncode != 0:
+        raise ReplayError(f"git archive of release 1.0's model failed: {archive.stderr.decode().strip()}")
+    unpack = subprocess.run(["tar", "-x", "-C", str(target)], input=archive.stdout, capture_output=True)
+    model = target / "tests" / "model"
+    if unpack.returncode != 0 or not (model / "make_cases.py").is_file():
+        raise ReplayError(f"release 1.0's model could not be unpacked into {target}")
+    say(f"release 1.0's model ({RELEASE_1_0}) unpacked into {model}")
+    return model
+
+
+def write_cases(source, cases, model):
     """Copies the stimulus and writes release 1.0's expected words for it."""
-    sys.path.insert(0, str(MODEL))
+    sys.path.insert(0, str(model))
     import make_cases
     import numpy as np
-    if pathlib.Path(make_cases.__file__).resolve().parent != MODEL:
-        raise ReplayError(f"the model was imported from {make_cases.__file__}, not from {MODEL}")
+    if pathlib.Path(make_cases.__file__).resolve().parent != model.resolve():
+        raise ReplayError(f"the model was imported from {make_cases.__file__}, not from {model}")
 
     # Settings of the stimulus against the model's
     params = [int(value, 16) for value in data_lines(source / "params.hex")]
@@ -248,7 +263,8 @@ def main():
     try:
         out.mkdir(parents=True, exist_ok=True)
         check_release(rtl)
-        write_cases(source / "tests" / "cases" / RUN, out / "cases")
+        model = export_model(out)
+        write_cases(source / "tests" / "cases" / RUN, out / "cases", model)
         binary = build(rtl, source, pathlib.Path(args.models).absolute(), out, args.build_timeout)
         time_text, segment = replay(binary, out / "cases", out, args.run_timeout)
     except ReplayError as error:
@@ -258,7 +274,7 @@ def main():
         print(f"FAIL {NAME}: {type(error).__name__}: {error}")
         return 1
     print(f"PASS {NAME}: symbol queue overflow at {time_text} in segment {segment} of {RUN} "
-          f"(+lane_ppm={LANE_PPM}), RTL {rtl}, model {MODEL}")
+          f"(+lane_ppm={LANE_PPM}), RTL {rtl}, model {model}")
     return 0
 
 

@@ -190,7 +190,7 @@ def clock_stops(name, run):
         cycles = argument & 0xFF
         lanes = (argument >> 8) & 3
         outcome = argument >> 12
-        check(outcome == clock_stop_outcome(lanes, cycles) and (sample + 1) % 2 == 0,
+        check(outcome == clock_stop_outcome(lanes, cycles, make_cases.core_ns) and (sample + 1) % 2 == 0,
               f"{name}: segment {segment} ends after sample {sample} with clocks {lanes} stopped for {cycles} "
               f"cycles: {OUTCOMES[outcome]}")
 
@@ -233,7 +233,9 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--lags", type=int, default=64)
     parser.add_argument("--cases", default=str(CASES), help="folder of the runs to compare")
+    parser.add_argument("--design", default=make_cases.DESIGN, help="design file that gives the core period")
     args = parser.parse_args()
+    make_cases.use_design(args.design)
 
     for make in make_cases.RUNS:
         name = make.__name__
