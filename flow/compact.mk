@@ -77,10 +77,12 @@ compact-eq: compact-eco
 
 # CI's part: the lock, and the early sign-off on the placed layout
 compact-lock:
-	signoff run signoff/cygnus_demod_compact.toml --only lock --out build/signoff_ci_compact
+	signoff run signoff/cygnus_demod_compact.toml --only lock --out build/signoff_ci_compact; \
+	  $(LOCK_MISS) $$? build/signoff_ci_compact/report.json
 
 compact-early-signoff: compact-place
-	signoff run signoff/cygnus_demod_compact.toml --early $(COMPACT)/place/cygnus_demod.def --out build/signoff_early_compact
+	signoff run signoff/cygnus_demod_compact.toml --early $(COMPACT)/place/cygnus_demod.def --out build/signoff_early_compact; \
+	  $(LOCK_MISS) $$? build/signoff_early_compact/report.json
 
 # Floorplan check of the compact outline
 #

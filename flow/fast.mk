@@ -104,20 +104,23 @@ fast-design-check-bad:
 
 # CI's part: the lock, and the early sign-off on the placed layout
 fast-lock:
-	signoff run signoff/cygnus_demod_fast.toml --only lock --out build/signoff_ci_fast
+	signoff run signoff/cygnus_demod_fast.toml --only lock --out build/signoff_ci_fast; \
+	  $(LOCK_MISS) $$? build/signoff_ci_fast/report.json
 
 fast-early-signoff: fast-place
-	signoff run signoff/cygnus_demod_fast.toml --early $(FAST)/place/cygnus_demod.def --out build/signoff_early_fast
+	signoff run signoff/cygnus_demod_fast.toml --early $(FAST)/place/cygnus_demod.def --out build/signoff_early_fast; \
+	  $(LOCK_MISS) $$? build/signoff_early_fast/report.json
 
 # Checks of release 3.0
 #
 # Our own checks on the final database with the grade's settings and design file, the port report,
-# equivalence of its netlist with the patched RTL, the floorplan, probe and design file checks, and
-# the clock_stop run at 880 ps that stands in for the one that cannot run at 870 ps.
+# equivalence of its netlist with the patched RTL, the floorplan, probe and design file checks, the
+# grade's vectors, and the clock stops and meet sweep across the core periods.
 .PHONY: fast-checks fast-own-checks fast-port-report fast-eq fast-clock-gates
 
 fast-checks: fast-own-checks fast-port-report fast-eq check-floorplan-fast check-floorplan-fast-bad fast-probes \
-  fast-probes-bad fast-clock-stop fast-loop-slack-bad fast-design-check fast-design-check-bad
+  fast-probes-bad fast-probes-listed-bad fast-cases period-sweep period-sweep-bad fast-loop-slack-bad \
+  fast-design-check fast-design-check-bad
 
 fast-own-checks: fast-eco
 	FLOW_SETTINGS=flow/fast.tcl $(MAKE) --no-print-directory own-checks CHECK_STAGE=fast/eco \

@@ -6,14 +6,21 @@ FAST_PROBE_RUNS = $(shell python3 -c 'import json; print(" ".join(p.split("=", 1
 .PHONY: fast-probes fast-probes-bad check-floorplan-fast check-floorplan-fast-bad
 
 # Probe check of the grade: every bench run of its design file at the file's core period, and the
-# smoothing bound taken from that period. Two runs are listed misses at 870 ps: clock_stop cannot
-# place its 30-cycle stop (fast-clock-stop below), and meet_drop's sweep no longer reaches the
-# offsets -3 to -1.
-FAST_PROBE_MISSES = clock_stop meet_drop
+# smoothing bound taken from that period. A run that fails can be named in FAST_PROBE_MISSES, and is
+# then still run and reported; none is listed now.
+FAST_PROBE_MISSES =
 
 fast-probes: loop-range-src $(CHECK_MODELS)
 	@python3 scripts/probe_check.py --design $(FAST_DESIGN) --sim "$(SIM_RUN)" --models $(CHECK_MODELS) \
-	  --runs $(FAST_PROBE_RUNS) $(MEET_RUNS) --listed-misses $(FAST_PROBE_MISSES) --out build/checks/fast_probes
+	  --runs $(FAST_PROBE_RUNS) $(MEET_RUNS) $(if $(strip $(FAST_PROBE_MISSES)),--listed-misses $(FAST_PROBE_MISSES)) \
+	  --out build/checks/fast_probes
+
+# A run listed as a miss that passes must fail the check
+.PHONY: fast-probes-listed-bad
+fast-probes-listed-bad: loop-range-src $(CHECK_MODELS)
+	@sh scripts/expect_fail.sh probes 'clock_stop: listed as a miss but passes now' $(CHECK_BAD)/fast_probes_listed/probes.log \
+	  python3 scripts/probe_check.py --design $(FAST_DESIGN) --sim "$(SIM_RUN)" --models $(CHECK_MODELS) \
+	  --runs clock_stop --listed-misses clock_stop --out $(CHECK_BAD)/fast_probes_listed
 
 # The grade's design file with core_clk at 700 ps, where the workload run's NCO update comes 17
 # cycles after its sample. The check must fail on the loop's 16-cycle bound, which shows that the
@@ -51,17 +58,59 @@ check-floorplan-fast-bad: fast-place
 	@sh scripts/expect_fail.sh pin_positions_floorplan 'FAIL pin_positions_floorplan: .*sym_data\[5\] M4 ' \
 	  $(FAST_CHECK_BAD)/sym_pin_moved.log $(FAST_FLOORPLAN_CHECK) --floorplan $(FAST_CHECK_BAD)/sym_pin_moved.def
 
-# The bench's clock_stop run cannot run at 870 ps. It stops lane I for a whole number of 2 ns words
-# that must hold exactly the stop's core cycles, and from 866.7 to 875 ps 13 words hold 28 or 29
-# cycles and 14 words 31 or 32, so its 30-cycle stop has no place. The same run at 880 ps, where
-# every stop of the run (10, 30, 63 and 64 cycles) has a place, stands in.
-FAST_CLOCK_STOP = build/checks/fast_clock_stop
+# Clock stops and the meet sweep across the core periods of both grades: the loop bound's 867 ps, the
+# grade's 870 ps, 876 ps, where no whole number of words held the 64-cycle stop, and release 1.x's
+# nominal 941.176 ps. Each period gets the grade's design file with that core period. CI runs the
+# grade's period and the nominal one.
+PERIOD_SWEEP = build/checks/period_sweep
+SWEEP_PERIODS = 0.867 0.87 0.876 0.941176
+SWEEP_RUNS = clock_stop meet_drop
 
-.PHONY: fast-clock-stop
-fast-clock-stop: loop-range-src $(CHECK_MODELS)
-	@mkdir -p $(FAST_CLOCK_STOP)
-	@sed 's/"period_ns": 0.87,/"period_ns": 0.88,/' $(FAST_DESIGN) > $(FAST_CLOCK_STOP)/core_880ps.json
-	@if cmp -s $(FAST_DESIGN) $(FAST_CLOCK_STOP)/core_880ps.json; then \
-	  echo "FAIL clock_stop: no core period of 0.87 ns to change in $(FAST_DESIGN)"; exit 1; fi
-	@python3 scripts/probe_check.py --design $(FAST_CLOCK_STOP)/core_880ps.json --sim "$(SIM_RUN)" --models $(CHECK_MODELS) \
-	  --runs clock_stop --out $(FAST_CLOCK_STOP)
+.PHONY: period-sweep period-sweep-ci period-sweep-bad
+
+period-sweep: loop-range-src $(CHECK_MODELS)
+	@mkdir -p $(PERIOD_SWEEP)
+	@for period in $(SWEEP_PERIODS); do \
+	  design=$(PERIOD_SWEEP)/core_$$period.json; \
+	  sed "s/\"period_ns\": 0.87,/\"period_ns\": $$period,/" $(FAST_DESIGN) > $$design; \
+	  if ! grep -q "\"period_ns\": $$period," $$design; then \
+	    echo "FAIL period_sweep: no core period of 0.87 ns to change in $(FAST_DESIGN)"; exit 1; fi; \
+	  python3 scripts/probe_check.py --design $$design --sim "$(SIM_RUN)" --models $(CHECK_MODELS) \
+	    --runs $(SWEEP_RUNS) --out $(PERIOD_SWEEP)/$$period || exit 1; \
+	done
+
+period-sweep-ci:
+	$(MAKE) --no-print-directory period-sweep SWEEP_PERIODS="0.87 0.941176"
+
+# A copy of the bench that puts lane I's restart back on the 2 ns word grid of its last rising edge,
+# wherever no whole number of words gives the stop length. At 870 ps the 30-cycle stop of lane I is
+# then held for a cycle too few, which the probe must report.
+SWEEP_BAD = $(CHECK_BAD)/period_sweep
+SWEEP_BENCH = $(LOOP_RANGE_SRC)/tb
+
+period-sweep-bad: loop-range-src $(CHECK_MODELS)
+	@rm -rf $(SWEEP_BAD) && mkdir -p $(SWEEP_BAD)/tb
+	@cp $(SWEEP_BENCH)/*.sv $(SWEEP_BENCH)/*.svh $(SWEEP_BENCH)/*.json $(SWEEP_BAD)/tb/
+	@sed 's|^\( *\)back_at\[0\] = edge_ps(first_edge_after(last_rise\[0\]) + cycles) + core_period_ps / 2;|&\n\1back_at[0] -= (back_at[0] - last_rise[0]) % 2000;|' \
+	  $(SWEEP_BENCH)/cygnus_demod_tb.sv > $(SWEEP_BAD)/tb/cygnus_demod_tb.sv
+	@if cmp -s $(SWEEP_BENCH)/cygnus_demod_tb.sv $(SWEEP_BAD)/tb/cygnus_demod_tb.sv; then \
+	  echo "FAIL period_sweep-bad: no restart of lane I placed by time in $(SWEEP_BENCH)/cygnus_demod_tb.sv"; exit 1; fi
+	@python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); d["bench"]["files"] = [sys.argv[2]]; json.dump(d, open(sys.argv[3], "w"), indent=1)' \
+	  $(FAST_DESIGN) $(SWEEP_BAD)/tb/cygnus_demod_tb.sv $(SWEEP_BAD)/word_grid.json
+	@sh scripts/expect_fail.sh probes 'clock_stop: the run failed' $(SWEEP_BAD)/probes.log \
+	  python3 scripts/probe_check.py --design $(SWEEP_BAD)/word_grid.json --sim "$(SIM_RUN)" --models $(CHECK_MODELS) \
+	  --runs clock_stop --out $(SWEEP_BAD)
+	@grep -E 'clock_stop_probe: fwd_clk_i stopped for (28|29) cycles as the core counted them on lane I, expected 30' \
+	  $(SWEEP_BAD)/clock_stop.log || { echo "FAIL period_sweep-bad: no short stop of lane I in $(SWEEP_BAD)/clock_stop.log"; exit 1; }
+
+# The grade's vectors from its own design file, which must equal those that the bench reads (made
+# from release 1.1's at 941 ps) but for the line that names the command
+FAST_CASES = build/checks/fast_cases
+
+.PHONY: fast-cases
+fast-cases: loop-range-src
+	@rm -rf $(FAST_CASES)
+	@python3 $(LOOP_RANGE_SRC)/tests/model/make_cases.py --design $(FAST_DESIGN) --out $(FAST_CASES) > $(FAST_CASES).log
+	@if diff -r -I '^// generated by ' $(LOOP_RANGE_SRC)/tests/cases $(FAST_CASES) > $(FAST_CASES).diff; then \
+	  echo "PASS fast_cases: the vectors at $$(grep -o '[0-9.]* ns' $(FAST_CASES).log | head -1) equal the bench's"; \
+	else echo "FAIL fast_cases: the vectors at 870 ps differ from the bench's, see $(FAST_CASES).diff"; exit 1; fi
