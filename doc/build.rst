@@ -39,9 +39,18 @@ side, each in order, once release 1.1's patched sources are in place:
    the placed netlist.
 #. Release 2.0. The lock of its configuration, its flow through placement, the early sign-off and
    the floorplan check.
-#. Release 3.0. The check of its design file against release 1.1's, with a faulty input, the lock
-   of its configuration, synthesis at 870 ps with the timing loop's check on synthesis's own timing,
-   placement, the early sign-off and the floorplan check with its faulty input.
+#. Release 3.0. The check of its design file against release 1.1's, with a faulty input, its vectors
+   from its own design file, the lock of its configuration, synthesis at 870 ps with the timing
+   loop's check on synthesis's own timing, placement, the early sign-off, the floorplan check with
+   its faulty input, ``clock_stop`` and ``meet_drop`` with the probes at 870 and 941.176 ps (``make
+   period-sweep-ci``), the bench copy that brings lane I back on the word grid, and a listed miss that
+   passes, both of which must fail.
+
+The bench, the model and release 1.1's bench patch differ from their locked copies until those are
+renewed, and the sign-off cannot leave its lock check open, so every run that includes the lock ends
+in SIGNOFF FAIL. CI judges each such run from its report with ``scripts/lock_miss.py``: the lock must
+fail on exactly the files that ``LOCK_CHANGED`` lists and every other check that ran must pass
+(``scripts/README.rst``). ``make lock-miss-bad`` shows it failing on a list without the bench.
 
 Two faulty inputs run last, since they need results of other groups. Release 2.0's floorplan check
 reads release 1.0's floorplan and must fail, and the grade's timing loop check reads release 1.1's
@@ -74,7 +83,11 @@ hand-off views, ECO rounds and release 1.1's ECO included, runs the sign-off com
 release's configuration, and then our own checks, the probe checks, the equivalence proofs, the
 replay of release 1.1's stimulus on release 1.0 and the checks of releases 2.0 and 3.0. A release
 run then adds ``signoff run <configuration> --release`` on the same build. The design is one flat
-level, so the sign-off's timing is the whole block's and there is no separate flat-timing run.
+level, so the sign-off's timing is the whole block's and there is no separate flat-timing run. While
+the lock check is a listed miss, each release's sign-off ends in SIGNOFF FAIL on it, and ``make
+signoff`` goes on only when ``scripts/lock_miss.py`` finds the lock failing on the listed files alone
+and every other check passed. A release run needs SIGNOFF PASS, so it waits for the renewed locked
+copies.
 
 The replay on release 1.0 (``make loop-range-replay``) reads release 1.0's model and RTL from commit
 39cf76d, so it needs the history back to that commit. On a shallow clone it fails with a message
@@ -134,7 +147,10 @@ Target                         Result
                                ``fast-cts``, ``fast-route``, ``fast-finish`` and ``fast-eco`` go on
 ``make fast-views``            release 3.0's hand-off views, ``fast-handoff`` commits them
 ``make fast-checks``           our checks, the port report, equivalence, the floorplan, probe and
-                               design file checks with their faulty inputs, on release 3.0
+                               design file checks with their faulty inputs, the grade's vectors
+                               and the period sweep, on release 3.0
+``make period-sweep``          ``clock_stop`` and ``meet_drop`` with the probes at 867, 870, 876
+                               and 941.176 ps, ``period-sweep-bad`` its faulty bench
 ``make formal-fast``           the queue proof and the loop's assertions against an 870 ps core,
                                with lanes from 500 ppm slow to 500 ppm fast
 ============================== ================================================================

@@ -28,9 +28,10 @@ its row says how.
 
 Release 3.0, the 870 ps grade of release 2.0, was reviewed in the same way.
 That review found six cases (G1 to G6). One fault that it did not find came up
-in the first bench runs at 870 ps: the bench's ``clock_stop`` run cannot place
-its 30-cycle stop of lane I at that period. The G3 row and the specification's
-section on release 3.0 give the cause.
+in the first bench runs at 870 ps: the bench's ``clock_stop`` run could not
+place its 30-cycle stop of lane I at that period, and the probe check's
+``meet_drop`` sweep lost three of its offsets. It has a row of its own (B1),
+and the specification's section on release 3.0 gives the cause and the fix.
 
 The last column names what covers each case: a run of the top-level testbench
 (``+test=NAME``), a check of the reference model, an assertion in the RTL,
@@ -571,11 +572,9 @@ marked so.
      - minor
      - A formal task takes release 1.1's queue proof and the loop assertions
        with arrivals from 500 ppm slow to 500 ppm fast against 870 ps. The
-       same locked bench also cannot run ``clock_stop`` at 870 ps, which the
-       review missed. That run stays open in the grade's sign-off, and the
-       same run at 880 ps stands in for it.
-     - ``make formal-fast``, with its task that must fail, and ``make
-       fast-clock-stop``
+       same bench also could not run ``clock_stop`` at 870 ps, which the
+       review missed (B1).
+     - ``make formal-fast``, with its task that must fail
    * - G4
      - Our own checks wrote the period as 941 ps: the probe check's smoothing
        bound and the reset X-check's clock.
@@ -601,3 +600,25 @@ marked so.
        own Liberty, and the integration notes give both mean arrivals.
      - the grade's clock report beside release 2.0's in run fast-2, and the
        integration notes, section on release 3.0
+   * - B1
+     - The bench tied a stop of lane I to a whole number of 2 ns words,
+       though the forwarded clocks are asynchronous to ``core_clk`` and a stop
+       is a length of time. At 870 ps no whole number of words holds the
+       30-cycle stop of lane I, and from 875 to 878 ps none holds the 64-cycle
+       stops, so ``clock_stop`` aborted and the coverage, mutant and
+       gate-level checks that need it failed with it. The probe check's
+       ``meet_drop`` projected drops in steps of 51 cycles, which holds at
+       941 ps only, and no longer reached the offsets -3 to -1 of the
+       ``words_dropped`` clear at 870 ps.
+     - serious
+     - Each stop is placed by the time of its restart: lane I keeps whole
+       words where they give the length and otherwise comes back at a new
+       phase, half a core period after the edge that completes the length,
+       with its clock and data moved together. The model and the vector
+       generator take the core period from the design file. ``meet_drop``
+       predicts the drops in time from the core period and moves lane Q only
+       later, and requires two hits on every offset.
+     - ``+test=clock_stop`` at 870 ps in the grade's sign-off (bench,
+       coverage, mutants, gatesim), ``make period-sweep`` (``clock_stop`` and
+       ``meet_drop`` at 867, 870, 876 and 941.176 ps) and ``make
+       period-sweep-bad``, ``make fast-probes`` with no listed miss

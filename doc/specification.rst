@@ -1223,20 +1223,44 @@ Function at 870 ps
 
 The grade's design file is release 1.1's with ``core_clk`` at 0.87 ns, and
 the sign-off runs every bench run at that period. With ``lane_ppm`` set, the
-locked bench runs the core at 941.176 ps whatever the period says, so the
+bench runs the core at 941.176 ps whatever the period says, so the
 ``upper_limit`` run measures the 941 ps case. A formal task covers the lanes
 against an 870 ps core instead (``make formal-fast``).
 
-The bench's ``clock_stop`` run cannot run at 870 ps. It stops lane I for a
-whole number of 2 ns words, and each stop must hold the core for exactly its
-length in cycles. A stop of w words spans 2,000 w / T core periods, so it
-holds floor or ceil of that less one. At any period from 866.7 to 875 ps,
-13 words hold 28 or 29 cycles and 14 words hold 31 or 32, and the run's
-30-cycle stop of lane I has no place. The bench ends the run there. No
-period from the loop bound's 866.7 ps to the grade's 870 ps avoids it, and
-above 875 ps the 64-cycle stop has no place up to 878 ps. At 880 ps every
-stop of the run (10, 30, 63 and 64 cycles) has a place, and the same run
-passes there (``make fast-clock-stop``). The grade's sign-off keeps the run and the coverage,
-mutant and gate-level checks that need it on its pending list. The RTL and
-the bench are release 1.1's, whose coverage and mutant checks pass at
-941 ps in release 2.0's sign-off.
+The forwarded clocks are asynchronous to ``core_clk`` with unknown phase, so
+a stopped clock may come back at any phase of the core, and a stop is a length
+of time. Release 1.1's bench brought lane I back after a whole number of 2 ns
+words. A stop of w words spans 2,000 w / T core periods and holds the floor or
+the ceiling of that, less one, so from 866.7 to 875 ps no whole number of
+words held the run's 30-cycle stop of lane I, and from 875 to 878 ps none held
+its 64-cycle stops. The bench now places each stop by the time of its restart.
+Lane I still comes back after whole words where they give the stop's length,
+as they do for every stop at 941 ps, so the run's stimulus there is unchanged.
+Otherwise it comes back as lane Q always has, half a core period after the
+core edge that completes the length, with its clock and data moved together
+and each edge at its time rounded to 1 ps. The core clock's edges follow the
+design file's period in the same way, so a period that is not a whole number
+of picoseconds, such as 941.176 ps, keeps its mean. Data and valid change half
+a slot (500 ps) before each edge, against the 200 ps of setup and hold that
+the integration notes give the lanes.
+
+The model's ``clock_stop_outcome`` and the vector generator take the period
+from the design file. Every outcome of the run is the same from 866.7 to
+941.176 ps: a 10-cycle stop of one clock is 4.3 to 4.7 words and is absorbed,
+and a 30-cycle stop is 13.0 to 14.1 words and overflows the running lane. The
+vectors written from the grade's design file equal the bench's but for their
+first line (``make fast-cases``).
+
+``make period-sweep`` runs ``clock_stop`` and the probe check's ``meet_drop``
+at 867 ps (the loop bound), 870 ps, 876 ps (where no whole number of words held
+the 64-cycle stop) and 941.176 ps, each with the grade's design file at that
+period, and the probe check measures every stop's length as the core counts
+it (run sweep-1). At 867 and 870 ps the 30-cycle stop of lane I comes back by time, at 876
+ps the 64-cycle stops of lane I and of both clocks, and at 941.176 ps whole
+words hold every stop. ``meet_drop`` predicts the drops in time from the core
+period and moves lane Q only later, so both of its cases reach every offset
+from -3 to +3 at least twice at each period. A copy of the bench that puts the
+restart of lane I back on the word grid fails at 870 ps, where the 30-cycle
+stop is held for 29 cycles (``make period-sweep-bad``). The grade's sign-off
+runs ``clock_stop`` at 870 ps with every other bench run, in the bench,
+coverage, mutant and gate-level checks, which all passed in run fast-3.

@@ -83,3 +83,62 @@ Line and branch coverage               98.8%, 97.5%             98.9%, 97.7%
 The sign-off's bench reads the ports alone, so the exact stop length, the flush's cause and the dead-lane
 covers at 63 and 64 cycles are checked only by the probe check. At the ports an overflow before the
 clocks return and a valid-low fault after it look the same.
+
+Stops at any core period
+------------------------
+
+Release 1.1's bench brought lane I back after a whole number of 2 ns words, so a stop of lane I had a
+place only where such a number held exactly its length. That holds for every stop at 941 ps but not at
+870 ps, where the run aborted at its 30-cycle stop of lane I and release 3.0's bench, coverage, mutant
+and gate-level checks failed with it. The forwarded clocks are asynchronous to ``core_clk``, so the
+bench now places each stop by the time of its restart (specification, "Function at 870 ps"). Lane I
+keeps whole words where they give the length and otherwise comes back at a new phase, half a core
+period after the edge that completes the length, with its clock and data moved together. A running
+lane Q keeps its edges and, where lane I's new phase leaves it too little time behind the slot that
+writes its data, takes the filler of two slots back. The core clock's edges are placed at their exact
+times rounded to 1 ps, so 941.176 ps keeps its mean, and a lane Q lag set while that lane is parked
+can no longer leave its source waiting for an edge in the past, which at 870 ps stopped the 10-cycle
+stop of lane Q from ever bringing its clock back. The model and the vector generator take the core
+period from the design file, and the vectors are unchanged at every period.
+
+Run sweep-1 (``make period-sweep``) ran ``clock_stop`` with the probes from the grade's design file at
+four periods, run fast-3 is release 3.0's whole sign-off, and runs stops-1.0, stops-1.1 and stops-2.0
+are ``--only bench,coverage,mutants,gatesim`` of the other three releases at 941 ps. Run fast-3 had
+the new ``clock_stop`` but ``meet_drop`` as it was, which no sign-off run uses. The grade's design and
+bench checks passed again with the final bench in run fast-3b.
+
+======================================= ============================== ==============================
+Figure                                  before (release 1.1's bench)   after
+======================================= ============================== ==============================
+Core periods that run ``clock_stop``    941 ps (sign-off of releases   867, 870, 876 and 941.176 ps
+                                        1.0 to 2.0), 880 ps            (sweep-1), 870 ps (fast-3),
+                                        (stand-in)                     941 ps (stops-1.0 to 2.0)
+Stops placed at 870 ps                  2 of 10, then the run aborted  10 of 10, the 30-cycle stop of
+                                                                       lane I by time
+Stops placed by time                    none                           867 and 870 ps: 1, 876 ps: 2
+                                                                       (64-cycle stops of lane I and
+                                                                       of both clocks), 941.176 and
+                                                                       941 ps: none
+Stop lengths measured by the probes     12 at 941 ps                   12 at each period of sweep-1
+Release 3.0's bench, coverage, mutant   fail (clock_stop aborts)       pass (fast-3)
+and gate-level checks
+Coverage at 870 ps, lines and branches  not run                        99.13%, 98.15% (fast-3)
+Coverage at 941 ps (release 2.0)        99.13%, 98.15%                 99.13%, 98.15% (stops-2.0)
+Mutants caught at 870 ps, all and       not run                        28 of 30, 18 of 20 (fast-3)
+control
+Survivors at 870 ps                     not run                        5, 19, 98 and 102, those of
+                                                                       release 2.0 at 941 ps
+======================================= ============================== ==============================
+
+Runs stops-1.0, stops-1.1 and stops-2.0 passed the bench, coverage, mutant and gate-level checks at
+941 ps with the same coverage, mutants caught and survivors as before, and ``--record`` left
+``runs/signoff.csv`` unchanged, as did run fast-3: the bench's figures (symbol rate and lane rate)
+do not move.
+
+At 941 ps every stop still comes back after whole words, and release 1.0's and release 1.1's
+``clock_stop`` logs of the probe check are the same line for line as before the change. With the
+restart of lane I put back on the word grid of its last edge, the 30-cycle stop of lane I is held for
+29 cycles at 870 ps, and both the bench's own check and the probe fail (``make period-sweep-bad``). A
+wider sweep of ``clock_stop`` at 38 periods from 867 to 941 ps in steps of 2 ps passed at each of them,
+with 27 stops of lane I placed by time, 11 of which moved lane Q two slots back. It was run once while
+working and is not a make target.

@@ -110,6 +110,44 @@ the eleven bench runs. ``clock_stop`` failed, as it also does with the bench bef
 Its clamp segment compares the interpolator with release 1.0's model and looks for the old lower limit,
 and the bench and model patches of release 1.1 that move them are not yet in ``eco/loop_range/``.
 
+Any core period
+---------------
+
+The sweep of ``meet_drop`` above was worked out at 941 ps. Its aim projected the last eight drops in
+steps of 51 cycles, which is 48 ns, eight words of 6 ns, only at that period, and lane Q moved at clears
+8 to 11 alone, while each lag reaches only some offsets. Run meet-0 ran it unchanged with the probes from
+the grade's design file at each period. It passed at 941 ps, with seven offsets at exactly two hits,
+and failed at every other.
+
+The sweep now predicts the drops in time. It keeps the window in which a drop's cause lies, less lane
+Q's lag, narrows it with every drop and turns it into cycles with the core period. Each clear takes the
+first of the next six falling ``reg_clk`` edges whose predicted offset its case still needs. Lane Q
+moves one 0.25 ns step later only when no coming clear offers a needed offset, heading for the lag that
+offers both cases the most, and drops of the next 20 ns after a move neither narrow the window nor draw
+an aim. Lane Q never moves earlier, since that would cut one ``fwd_clk_q`` period below 2 ns, and the
+run now fails on any such period while it moves lane Q. It also fails a drop case with fewer than two
+hits on any offset from -3 to +3. Hits per offset, from -3 to +3:
+
+=========== ===================================== ===================================== =============
+Period      before (meet-0), ``words_dropped``    after (sweep-1), ``words_dropped``    lane Q moves,
+            and ``DROP_COUNT`` clears             and ``DROP_COUNT`` clears             last lag
+=========== ===================================== ===================================== =============
+867 ps      1 2 2 5 3 1 5, 1 3 0 6 7 2 1 (fail)   3 2 3 3 3 2 3, 3 3 3 3 3 2 3          4, 1.35 ns
+870 ps      0 0 0 4 8 5 2, 2 2 2 1 4 3 5 (fail)   2 3 2 3 3 3 3, 2 4 2 3 3 2 4          4, 1.35 ns
+876 ps      1 5 1 5 2 2 2, 0 5 2 6 3 1 1 (fail)   2 4 2 4 2 3 3, 3 3 2 3 3 3 3          5, 1.60 ns
+941.176 ps  2 3 2 5 1 5 1, 2 2 3 3 2 8 0 (fail)   3 3 2 3 2 3 2, 3 3 2 3 2 3 2          4, 1.35 ns
+941 ps      2 2 3 3 2 3 2, 2 2 2 3 2 4 2          2 3 2 4 2 3 2, 3 2 3 3 2 3 3          3, 1.10 ns
+=========== ===================================== ===================================== =============
+
+The 941 ps row after the change is from the probe check on release 1.1's design file (``make
+loop-range-probes``). At 941 ps the stimulus of ``meet_drop`` changed from its second clear on: the
+clears fall on other ``reg_clk`` edges, 61 clears instead of 59 reach the ring's drops, and lane Q moves
+three times to 1.10 ns, where it moved four times to 1.35 ns. Every other line of its log, the words
+checked and skipped and the loop figures, is the same. The other three meet runs are the same line for
+line at 941 and 870 ps. A copy of the bench whose sweep stops after 28 clears fails on offset -3 with
+one hit, and a copy whose first lane move is 0.25 ns earlier fails with a ``fwd_clk_q`` period of
+1.75 ns. Both copies were run once and are not make targets.
+
 What the runs leave open
 ------------------------
 
@@ -130,3 +168,7 @@ What the runs leave open
 - ``meet_pending`` moves the vectors' accepted strobe up to 16 samples earlier, inside the model's
   latitude, ``meet_events`` changes lane Q's lag between bursts while valid is low, and ``meet_drop``
   moves it in the middle of its stream.
+- ``meet_events`` also sets lane Q's lag earlier while its clock runs, which gives ``fwd_clk_q`` periods
+  of 1.75 and 1.5 ns at 941 ps, under the interface's 2 ns. Only ``meet_drop`` checks the period.
+- ``meet_drop`` fails at a core period of 1.0 ns, where drops come every six cycles and offset -3 cannot
+  occur. No release runs at that period.

@@ -153,3 +153,12 @@ What was not run or not met
   in the releases before it.
 - The formal task of the lanes against 870 ps covers no forwarded-clock stop within a stream, and
   its faulty input with release 1.0's loop uses a driven subset of the inputs (``formal/README.rst``).
+
+Later
+-----
+
+This record describes the bench as it stood at commit 4e7c848. The bench now places each clock stop
+by the time of its restart and ``meet_drop`` follows the core period, so ``clock_stop`` runs at 870 ps
+and ``make fast-clock-stop`` has given way to ``make period-sweep``. On fast-2's layout the grade's
+whole sign-off with the new bench (run fast-3) passed every check but the lock, which fails because
+the bench differs from its locked copy (``runs/bench_clock_stop.rst``).

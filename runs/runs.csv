@@ -34,3 +34,10 @@ fast-1,2026-12-21,route,0.0,0.0,,0,0,,"synthesis with a 60 ps margin on the timi
 fast-gate-trial,2026-12-21,eco,0.0,0.0,4.7,0,0,16230,"fast-1 with chains shared evenly (619 to 620) and the clock gates at the median of their registers, through the ECO round: core skew 42.6 ps at SS (insertion 336.6), core_clk setup +23.8 ps; whole sign-off SIGNOFF FAIL, 26 passed, failed only bench, coverage, mutants and gatesim on the clock_stop run, which cannot place its 30-cycle stop at 870 ps"
 fast-2,2026-12-21,eco,0.0,0.0,10.2,0,0,16234,"release 3.0's candidate: gates where placement puts them: core skew 27.3 ps at SS (insertion 328.7, mean 312.5); core_clk setup +25.6 ps at SS (flow), timing loop +60.3 ps; 0 router violations; 21 gcell edges over the adjusted capacity; whole sign-off with --record SIGNOFF OPEN, 26 passed, open only bench, coverage, mutants and gatesim on clock_stop (pending list); own checks, equivalence, floorplan and probe checks pass"
 release-3.0,2026-12-21,eco,0.0,0.0,10.2,0,0,16234,"fresh clone of 4e7c848 with an empty build and no HOME: make signoff passed in 136 min (releases 1.0 1.1 and 2.0 SIGNOFF PASS with 30 31 and 30 passed; release 3.0 SIGNOFF OPEN with 27 passed and only the clock_stop items open; own checks, probes, equivalence, replay, floorplan, loop and formal checks on all four); --release of release 3.0 SIGNOFF FAIL on bench, coverage, mutants and gatesim only (24 min); final DEFs of 1.0 1.1 and 2.0 byte for byte those of the f4a97d0 rebuild"
+meet-0,2026-12-22,bench,,,,,,,meet_drop of the bench before the change with the probes from the grade's design file at 867 870 876 941.176 and 941 ps: passes at 941 ps only (seven offsets at exactly two hits) and misses offsets at the others (runs/bench_meet.rst)
+sweep-1,2026-12-22,bench,,,,,,,"make period-sweep with each clock stop placed by the time of its restart and meet_drop following the core period: clock_stop and meet_drop pass with the probes at 867 870 876 and 941.176 ps; 30-cycle stop of lane I by time at 867 and 870 ps, 64-cycle stops of lane I and both clocks by time at 876 ps; every offset of both drop cases hit at least twice; period-sweep-bad fails at 870 ps with the stop held for 29 cycles"
+fast-3,2026-12-22,eco,0.0,0.0,10.2,0,0,16234,"fast-2's layout with the new bench: whole sign-off with --record SIGNOFF FAIL with 29 passed and only the lock failed (bench, model and bench patch differ from their locked copies); bench, coverage (99.13% lines, 98.15% branches), mutants (28 of 30 and 18 of 20, survivors 5 19 98 102 as in release 2.0) and gatesim (24 of 24) pass at 870 ps; runs/signoff.csv unchanged"
+stops-1.0,2026-12-22,bench,,,,,,,"release 1.0's sign-off --only bench,coverage,mutants,gatesim --record with the new bench at 941 ps: all four pass (coverage 98.87% and 97.70%, mutants 28 of 30 and 18 of 20, gatesim 22 of 22); runs/signoff.csv unchanged"
+stops-1.1,2026-12-22,bench,,,,,,,"release 1.1's sign-off --only bench,coverage,mutants,gatesim --record with the new bench at 941 ps: all four pass (coverage 99.13% and 98.15%, mutants 28 of 30 and 18 of 20, gatesim 24 of 24); runs/signoff.csv unchanged"
+stops-2.0,2026-12-22,bench,,,,,,,"release 2.0's sign-off --only bench,coverage,mutants,gatesim --record with the new bench at 941 ps: all four pass (coverage 99.13% and 98.15%, mutants 28 of 30 and 18 of 20, survivors 5 19 98 102, gatesim 24 of 24); runs/signoff.csv unchanged"
+fast-3b,2026-12-22,bench,,,,,,,"the grade's sign-off --only lock,design,bench with the final bench (meet_drop's change included, which fast-3 did not have and which no sign-off run uses): design and bench pass, lock fails on the five changed files alone (scripts/lock_miss.py passes)"
