@@ -142,3 +142,21 @@ restart of lane I put back on the word grid of its last edge, the 30-cycle stop 
 wider sweep of ``clock_stop`` at 38 periods from 867 to 941 ps in steps of 2 ps passed at each of them,
 with 27 stops of lane I placed by time, 11 of which moved lane Q two slots back. It was run once while
 working and is not a make target.
+
+From the sign-off's output of run fast-3, with the lock's list of changed files (the meet runs'
+file joined it later) and the four checks that ``clock_stop`` had held open:
+
+.. code-block:: text
+
+   FAIL  lock         1 of 2 items passed, 2 s
+           fail files: 4 of 13 locked files are missing or changed: eco/loop_range/bench.patch,
+           tb/cygnus_demod_tb.sv, tests/model/demod.py, tests/model/make_cases.py
+   PASS  bench        19 of 19 items passed, 223 s
+   PASS  coverage     3 of 3 items passed, 380 s
+   PASS  gatesim      24 of 24 items passed, 1122 s
+   PASS  mutants      2 of 2 items passed, 1213 s
+   SIGNOFF FAIL cygnus_demod-fast (not signed off): 29 passed; failed: lock; not applicable: antenna,
+   levels, faults, record
+
+Runs stops-1.0, stops-1.1 and stops-2.0 each ended in ``SIGNOFF PARTIAL`` with 4 passed (bench,
+coverage, mutants, gatesim), in 513, 584 and 667 s.
