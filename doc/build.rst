@@ -62,7 +62,8 @@ formal-loop-range`` only, and release 3.0's full set (``make formal-fast``) runs
 signoff``.
 
 We timed ``.ci/run`` on clean clones with an empty ``HOME``. Every trial below passed. Only the
-last two have release 3.0's group.
+last three have release 3.0's group, and only the last its period sweep and the lock read as a
+listed miss.
 
 ======== ======================================================== =========
 Commit   Other work on the machine                                Minutes
@@ -73,6 +74,7 @@ aeb2e6b  nothing                                                  11.8
 afd5c1d  nothing                                                  12.0
 4e7c848  a whole ``make signoff`` of releases 1.0 to 3.0              12.3
 e8f8ed7  nothing                                                  13.3
+86d9855  nothing                                                  14.4
 ======== ======================================================== =========
 
 Whole sign-off
