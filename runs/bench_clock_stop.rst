@@ -115,6 +115,8 @@ Core periods that run ``clock_stop``    941 ps (sign-off of releases   867, 870,
                                         (stand-in)                     941 ps (stops-1.0 to 2.0)
 Stops placed at 870 ps                  2 of 10, then the run aborted  10 of 10, the 30-cycle stop of
                                                                        lane I by time
+``clock_stop`` at 941.176 ps            fails (clock-0): five stops    passes, every stop after whole
+                                        held a cycle off their length  words (sweep-1)
 Stops placed by time                    none                           867 and 870 ps: 1, 876 ps: 2
                                                                        (64-cycle stops of lane I and
                                                                        of both clocks), 941.176 and
@@ -134,6 +136,14 @@ Runs stops-1.0, stops-1.1 and stops-2.0 passed the bench, coverage, mutant and g
 941 ps with the same coverage, mutants caught and survivors as before, and ``--record`` left
 ``runs/signoff.csv`` unchanged, as did run fast-3: the bench's figures (symbol rate and lane rate)
 do not move.
+
+At 941.176 ps the bench before the change failed (run clock-0, with the grade's design file at that
+period). Its clock already placed each core edge at its exact time, but it reckoned the stops with a
+941 ps period, so over the run the edges it expected drifted from the real ones, and five stops were
+held for a cycle more or less than their length (65 for 64, 31 for 30, 62 for 63 and 9 for 10 on lane
+I, 63 for 64 on lane Q). The stimulus at 941.176 ps therefore changed
+from the first segment on, which now starts at slot 3388 rather than 3376, and every stop there still
+comes back after whole words.
 
 At 941 ps every stop still comes back after whole words, and release 1.0's and release 1.1's
 ``clock_stop`` logs of the probe check are the same line for line as before the change. With the
