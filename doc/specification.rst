@@ -1025,8 +1025,10 @@ Release 3.0: the 870 ps grade
 -----------------------------
 
 Release 3.0 runs ``core_clk`` at 870 ps (1.149 GHz) and is otherwise release
-2.0: release 1.1's RTL, bench, model and vectors, synthesized again at the new
-period and laid out afresh in release 2.0's outline, with every pin at its
+2.0: release 1.1's RTL and vectors, with the bench and model changed only so
+that the clock stops run at any core period ("Function at 870 ps"),
+synthesized again at the new period and laid out afresh in release 2.0's
+outline, with every pin at its
 layer and rectangle in release 2.0's abstract and the same M7 supply straps.
 The forwarded clocks, ``reg_clk`` and ``scan_clk``, every uncertainty and
 every port budget in picoseconds are release 2.0's. The SoC takes either grade
