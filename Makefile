@@ -324,7 +324,7 @@ ci-compact:
 	$(MAKE) -j1 --no-print-directory compact-lock compact-place compact-early-signoff check-floorplan-compact
 
 ci-fast:
-	$(MAKE) -j1 --no-print-directory fast-design-check fast-design-check-bad fast-cases fast-lock lock-miss-bad \
+	$(MAKE) -j1 --no-print-directory fast-design-check fast-design-check-bad fast-cases fast-cases-bad fast-lock lock-miss-bad \
 	  fast-place fast-early-signoff check-floorplan-fast check-floorplan-fast-bad period-sweep-ci period-sweep-bad \
 	  fast-probes-listed-bad
 

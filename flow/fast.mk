@@ -119,7 +119,7 @@ fast-early-signoff: fast-place
 .PHONY: fast-checks fast-own-checks fast-port-report fast-eq fast-clock-gates
 
 fast-checks: fast-own-checks fast-port-report fast-eq check-floorplan-fast check-floorplan-fast-bad fast-probes \
-  fast-probes-bad fast-probes-listed-bad fast-cases period-sweep period-sweep-bad fast-loop-slack-bad \
+  fast-probes-bad fast-probes-listed-bad fast-cases fast-cases-bad period-sweep period-sweep-bad fast-loop-slack-bad \
   fast-design-check fast-design-check-bad
 
 fast-own-checks: fast-eco
