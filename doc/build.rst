@@ -40,7 +40,7 @@ side, each in order, once release 1.1's patched sources are in place:
 #. Release 2.0. The lock of its configuration, its flow through placement, the early sign-off and
    the floorplan check.
 #. Release 3.0. The check of its design file against release 1.1's, with a faulty input, its vectors
-   from its own design file, the lock of its configuration, synthesis at 870 ps with the timing
+   from its own design file, with a faulty input, the lock of its configuration, synthesis at 870 ps with the timing
    loop's check on synthesis's own timing, placement, the early sign-off, the floorplan check with
    its faulty input, ``clock_stop`` and ``meet_drop`` with the probes at 870 and 941.176 ps (``make
    period-sweep-ci``), the bench copy that brings lane I back on the word grid, and a listed miss that
