@@ -62,7 +62,7 @@ formal-loop-range`` only, and release 3.0's full set (``make formal-fast``) runs
 signoff``.
 
 We timed ``.ci/run`` on clean clones with an empty ``HOME``. Every trial below passed. Only the
-last three have release 3.0's group, and only the last its period sweep and the lock read as a
+last four have release 3.0's group, and only the last two its period sweep and the lock read as a
 listed miss.
 
 ======== ======================================================== =========
@@ -75,6 +75,7 @@ afd5c1d  nothing                                                  12.0
 4e7c848  a whole ``make signoff`` of releases 1.0 to 3.0              12.3
 e8f8ed7  nothing                                                  13.3
 86d9855  nothing                                                  14.4
+22abc72  nothing                                                  14.1
 ======== ======================================================== =========
 
 Whole sign-off
