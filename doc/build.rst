@@ -74,7 +74,7 @@ aeb2e6b  nothing                                                  11.8
 afd5c1d  nothing                                                  12.0
 4e7c848  a whole ``make signoff`` of releases 1.0 to 3.0              12.3
 e8f8ed7  nothing                                                  13.3
-86d9855  nothing                                                  14.4
+86d9855  nothing                                                  13.7
 22abc72  nothing                                                  13.6
 ======== ======================================================== =========
 
