@@ -25,9 +25,10 @@ def judge(report, status, listed):
     lock = checks.get('lock')
     if lock is None:
         return False, 'the lock check did not run'
-    others = sorted(name for name, check in checks.items() if name != 'lock' and check.get('status') == 'fail')
+    others = sorted('%s (%s)' % (name, check.get('status')) for name, check in checks.items()
+                    if name != 'lock' and check.get('status') not in ('pass', 'n/a'))
     if others:
-        return False, 'checks other than the lock failed: %s' % ', '.join(others)
+        return False, 'checks other than the lock did not pass: %s' % ', '.join(others)
     if lock.get('status') != 'fail':
         return False, 'the lock check passes now, so the listed miss must go'
     failing = [item for item in lock.get('items', []) if item.get('status') != 'pass']
@@ -44,9 +45,10 @@ def judge(report, status, listed):
         missing = sorted(set(listed) - changed)
         return False, 'changed locked files differ from the list (not listed: %s; listed but equal: %s)' % (
             ', '.join(extra) or 'none', ', '.join(missing) or 'none')
-    ran = len(checks)
-    return True, '%s: the lock fails on the %d listed files alone, and the %d other checks that ran passed (verdict %s)' % (
-        report.get('name'), len(changed), ran - 1, verdict)
+    passed = sum(1 for check in checks.values() if check.get('status') == 'pass')
+    other = len(checks) - 1 - passed
+    return True, '%s: the lock fails on the %d listed files alone, %d other checks passed and %d were not applicable (verdict %s)' % (
+        report.get('name'), len(changed), passed, other, verdict)
 
 
 def main():
