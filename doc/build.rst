@@ -62,7 +62,7 @@ formal-loop-range`` only, and release 3.0's full set (``make formal-fast``) runs
 signoff``.
 
 We timed ``.ci/run`` on clean clones with an empty ``HOME``. Every trial below passed. Only the
-last four have release 3.0's group, and only the last two its period sweep and the lock read as a
+last five have release 3.0's group, and only the last three its period sweep and the lock read as a
 listed miss.
 
 ======== ======================================================== =========
@@ -76,6 +76,7 @@ afd5c1d  nothing                                                  12.0
 e8f8ed7  nothing                                                  13.3
 86d9855  nothing                                                  13.7
 22abc72  nothing                                                  13.6
+adccdf8  a whole ``make signoff``                                 20.2
 ======== ======================================================== =========
 
 Whole sign-off

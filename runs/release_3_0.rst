@@ -162,3 +162,17 @@ by the time of its restart and ``meet_drop`` follows the core period, so ``clock
 and ``make fast-clock-stop`` has given way to ``make period-sweep``. On fast-2's layout the grade's
 whole sign-off with the new bench (run fast-3) passed every check but the lock, which fails because
 the bench differs from its locked copy (``runs/bench_clock_stop.rst``).
+
+From a fresh clone of commit 7b9efa2 with an empty build and no ``HOME``, ``make signoff`` (run
+rebuild-1) passed in 158 minutes, 20 of them beside a CI trial. Each release's sign-off ended in
+SIGNOFF FAIL on the lock alone, with 29, 30, 29 and 30 checks passed for releases 1.0, 1.1, 2.0 and
+3.0, and ``scripts/lock_miss.py`` passed on each. Our own checks, the probe checks, the period sweep,
+the equivalence proofs, the replay on release 1.0, the floorplan checks and the formal tasks passed.
+The final DEFs and GDS of all four releases are byte for byte those of the build that made fast-2.
+
+.. code-block:: text
+
+   SIGNOFF FAIL cygnus_demod (not signed off): 29 passed; failed: lock; not applicable: frozen, antenna, levels, faults
+   SIGNOFF FAIL cygnus_demod-loop_range (not signed off): 30 passed; failed: lock; not applicable: antenna, levels, faults
+   SIGNOFF FAIL cygnus_demod-compact (not signed off): 29 passed; failed: lock; not applicable: frozen, antenna, levels, faults
+   SIGNOFF FAIL cygnus_demod-fast (not signed off): 30 passed; failed: lock; not applicable: antenna, levels, faults

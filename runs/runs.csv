@@ -42,3 +42,4 @@ stops-1.1,2026-12-22,bench,,,,,,,"release 1.1's sign-off --only bench,coverage,m
 stops-2.0,2026-12-22,bench,,,,,,,"release 2.0's sign-off --only bench,coverage,mutants,gatesim --record with the new bench at 941 ps: all four pass (coverage 99.13% and 98.15%, mutants 28 of 30 and 18 of 20, survivors 5 19 98 102, gatesim 24 of 24); runs/signoff.csv unchanged"
 fast-3b,2026-12-22,bench,,,,,,,"the grade's sign-off --only lock,design,bench with the final bench (meet_drop's change included, which fast-3 did not have and which no sign-off run uses): design and bench pass, lock fails on the five changed files alone (scripts/lock_miss.py passes)"
 clock-0,2026-12-22,bench,,,,,,,"clock_stop of the bench before the change with the probes from the grade's design file at 941.176 ps: fails, five stops held a cycle off their length (65 for 64, 31 for 30, 62 for 63, 9 for 10), because the bench reckoned its edges at 941 ps while the clock ran at 941.176 ps (runs/bench_clock_stop.rst)"
+rebuild-1,2026-12-22,eco,,,,,,,"fresh clone of 7b9efa2 with an empty build and no HOME: make signoff passed in 158 min (beside a CI trial for 20 min); each release's sign-off SIGNOFF FAIL on the lock alone (releases 1.0 1.1 2.0 3.0: 29 30 29 30 passed) and scripts/lock_miss.py passed on each; own checks, probes, equivalence, replay, floorplan, period sweep and formal checks passed; final DEFs and GDS of all four releases byte for byte those of the build that made fast-2"
