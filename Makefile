@@ -324,24 +324,9 @@ ci-compact:
 	$(MAKE) -j1 --no-print-directory compact-lock compact-place compact-early-signoff check-floorplan-compact
 
 ci-fast:
-	$(MAKE) -j1 --no-print-directory fast-design-check fast-design-check-bad fast-cases fast-cases-bad fast-lock lock-miss-bad \
+	$(MAKE) -j1 --no-print-directory fast-design-check fast-design-check-bad fast-cases fast-cases-bad fast-lock \
 	  fast-place fast-early-signoff check-floorplan-fast check-floorplan-fast-bad period-sweep-ci period-sweep-bad \
 	  fast-probes-listed-bad
-
-# The bench, the model and release 1.1's bench patch differ from their locked copies, which are
-# release 1.1's, until the locked copies are renewed. The sign-off cannot leave its lock check open,
-# so every run that includes it ends in SIGNOFF FAIL there. Such a run is judged from its report:
-# the lock must fail on these files alone, and every other check that ran must pass.
-LOCK_CHANGED = tb/cygnus_demod_tb.sv tb/meet_runs.svh tests/model/demod.py tests/model/make_cases.py \
-  eco/loop_range/bench.patch
-LOCK_MISS = python3 scripts/lock_miss.py --files $(LOCK_CHANGED) --status
-
-# A list without one of the changed files must fail on a report of the lock check
-.PHONY: lock-miss-bad
-lock-miss-bad: fast-lock
-	@sh scripts/expect_fail.sh lock_miss 'not listed: tb/cygnus_demod_tb.sv' build/checks/bad/lock_miss.log \
-	  python3 scripts/lock_miss.py --files $(filter-out tb/cygnus_demod_tb.sv,$(LOCK_CHANGED)) --status 1 \
-	  build/signoff_ci_fast/report.json
 
 model-check:
 	python3 tests/model/search_coverage.py
@@ -355,8 +340,7 @@ vectors:
 	python3 tests/model/make_cases.py
 
 bench-signoff:
-	signoff run signoff/cygnus_demod.toml --only lock,design,bench,coverage --out build/signoff_ci; \
-	  $(LOCK_MISS) $$? build/signoff_ci/report.json
+	signoff run signoff/cygnus_demod.toml --only lock,design,bench,coverage --out build/signoff_ci
 
 flow-log-check: place
 	@if grep -h -E 'STA-0366|not found' build/floorplan/floorplan.log build/place/place.log; then \
@@ -367,16 +351,15 @@ eq: place
 	$(EQ_RUN) build/place/cygnus_demod.v
 
 early-signoff: place
-	signoff run signoff/cygnus_demod.toml --early build/place/cygnus_demod.def --out build/signoff_early; \
-	  $(LOCK_MISS) $$? build/signoff_early/report.json
+	signoff run signoff/cygnus_demod.toml --early build/place/cygnus_demod.def --out build/signoff_early
 
 # Whole sign-off from a clean checkout: every stage to GDS with its ECO round, release 1.1's ECO,
 # release 2.0's and release 3.0's layouts, the command on all four releases, and our own checks on each
 signoff: views
-	signoff run signoff/cygnus_demod.toml; $(LOCK_MISS) $$? build/signoff/cygnus_demod/report.json
-	signoff run signoff/cygnus_demod_loop_range.toml; $(LOCK_MISS) $$? build/signoff/cygnus_demod-loop_range/report.json
-	signoff run signoff/cygnus_demod_compact.toml; $(LOCK_MISS) $$? build/signoff/cygnus_demod-compact/report.json
-	signoff run signoff/cygnus_demod_fast.toml; $(LOCK_MISS) $$? build/signoff/cygnus_demod-fast/report.json
+	signoff run signoff/cygnus_demod.toml
+	signoff run signoff/cygnus_demod_loop_range.toml
+	signoff run signoff/cygnus_demod_compact.toml
+	signoff run signoff/cygnus_demod_fast.toml
 	$(MAKE) own-checks check-probes
 	$(MAKE) loop-range-checks
 	$(MAKE) compact-checks

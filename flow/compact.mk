@@ -77,12 +77,10 @@ compact-eq: compact-eco
 
 # CI's part: the lock, and the early sign-off on the placed layout
 compact-lock:
-	signoff run signoff/cygnus_demod_compact.toml --only lock --out build/signoff_ci_compact; \
-	  $(LOCK_MISS) $$? build/signoff_ci_compact/report.json
+	signoff run signoff/cygnus_demod_compact.toml --only lock --out build/signoff_ci_compact
 
 compact-early-signoff: compact-place
-	signoff run signoff/cygnus_demod_compact.toml --early $(COMPACT)/place/cygnus_demod.def --out build/signoff_early_compact; \
-	  $(LOCK_MISS) $$? build/signoff_early_compact/report.json
+	signoff run signoff/cygnus_demod_compact.toml --early $(COMPACT)/place/cygnus_demod.def --out build/signoff_early_compact
 
 # Floorplan check of the compact outline
 #

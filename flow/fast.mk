@@ -104,12 +104,10 @@ fast-design-check-bad:
 
 # CI's part: the lock, and the early sign-off on the placed layout
 fast-lock:
-	signoff run signoff/cygnus_demod_fast.toml --only lock --out build/signoff_ci_fast; \
-	  $(LOCK_MISS) $$? build/signoff_ci_fast/report.json
+	signoff run signoff/cygnus_demod_fast.toml --only lock --out build/signoff_ci_fast
 
 fast-early-signoff: fast-place
-	signoff run signoff/cygnus_demod_fast.toml --early $(FAST)/place/cygnus_demod.def --out build/signoff_early_fast; \
-	  $(LOCK_MISS) $$? build/signoff_early_fast/report.json
+	signoff run signoff/cygnus_demod_fast.toml --early $(FAST)/place/cygnus_demod.def --out build/signoff_early_fast
 
 # Checks of release 3.0
 #

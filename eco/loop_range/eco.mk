@@ -98,8 +98,7 @@ loop-range-probes: loop-range-src $(CHECK_MODELS)
 
 # The bench, coverage and mutants on the patched RTL, as CI runs them
 loop-range-bench-signoff: loop-range-src
-	signoff run signoff/cygnus_demod_loop_range.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci_loop_range; \
-	  $(LOCK_MISS) $$? build/signoff_ci_loop_range/report.json
+	signoff run signoff/cygnus_demod_loop_range.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci_loop_range
 
 # The patched model's own checks, on the vectors made from it
 .PHONY: loop-range-model-check
