@@ -364,6 +364,7 @@ signoff: views
 	$(MAKE) loop-range-checks
 	$(MAKE) compact-checks
 	$(MAKE) fast-checks formal-fast
+	$(MAKE) clock-trace
 
 # The README's picture, from the newest release's finished layout
 layout-picture: fast-finish

@@ -177,3 +177,20 @@ fast-class-slack: fast-eco
 	@for stage in place/cygnus_demod route/2_repaired eco/cygnus_demod; do \
 	  FLOW_SETTINGS=flow/fast.tcl python3 scripts/class_slack.py --database $(FAST)/$$stage.odb --run "$(CHECK_PNR_RUN)" \
 	    --out build/checks/fast/class_slack/$$(dirname $$stage) || exit 1; done
+
+# Core clock of release 2.0 and release 3.0 at SS, level by level: a read-only trace of the two
+# final databases (the closure record of release 3.0 gives its table). A report, not a check: it
+# fails only when a record cannot be written or read.
+CLOCK_TRACE = build/checks/clock_trace
+.PHONY: clock-trace
+clock-trace: compact-eco fast-eco
+	@mkdir -p $(CLOCK_TRACE)
+	@FLOW_SETTINGS=flow/compact.tcl CHECK_DB=$(COMPACT)/eco/cygnus_demod.odb CHECK_OUT=$(CLOCK_TRACE)/compact_SS.tsv \
+	  $(CHECK_PNR_RUN) scripts/clock_trace.tcl > $(CLOCK_TRACE)/compact.log 2>&1 \
+	  || { echo "FAIL clock-trace: see $(CLOCK_TRACE)/compact.log"; exit 1; }
+	@FLOW_SETTINGS=flow/fast.tcl CHECK_DB=$(FAST)/eco/cygnus_demod.odb CHECK_OUT=$(CLOCK_TRACE)/fast_SS.tsv \
+	  $(CHECK_PNR_RUN) scripts/clock_trace.tcl > $(CLOCK_TRACE)/fast.log 2>&1 \
+	  || { echo "FAIL clock-trace: see $(CLOCK_TRACE)/fast.log"; exit 1; }
+	@python3 scripts/clock_trace.py $(CLOCK_TRACE)/compact_SS.tsv $(CLOCK_TRACE)/fast_SS.tsv \
+	  --names "release 2.0" "release 3.0" > $(CLOCK_TRACE)/summary.txt
+	@cat $(CLOCK_TRACE)/summary.txt
