@@ -194,3 +194,32 @@ clock-trace: compact-eco fast-eco
 	@python3 scripts/clock_trace.py $(CLOCK_TRACE)/compact_SS.tsv $(CLOCK_TRACE)/fast_SS.tsv \
 	  --names "release 2.0" "release 3.0" > $(CLOCK_TRACE)/summary.txt
 	@cat $(CLOCK_TRACE)/summary.txt
+
+# The clock tree stage of release 2.0 and of release 3.0, each at 941 ps and at 870 ps, on copies of
+# their placed databases, traced as above on the tree with placement parasitics. The runs at a
+# release's own period must give its clock tree stage's DEF byte for byte, which the summary states.
+CLOCK_TRIAL = build/clock_trial
+CLOCK_TRIALS = compact:941 compact:870 fast:941 fast:870
+.PHONY: clock-trial
+clock-trial: compact-place fast-place
+	@rm -rf $(CLOCK_TRIAL)
+	@for trial in $(CLOCK_TRIALS); do \
+	  release=$${trial%:*}; period=$${trial#*:}; dir=$(CLOCK_TRIAL)/$$release$$period; \
+	  mkdir -p $$dir/place && cp build/$$release/place/cygnus_demod.odb $$dir/place/ && \
+	  CLOCK_TRIAL_BASE=flow/$$release.tcl CLOCK_TRIAL_DIR=$$dir CLOCK_TRIAL_PERIOD_PS=$$period \
+	    FLOW_SETTINGS=flow/clock_trial.tcl $(PNR_RUN) flow/cts.tcl > $$dir/cts.log 2>&1 && \
+	  CLOCK_TRIAL_BASE=flow/$$release.tcl CLOCK_TRIAL_DIR=$$dir CLOCK_TRIAL_PERIOD_PS=$$period \
+	    FLOW_SETTINGS=flow/clock_trial.tcl CHECK_DB=$$dir/cts/cygnus_demod.odb CHECK_OUT=$$dir/trace_SS.tsv \
+	    $(CHECK_PNR_RUN) scripts/clock_trace.tcl > $$dir/trace.log 2>&1 \
+	  || { echo "FAIL clock-trial: $$trial, see $$dir"; exit 1; }; \
+	done
+	@{ for own in compact941 fast870; do \
+	    release=$${own%???}; \
+	    if cmp -s $(CLOCK_TRIAL)/$$own/cts/cygnus_demod.def build/$$release/cts/cygnus_demod.def; then \
+	      echo "$$own: the clock tree stage's DEF of build/$$release, byte for byte"; \
+	    else echo "$$own: differs from the clock tree stage's DEF of build/$$release"; fi; \
+	  done; \
+	  for other in compact870 fast941 fast870; do echo; echo "== compact941 against $$other"; \
+	    python3 scripts/clock_trace.py $(CLOCK_TRIAL)/compact941/trace_SS.tsv $(CLOCK_TRIAL)/$$other/trace_SS.tsv \
+	      --names compact941 $$other | sed -n '1,/^$$/p'; done; } > $(CLOCK_TRIAL)/summary.txt
+	@cat $(CLOCK_TRIAL)/summary.txt

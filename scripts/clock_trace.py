@@ -21,7 +21,7 @@ def read_record(path):
     with open(path) as record:
         for number, line in enumerate(record, 1):
             words = line.rstrip('\n').split('\t')
-            if words[0] in ('database', 'corner', 'parasitics', 'largest_clock_fanout', 'sinks'):
+            if words[0] in ('database', 'corner', 'parasitics', 'largest_clock_fanout', 'sinks', 'wire_length'):
                 continue
             if words[0] == 'sink' and len(words) == 13:
                 sinks.append({'pin': words[1], 'master': words[2], 'arrival': float(words[4]),

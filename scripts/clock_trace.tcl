@@ -20,16 +20,42 @@ proc late_arrival {pin} {
   return $rise
 }
 
+# Routed wire length of a net; before routing, the half perimeter of its pins (the record says which)
 proc wire_length_um {net_name} {
   set net [$::block findNet $net_name]
   if {$net eq "NULL"} {
     error "clock trace: net $net_name is not in the database"
   }
+  set um [expr {double([$::block getDbUnitsPerMicron])}]
   set wire [$net getWire]
-  if {$wire eq "NULL"} {
+  if {$wire ne "NULL"} {
+    return [expr {[$wire getLength] / $um}]
+  }
+  if {$::parasitics eq "extracted"} {
     error "clock trace: net $net_name has no routed wire"
   }
-  return [expr {[$wire getLength] / double([$::block getDbUnitsPerMicron])}]
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    lassign [$bterm getFirstPinLocation] found x y
+    if {$found} {
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {[llength $xs] < 2} {
+    return 0.0
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  return [expr {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / $um}]
 }
 
 # Registers and memories end a path; every other cell passes the clock on
@@ -38,6 +64,7 @@ proc is_sink {cell} {
 }
 
 set report [open_record $output]
+puts $report "wire_length\t[expr {$parasitics eq "extracted" ? "routed" : "half perimeter"}]"
 # The buffer at the centre of the core that the tree starts from (the layout numbers its name)
 set trunk_ends [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] core_trunk_end*]
 if {[llength $trunk_ends] != 1} {
