@@ -46,11 +46,8 @@ side, each in order, once release 1.1's patched sources are in place:
    period-sweep-ci``), the bench copy that brings lane I back on the word grid, and a listed miss that
    passes, both of which must fail.
 
-The bench, the model and release 1.1's bench patch differ from their locked copies until those are
-renewed, and the sign-off cannot leave its lock check open, so every run that includes the lock ends
-in SIGNOFF FAIL. CI judges each such run from its report with ``scripts/lock_miss.py``: the lock must
-fail on exactly the files that ``LOCK_CHANGED`` lists and every other check that ran must pass
-(``scripts/README.rst``). ``make lock-miss-bad`` shows it failing on a list without the bench.
+Every sign-off that CI runs must end in SIGNOFF PARTIAL with every check that ran passing, and make
+stops on any other outcome, since the command's exit status then fails.
 
 Two faulty inputs run last, since they need results of other groups. Release 2.0's floorplan check
 reads release 1.0's floorplan and must fail, and the grade's timing loop check reads release 1.1's
@@ -62,8 +59,10 @@ formal-loop-range`` only, and release 3.0's full set (``make formal-fast``) runs
 signoff``.
 
 We timed ``.ci/run`` on clean clones with an empty ``HOME``. Every trial below passed. Only the
-last five have release 3.0's group, and only the last three its period sweep and the lock read as a
-listed miss.
+last six have release 3.0's group, and only the last four its period sweep. The three trials from
+86d9855 to adccdf8 read the lock as a listed miss, while the bench, the model and release 1.1's bench
+patch differed from their locked copies. At b4ec800 every sign-off in CI ended in SIGNOFF PARTIAL
+with every check that ran passing, the lock among them.
 
 ======== ======================================================== =========
 Commit   Other work on the machine                                Minutes
@@ -77,6 +76,7 @@ e8f8ed7  nothing                                                  13.3
 86d9855  nothing                                                  13.7
 22abc72  nothing                                                  13.6
 adccdf8  a whole ``make signoff``                                 20.2
+b4ec800  a whole ``make signoff`` of releases 1.0 to 3.0          13.2
 ======== ======================================================== =========
 
 Whole sign-off
@@ -87,11 +87,9 @@ hand-off views, ECO rounds and release 1.1's ECO included, runs the sign-off com
 release's configuration, and then our own checks, the probe checks, the equivalence proofs, the
 replay of release 1.1's stimulus on release 1.0 and the checks of releases 2.0 and 3.0. A release
 run then adds ``signoff run <configuration> --release`` on the same build. The design is one flat
-level, so the sign-off's timing is the whole block's and there is no separate flat-timing run. While
-the lock check is a listed miss, each release's sign-off ends in SIGNOFF FAIL on it, and ``make
-signoff`` goes on only when ``scripts/lock_miss.py`` finds the lock failing on the listed files alone
-and every other check passed. A release run needs SIGNOFF PASS, so it waits for the renewed locked
-copies.
+level, so the sign-off's timing is the whole block's and there is no separate flat-timing run. Each
+release's sign-off must end in SIGNOFF PASS, and make stops on any other outcome. ``make signoff``
+ends with ``make clock-trace``, the trace of the core clock of releases 2.0 and 3.0.
 
 The replay on release 1.0 (``make loop-range-replay``) reads release 1.0's model and RTL from commit
 39cf76d, so it needs the history back to that commit. On a shallow clone it fails with a message
@@ -157,6 +155,12 @@ Target                         Result
                                and 941.176 ps, ``period-sweep-bad`` its faulty bench
 ``make formal-fast``           the queue proof and the loop's assertions against an 870 ps core,
                                with lanes from 500 ppm slow to 500 ppm fast
+``make clock-trace``           the core clock of releases 2.0 and 3.0 at SS, level by level and
+                               path by path, read from their final databases
+                               (``runs/fast_closure.rst``)
+``make clock-trial``           the clock tree stage of releases 2.0 and 3.0 at 941 and 870 ps on
+                               copies of their placements, each traced, in
+                               ``build/clock_trial``
 ============================== ================================================================
 
 Repository

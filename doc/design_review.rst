@@ -599,7 +599,9 @@ marked so.
      - The drop-in is physical only. The SoC times the grade with the grade's
        own Liberty, and the integration notes give both mean arrivals.
      - the grade's clock report beside release 2.0's in run fast-2, and the
-       integration notes, section on release 3.0
+       integration notes, section on release 3.0; the cause of the later
+       arrival traced by ``make clock-trace`` in run release-3.0b and ``make
+       clock-trial`` in run trace-1 (closure record of release 3.0)
    * - B1
      - The bench tied a stop of lane I to a whole number of 2 ns words,
        though the forwarded clocks are asynchronous to ``core_clk`` and a stop
@@ -621,4 +623,7 @@ marked so.
      - ``+test=clock_stop`` at 870 ps in the grade's sign-off (bench,
        coverage, mutants, gatesim), ``make period-sweep`` (``clock_stop`` and
        ``meet_drop`` at 867, 870, 876 and 941.176 ps) and ``make
-       period-sweep-bad``, ``make fast-probes`` with no listed miss
+       period-sweep-bad``, ``make fast-probes`` with no listed miss; at
+       release, run release-3.0b: the grade's whole sign-off and its
+       ``--release`` run at 870 ps, and ``make signoff``'s period sweep and
+       probe checks

@@ -205,7 +205,11 @@ of 27.3 ps and 21.1 ps. An SoC that keeps release 2.0's balance with the grade
 clocks the block 20.6 ps late at SS and 12.9 ps late at FF. Paths into the
 block then lose that much hold. ``beam_switch``, for one, keeps 25.8 ps at FF
 against the grade's own mean (5.8 ps in release 2.0) and would keep about
-13 ps. Balance to the grade's own mean, which its timing views carry.
+13 ps. Balance to the grade's own mean, which its timing views carry. The
+later arrival comes from one more buffer level between the centre of the core
+and the clock gates, which the tree builder chose at 870 ps and on the
+grade's placement; the closure record of release 3.0 traces it level by
+level.
 
 Port timing
 -----------

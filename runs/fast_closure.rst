@@ -154,6 +154,111 @@ than release 2.0's, so release 3.0 keeps release 2.0's rule. The trial stays in 
 (``flow/fast_gate_trial.tcl``) so that its figures can be made again. We did not try to feed the two
 bank clocks from a shallower leaf in a run that we kept.
 
+Why the core clock arrives later
+--------------------------------
+
+Release 3.0's mean core clock arrival at its registers is 20.6 ps later at SS than release 2.0's
+(312.5 against 291.9 ps), and the SoC balances its tree to that figure. ``make clock-trace`` walks
+``core_clk`` on the two final databases, read-only, at SS with extracted wires, from the port through
+every cell that passes the clock on to each of the 9,296 registers (the SRAMs apart, as the clock
+report takes the mean). Its output in run release-3.0b, release 2.0 first:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - ``core_clk`` at SS, final database
+     - Release 2.0
+     - Release 3.0
+     - Change
+   * - Mean arrival at the registers
+     - 291.9 ps
+     - 312.5 ps
+     - +20.6 ps
+   * - of which in cells / in wires
+     - 262.6 / 29.3 ps
+     - 283.6 / 28.9 ps
+     - +21.1 / -0.4 ps
+   * - Cells on a register's path, mean
+     - 8.28
+     - 9.59
+     - +1.31
+   * - 7,276 gated registers: cells before the gate, arrival at the gate
+     - 5.18, 187.8 ps
+     - 6.24, 208.2 ps
+     - +1.06, +20.4 ps
+   * - the same: gate to register
+     - 104.5 ps
+     - 104.3 ps
+     - -0.3 ps
+   * - 2,020 ungated registers: cells on the path, arrival
+     - 8.04, 290.4 ps
+     - 10.00, 312.9 ps
+     - +1.96, +22.5 ps
+   * - Leaf nets behind the gates, registers a leaf
+     - 262, 27.8
+     - 343, 21.2
+     - +81, -6.6
+   * - 85 clock gates, mean distance from the trunk end (by gate / by register)
+     - 63.3 / 62.3 um
+     - 57.6 / 62.3 um
+     - -5.7 / 0.0 um
+
+The first four cells are the same in both: the port buffer, the scan clock mux (OA222x2), and the
+BUFx16f trunk from the mux to the core's centre, whose end drives at 139.9 and 138.8 ps. Below that, by
+level (cells that the level above drives, their masters, and the routed wire of the nets that feed
+them):
+
+======= ================================================ ================================================
+Level   Release 2.0                                      Release 3.0
+======= ================================================ ================================================
+5       6: BUFx12f 3, BUFx16f, BUFx6f, ICGx1; 186 um     3: BUFx12f 3; 139 um
+6       21: 16 buffers, ICGx1 5; 454 um                  10: 9 buffers, ICGx1; 209 um
+7       105: 27 buffers, ICGx1 78; 984 um                30: 20 buffers, ICGx1 10; 404 um
+8       246: 245 buffers, ICGx1; 1,863 um                66: 36 buffers, ICGx1 30; 558 um
+9       156 buffers; 10,271 um                           237: 193 buffers, ICGx1 44; 2,070 um
+10      registers; 3,726 um                              325 buffers; 6,529 um
+11                                                       registers; 7,296 um
+======= ================================================ ================================================
+
+The extra delay is all in cells, and all of it accrues between the trunk end and the clock gates:
+the gates are reached through one more buffer on average, and behind them the delay to the
+registers is the same. The ungated registers, which the tree builder balances to the gated ones, go
+two levels deeper. The gates are not farther from the trunk end. The largest gate,
+``u_header_detector.u_array_gate`` with 2,646 registers (28% of all), hangs straight from the trunk
+end in release 2.0 (147.6 ps at its input) and behind one more BUFx12f in release 3.0 (175.2 ps).
+
+``make clock-trial`` (run trace-1) parts the cause. It runs the clock tree stage of each release at
+941 ps and at 870 ps on a copy of its placement and traces the trees with placement parasitics. The
+runs at each release's own period gave that release's clock tree DEF byte for byte.
+
+======================== ================ ================ ================ ================
+Clock tree stage         2.0 at 941 ps    2.0 at 870 ps    3.0 at 941 ps    3.0 at 870 ps
+======================== ================ ================ ================ ================
+Mean register arrival    305.5 ps         315.9 ps         313.8 ps         325.3 ps
+Change against the first                  +10.4 ps         +8.3 ps          +19.8 ps
+Cells on a path          8.28             9.12             8.75             9.59
+Leaf nets behind gates   262              261              382              343
+Leaf nets, ungated       100              127              85               85
+Leaf slew aim (its log)  37.5 ps          35.7 ps          37.5 ps          37.5 ps
+======================== ================ ================ ================ ================
+
+The later arrival is already in the tree as built (+19.8 ps, +20.6 ps after routing), and it parts
+into about 10 ps from the period and 8 ps from release 3.0's placement, which add. On release 2.0's
+placement at 870 ps the tree builder aimed its leaves at a slew of 35.7 ps instead of 37.5 ps, made
+127 leaves for the ungated registers instead of 100, and hung the array gate one level deeper. On
+release 3.0's placement at 941 ps it kept the 37.5 ps aim but split the gated registers into 382
+leaves instead of 262. At 870 ps on release 3.0's own placement the aim stayed at 37.5 ps; the
+builder's log gives it as "the libraries' pace and -load_ratio", and we did not trace further inside
+the builder.
+
+No layout changed in this job. The grade meets its insertion limit (328.7 of 350 ps) and its
+timing views carry its own latency, so none is needed for the release. An SoC that must keep
+release 2.0's balance would need a clock tree stage for the grade that fixes the leaf slew aim
+(``-max_slew``) and the leaf size instead of leaving them to the builder, and feeds the largest gates
+from the trunk end, judged with ``make clock-trial`` at the clock tree stage before any routing. That
+was not tried.
+
 Pins
 ----
 
