@@ -43,3 +43,5 @@ stops-2.0,2026-12-22,bench,,,,,,,"release 2.0's sign-off --only bench,coverage,m
 fast-3b,2026-12-22,bench,,,,,,,"the grade's sign-off --only lock,design,bench with the final bench (meet_drop's change included, which fast-3 did not have and which no sign-off run uses): design and bench pass, lock fails on the five changed files alone (scripts/lock_miss.py passes)"
 clock-0,2026-12-22,bench,,,,,,,"clock_stop of the bench before the change with the probes from the grade's design file at 941.176 ps: fails, five stops held a cycle off their length (65 for 64, 31 for 30, 62 for 63, 9 for 10), because the bench reckoned its edges at 941 ps while the clock ran at 941.176 ps (runs/bench_clock_stop.rst)"
 rebuild-1,2026-12-22,eco,,,,,,,"fresh clone of 7b9efa2 with an empty build and no HOME: make signoff passed in 158 min (beside a CI trial for 20 min); each release's sign-off SIGNOFF FAIL on the lock alone (releases 1.0 1.1 2.0 3.0: 29 30 29 30 passed) and scripts/lock_miss.py passed on each; own checks, probes, equivalence, replay, floorplan, period sweep and formal checks passed; final DEFs and GDS of all four releases byte for byte those of the build that made fast-2"
+release-3.0b,2026-12-22,eco,0.0,0.0,10.2,0,0,16234,"fresh clone of b4ec800 with an empty build and no HOME after the locked copies were renewed: make signoff passed in 140.6 min (13 min beside a CI trial); SIGNOFF PASS for releases 1.0 1.1 2.0 3.0 (30 31 30 31 passed); own checks, probes, period sweep, equivalence, replay, floorplan, design file, loop and formal checks passed; signoff run signoff/cygnus_demod_fast.toml --release SIGNOFF PASS with 31 passed in 24.9 min; final DEFs and GDS of all four releases byte for byte those of rebuild-1; no recorded figure moved; make clock-trace: release 3.0's mean core arrival at SS 312.5 ps against 291.9 ps, +21.1 ps in cells and -0.4 ps in wires, one more buffer level before the clock gates"
+trace-1,2026-12-22,cts,,,,,,,"make clock-trial in release-3.0b's clone: clock tree stage of release 2.0 and release 3.0 at 941 and 870 ps on copies of their placements, traced with placement parasitics; runs at each release's own period give its clock tree DEF byte for byte; mean register arrival 305.5 (2.0 at 941), 315.9 (2.0 at 870), 313.8 (3.0 at 941), 325.3 ps (3.0 at 870): about 10 ps from the period and 8 ps from release 3.0's placement"
