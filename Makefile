@@ -377,3 +377,4 @@ include flow/compact.mk
 include flow/fast.mk
 include flow/fast_checks.mk
 include formal/fast.mk
+include flow/spare.mk

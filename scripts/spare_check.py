@@ -1,0 +1,89 @@
+#!/usr/bin/env python3
+"""Spare check of release 3.1 on the tables that scripts/spare_dump.tcl writes from the final database.
+
+Fails unless: every island has its 13 cells by kind and master, no spare master is fractional-drive
+(*xp*), every spare input is driven by its own island's tie cell (the flip-flop's held low), and for
+every other standard cell the Manhattan distance from its centre to the nearest spare of each kind
+is at most the bound (20 um). --drop ISLAND leaves one island out, as a faulty input that must fail.
+"""
+import argparse, collections, sys
+
+ISLAND = {"inv0": "INVx2", "inv1": "INVx2", "buf": "BUFx4f", "nand0": "NAND2x1", "nand1": "NAND2x1",
+          "nor0": "NOR2x1", "nor1": "NOR2x1", "aoi": "AOI22x1", "oai": "OAI22x1", "xnor": "XNOR2x1",
+          "dff": "SDFHx1", "tiehi": "TIEHIx1", "tielo": "TIELOx1"}
+HIGH = {"inv0", "inv1", "buf"}
+
+
+def main():
+    ap = argparse.ArgumentParser()
+    ap.add_argument("folder")
+    ap.add_argument("--bound-um", type=float, default=20.0)
+    ap.add_argument("--drop", help="leave this island out (a faulty input)")
+    a = ap.parse_args()
+    faults = []
+    spares, others = {}, []
+    for line in open(f"{a.folder}/cells.tsv"):
+        name, master, x, y, status = line.rstrip("\n").split("\t")
+        if name.startswith("spare_"):
+            island, _, kind = name.rpartition("_")
+            if island == a.drop:
+                continue
+            spares[name] = (island, kind, master, float(x), float(y), status)
+        else:
+            others.append((name, float(x), float(y)))
+    if not spares:
+        print("FAIL spare_check: no spare cells")
+        sys.exit(1)
+    islands = collections.defaultdict(dict)
+    for name, (island, kind, master, x, y, status) in spares.items():
+        islands[island][kind] = master
+        if kind not in ISLAND:
+            faults.append(f"{name}: unknown kind {kind}")
+        elif not master.startswith(ISLAND[kind] + "_") or not master.endswith("_L"):
+            faults.append(f"{name}: master {master}, not LVT {ISLAND[kind]}")
+        if "xp" in master:
+            faults.append(f"{name}: fractional-drive master {master}")
+        if status not in ("FIRM", "LOCKED", "COVER"):
+            faults.append(f"{name}: placement {status}, not fixed")
+    for island, kinds in sorted(islands.items()):
+        missing = set(ISLAND) - set(kinds)
+        if missing:
+            faults.append(f"{island}: missing {' '.join(sorted(missing))}")
+    tied = 0
+    for line in open(f"{a.folder}/spare_inputs.tsv"):
+        name, pin, driver = line.rstrip("\n").split("\t")
+        if name not in spares:
+            continue
+        island, kind = spares[name][0], spares[name][1]
+        want = f"{island}_tiehi/H" if kind in HIGH else f"{island}_tielo/L"
+        if driver != want:
+            faults.append(f"{name}/{pin}: driven by {driver}, not {want}")
+        tied += 1
+    by_master = collections.Counter(v[2] for v in spares.values())
+    print(f"spare_check: {len(islands)} islands, {len(spares)} cells, {tied} inputs tied")
+    for master, n in sorted(by_master.items()):
+        print(f"  {master}\t{n}")
+    # Nearest spare of each kind (inv0/inv1, nand0/nand1 and nor0/nor1 count as one kind each)
+    kinds = collections.defaultdict(list)
+    for island, kind, master, x, y, status in spares.values():
+        kinds[kind.rstrip("01")].append((x, y))
+    print(f"  worst Manhattan distance from {len(others)} cells to the nearest spare, bound {a.bound_um} um:")
+    for kind, points in sorted(kinds.items()):
+        worst, where = 0.0, ""
+        for name, x, y in others:
+            d = min(abs(x - px) + abs(y - py) for px, py in points)
+            if d > worst:
+                worst, where = d, name
+        print(f"  {kind}\t{worst:.2f} um\t{where}")
+        if worst > a.bound_um:
+            faults.append(f"{kind}: {where} is {worst:.2f} um from the nearest spare")
+    for f in faults[:20]:
+        print(f"  FAULT {f}")
+    if faults:
+        print(f"FAIL spare_check: {len(faults)} faults")
+        sys.exit(1)
+    print("PASS spare_check")
+
+
+if __name__ == "__main__":
+    main()
