@@ -104,7 +104,7 @@ CHECK_BAD = build/checks/bad
 OWN_CHECKS = check-scan-shift check-reset-xcheck check-clock-report check-lane-spread check-vt-share \
   check-exception-proof
 
-.PHONY: own-checks own-checks-bad $(OWN_CHECKS) $(OWN_CHECKS:=-bad)
+.PHONY: own-checks own-checks-bad $(OWN_CHECKS) $(OWN_CHECKS:=-bad) check-scan-cover-bad
 
 own-checks:
 	@failed=""; \
@@ -126,7 +126,7 @@ $(CHECK_NETLIST): $(CHECK_DB) scripts/write_netlist.tcl scripts/read_layout.tcl
 $(CHECK_MODELS): scripts/sim_models.py
 	@python3 scripts/sim_models.py --output $@
 
-# Scan shift through all chains
+# Scan shift through all chains, after every scan flop but the spares is found on exactly one chain
 check-scan-shift: $(CHECK_NETLIST) $(CHECK_MODELS)
 	@python3 scripts/scan_shift.py --database $(CHECK_DB) --netlist $(CHECK_NETLIST) $(if $(CHECK_CHAINS),--chains $(CHECK_CHAINS)) \
 	  --models $(CHECK_MODELS) --sim "$(CHECK_SIM_RUN)" --log build/checks/$(CHECK_STAGE)/scan_shift.log
@@ -138,6 +138,17 @@ check-scan-shift-bad: $(CHECK_NETLIST) $(CHECK_MODELS)
 	  python3 scripts/scan_shift.py --database $(CHECK_DB) --netlist $(CHECK_BAD)/scan_swapped.v \
 	  $(if $(CHECK_CHAINS),--chains $(CHECK_CHAINS)) --models $(CHECK_MODELS) --sim "$(CHECK_SIM_RUN)" \
 	  --log $(CHECK_BAD)/scan_shift_sim.log
+	@$(MAKE) --no-print-directory check-scan-cover-bad
+
+# One design register left off its chain: the chain cover fails before any simulation
+check-scan-cover-bad: $(CHECK_NETLIST) $(CHECK_MODELS)
+	@mkdir -p $(CHECK_BAD)
+	@python3 scripts/chain_fault.py $(or $(CHECK_CHAINS),$(lastword $(wildcard build/place/scan_chains.txt))) \
+	  $(CHECK_BAD)/scan_chains_off.txt
+	@sh scripts/expect_fail.sh scan_shift 'is on no chain' $(CHECK_BAD)/scan_cover.log \
+	  python3 scripts/scan_shift.py --database $(CHECK_DB) --netlist $(CHECK_NETLIST) \
+	  --chains $(CHECK_BAD)/scan_chains_off.txt --models $(CHECK_MODELS) --sim "$(CHECK_SIM_RUN)" \
+	  --log $(CHECK_BAD)/scan_cover_sim.log
 
 # Four-state reset simulation of the RTL and the netlist
 check-reset-xcheck: $(CHECK_NETLIST) $(CHECK_MODELS)

@@ -23,3 +23,48 @@ spare-check-bad: spare
 	@$(MAKE) --no-print-directory $(SPARE_CHECK)/cells.tsv
 	@sh scripts/expect_fail.sh spare_check 'from the nearest spare' $(SPARE_CHECK)/bad.log \
 	  python3 scripts/spare_check.py $(SPARE_CHECK) --drop spare_x00y08
+
+# Hand-off views of release 3.1, written by flow/views.tcl from the spare stage's database
+SPARE_VIEWS_INPUTS = $(FAST)/spare/inputs.sha256 constraints/func.sdc constraints/shift.sdc flow/settings.tcl \
+  flow/compact.tcl flow/fast.tcl flow/views.tcl
+SPARE_VIEWS_RUN = $(foreach task,slow fast func shift,VIEW_TASK=$(task) VIEW_STAGE=spare VIEW_DIR=spare_views \
+  $(FAST_RUN) flow/views.tcl &&) \
+  $(VIEWS_STAMP) $(addprefix $(FAST)/spare_views/cygnus_demod,.lef _slow.lib _fast.lib) && \
+  cp $(FAST)/spare/cygnus_demod.gds $(FAST)/spare/cygnus_demod.def $(FAST)/spare_views/
+
+.PHONY: spare-views spare-handoff spare-checks spare-own-checks spare-chain-check-bad spare-port-report spare-eq
+
+spare-views: spare
+	$(call stage,fast/spare_views,$(SPARE_VIEWS_INPUTS),$(FAST)/spare_views/cygnus_demod_shift.sdc,$(SPARE_VIEWS_RUN))
+
+spare-handoff: spare-views
+	mkdir -p views/spare
+	cp $(addprefix $(FAST)/spare_views/cygnus_demod,.lef _slow.lib _fast.lib) views/spare/
+
+# Checks of release 3.1: the spare check and its faulty input, our own checks on its final database
+# as on release 3.0's, the chain cover's faulty input there, the port report and equivalence
+SPARE_CHECK_VARS = CHECK_STAGE=fast/spare CHECK_DESIGN=designs/fast.json \
+  CHECK_FLOORPLAN=$(FAST)/floorplan/cygnus_demod.def CHECK_CHAINS=$(FAST)/place/scan_chains.txt
+
+spare-checks: spare-check spare-check-bad spare-own-checks spare-chain-check-bad spare-port-report spare-eq
+
+spare-own-checks: spare
+	FLOW_SETTINGS=flow/fast.tcl $(MAKE) --no-print-directory own-checks $(SPARE_CHECK_VARS)
+
+# One design register of release 3.0 left off its chain in a copy of the chain file
+spare-chain-check-bad: spare
+	FLOW_SETTINGS=flow/fast.tcl $(MAKE) --no-print-directory check-scan-cover-bad $(SPARE_CHECK_VARS)
+
+spare-port-report: spare
+	FLOW_SETTINGS=flow/fast.tcl $(MAKE) --no-print-directory port-report CHECK_STAGE=fast/spare
+
+spare-eq: spare
+	FLOW_SETTINGS=flow/fast.tcl $(MAKE) --no-print-directory build/checks/fast/spare/cygnus_demod.v CHECK_STAGE=fast/spare
+	$(FAST_EQ_RUN) build/checks/fast/spare/cygnus_demod.v
+
+# The record's picture: release 3.1's cells with each island boxed (red: tile, blue: register block)
+.PHONY: spare-picture
+spare-picture: spare-check
+	PICTURE_DEF=$(FAST)/spare/cygnus_demod.def PICTURE_PNG=$(FAST)/spare/spare_islands.png $(PICTURE_RUN) \
+	  flow/spare_picture.tcl > $(FAST)/spare/picture.log 2>&1
+	python3 scripts/spare_picture.py $(SPARE_CHECK)/islands.tsv $(FAST)/spare/spare_islands.png runs/spare_islands.png

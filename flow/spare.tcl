@@ -191,8 +191,8 @@ proc place_island {prefix cx cy box} {
     }
     dict set placed $kind $inst
   }
-  set low [odb::dbNet_create $::block ${prefix}_tielo]
-  set high [odb::dbNet_create $::block ${prefix}_tiehi]
+  set low [odb::dbNet_create $::block ${prefix}_low]
+  set high [odb::dbNet_create $::block ${prefix}_high]
   [[dict get $placed tielo] findITerm L] connect $low
   [[dict get $placed tiehi] findITerm H] connect $high
   dict for {kind inst} $placed {
@@ -200,7 +200,7 @@ proc place_island {prefix cx cy box} {
     set net [expr {$kind in $::tied_high ? $high : $low}]
     foreach it [$inst getITerms] {
       set mterm [$it getMTerm]
-      if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+      if {[$mterm getSigType] in {SIGNAL CLOCK} && [$mterm getIoType] eq "INPUT"} {
         $it connect $net
       }
     }

@@ -1,4 +1,5 @@
-# Hand-off views of cygnus_demod from the ECO round's database
+# Hand-off views of cygnus_demod from the ECO round's database (or from the stage that VIEW_STAGE
+# names, written to the folder that VIEW_DIR names under the build folder)
 #
 # One session for each view (VIEW_TASK): "slow" and "fast" write the timing view of that corner with
 # only its cells loaded, so that each view carries its own corner's delays; "func" and "shift" write
@@ -10,11 +11,12 @@ source flow/settings.tcl
 set task $::env(VIEW_TASK)
 set corner [expr {$task eq "fast" ? "fast" : "slow"}]
 set process [dict get {slow SS fast FF} $corner]
-set out $build_dir/views
+set view_stage [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "eco"}]
+set out $build_dir/[expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : "views"}]
 file mkdir $out
 
 set_thread_count $thread_count
-read_db $build_dir/eco/$design.odb
+read_db $build_dir/$view_stage/$design.odb
 foreach vt {RVT LVT SLVT} {
   foreach group {AO INVBUF OA SEQ SIMPLE} {
     # The first of the kit's views of a group, as in the stage sessions

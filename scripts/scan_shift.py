@@ -1,9 +1,16 @@
 #!/usr/bin/env python3
-"""Scan shift simulation of a layout netlist through all 16 chains, checked at scan_out."""
+"""Scan shift simulation of a layout netlist through all 16 chains, checked at scan_out.
+
+Before it simulates, every scan flop (SDF*) of the netlist must be on exactly one chain of the chain
+file and every flop of the chain file must be a scan flop of the netlist. Spare flip-flops
+(instances named spare_*) are exempt by name: they stand outside the chains and the clock trees
+until a metal-only change stitches one in and writes a new chain file."""
 
 import argparse
+import collections
 import glob
 import os
+import re
 import shlex
 import sys
 
@@ -19,9 +26,10 @@ def read_chains(path):
             continue
         words = line.split()
         if words[0] == 'chain' and len(words) == 8 and words[4] == 'flops' and words[6] == 'latches':
-            chains.append({'index': int(words[1]), 'flops': int(words[5]), 'latches': int(words[7]), 'edges': []})
+            chains.append({'index': int(words[1]), 'flops': int(words[5]), 'latches': int(words[7]), 'edges': [], 'names': []})
         elif chains and len(words) == 4 and words[3] in ('rise', 'fall', 'latch'):
             chains[-1]['edges'].append(words[3])
+            chains[-1]['names'].append((words[0], words[3]))
         else:
             raise ValueError('line not understood: %s' % line.strip())
     if [chain['index'] for chain in chains] != list(range(CHAIN_COUNT)):
@@ -42,6 +50,25 @@ def shift_cycles(chain):
     if 'rise' in edges and 'fall' in edges[edges.index('rise'):]:
         raise ValueError('chain %d passes from rising to falling-edge flops' % chain['index'])
     return chain['flops'] - (1 if edges[0] == 'fall' and edges[-1] == 'rise' else 0)
+
+
+SPARE_PREFIX = 'spare_'
+SPARE_REASON = 'spare flip-flops stand outside the chains until a metal-only change stitches one in'
+
+
+def chain_cover(netlist, chains):
+    """Faults of the chain file against the netlist's scan flops, and the number of spares exempt."""
+    scan_flops = set()
+    for match in re.finditer(r'^\s*(SDF\w+)\s+\\?(\S+)\s*\(', open(netlist).read(), re.M):
+        scan_flops.add(match.group(2))
+    listed = collections.Counter(name for chain in chains for name, edge in chain['names'] if edge != 'latch')
+    spares = {name for name in scan_flops if name.startswith(SPARE_PREFIX)}
+    faults = ['%s is on %d chains' % (name, count) for name, count in sorted(listed.items()) if count > 1]
+    faults += ['%s is on a chain but is no scan flop of the netlist' % name for name in sorted(set(listed) - scan_flops)]
+    faults += ['%s is on no chain' % name for name in sorted(scan_flops - spares - set(listed))]
+    if not scan_flops:
+        faults.append('no scan flop in %s' % netlist)
+    return faults, len(spares)
 
 
 def latest_file(name):
@@ -84,6 +111,13 @@ def main():
         cycles = [shift_cycles(chain) for chain in chains]
     except ValueError as error:
         return check_common.verdict('scan_shift', False, str(error))
+
+    faults, spares = chain_cover(netlist, chains)
+    if faults:
+        return check_common.verdict('scan_shift', False, '%d faults of the chain file, first: %s (%s with %s)'
+                                    % (len(faults), '; '.join(faults[:3]), netlist, chain_file))
+    if spares:
+        print('scan_shift: %d %s* scan flops exempt from the chains: %s' % (spares, SPARE_PREFIX, SPARE_REASON))
 
     plusargs = ['+cycles%d=%d' % (chain['index'], count) for chain, count in zip(chains, cycles)]
     plusargs += ['+flops%d=%d' % (chain['index'], chain['flops']) for chain in chains]

@@ -1,6 +1,7 @@
 # Writes every standard cell of a final database (name, master, centre in um) and, for each spare,
-# the net on each of its input pins, for scripts/spare_check.py. Read-only.
-#   SPARE_DB: the database; SPARE_OUT: the folder for cells.tsv and spare_inputs.tsv
+# the net on each of its input pins, and the pins of every leaf net of the ungated core_clk tree,
+# for scripts/spare_check.py. Read-only.
+#   SPARE_DB: the database; SPARE_OUT: the folder for cells.tsv, spare_inputs.tsv and clock_leaves.tsv
 
 read_db $::env(SPARE_DB)
 set block [ord::get_db_block]
@@ -19,7 +20,7 @@ foreach inst [$block getInsts] {
   if {[string match spare_* [$inst getName]]} {
     foreach it [$inst getITerms] {
       set mterm [$it getMTerm]
-      if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} continue
+      if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} continue
       set net [$it getNet]
       set driver -
       if {$net ne "NULL"} {
@@ -35,4 +36,63 @@ foreach inst [$block getInsts] {
 }
 close $cells
 close $inputs
+
+# Leaf nets of the ungated core_clk tree: walk from the port through every cell that passes the
+# clock on (buffers, inverters, the scan clock mux) and stop at clock gates (ICG*), registers and
+# memories. A net that reaches a register's clock pin on that walk is a leaf; each of its pins with a
+# place (driver and loads) is written with its centre in um.
+proc pin_centre {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set b [[$iterm getInst] getBBox]
+    set x [expr {([$b xMin] + [$b xMax]) / 2}]
+    set y [expr {([$b yMin] + [$b yMax]) / 2}]
+  }
+  return [list $x $y]
+}
+set port [$block findBTerm core_clk]
+if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+  error "spare_dump: no core_clk port net"
+}
+set leaves [open $out/clock_leaves.tsv w]
+set frontier [list [$port getNet]]
+set seen [dict create]
+set leaf_count 0
+while {[llength $frontier] > 0} {
+  set next {}
+  foreach net $frontier {
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    set registers 0
+    foreach it [$net getITerms] {
+      if {[[$it getMTerm] getIoType] ne "INPUT"} continue
+      set inst [$it getInst]
+      set cell [[$inst getMaster] getName]
+      if {[string match ICG* $cell] || [string match fakeram* $cell]} continue
+      if {[regexp {^(S?DFF|SDF|DHL|DLL|ASYNC)} $cell]} {
+        incr registers
+        continue
+      }
+      foreach out_it [$inst getITerms] {
+        if {[[$out_it getMTerm] getIoType] eq "OUTPUT" && [$out_it getNet] ne "NULL"} {
+          lappend next [$out_it getNet]
+        }
+      }
+    }
+    if {$registers > 0} {
+      incr leaf_count
+      foreach it [$net getITerms] {
+        lassign [pin_centre $it] x y
+        puts $leaves [format "%s\t%d\t%s/%s\t%.4f\t%.4f" [$net getName] $registers \
+          [[$it getInst] getName] [[$it getMTerm] getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+      }
+    }
+  }
+  set frontier $next
+}
+close $leaves
+if {$leaf_count == 0} {
+  error "spare_dump: no ungated core_clk leaf net"
+}
+puts "spare_dump: $leaf_count ungated core_clk leaf nets"
 puts "spare_dump: written $out"
