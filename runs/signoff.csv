@@ -58,3 +58,18 @@ cygnus_demod-loop_range,setup_slack_ns,0
 cygnus_demod-loop_range,synth_cells,44317
 cygnus_demod-loop_range,timed_endpoints,42469
 cygnus_demod-loop_range,wire_length_um,329664
+cygnus_demod-spare,bench_lane_rate_ppm,500
+cygnus_demod-spare,bench_symbol_rate_msps,500
+cygnus_demod-spare,cell_area_um2,8950.69
+cygnus_demod-spare,core_area_um2,22558.6
+cygnus_demod-spare,die_area_um2,23221.6
+cygnus_demod-spare,excepted_endpoints,21244
+cygnus_demod-spare,exceptions,38
+cygnus_demod-spare,hold_slack_ns,0.010209
+cygnus_demod-spare,max_delays_ns,0.87
+cygnus_demod-spare,period_ns,0.87
+cygnus_demod-spare,power_mw,56.0126
+cygnus_demod-spare,setup_slack_ns,0
+cygnus_demod-spare,synth_cells,45073
+cygnus_demod-spare,timed_endpoints,42469
+cygnus_demod-spare,wire_length_um,330889
