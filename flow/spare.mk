@@ -68,3 +68,17 @@ spare-picture: spare-check
 	PICTURE_DEF=$(FAST)/spare/cygnus_demod.def PICTURE_PNG=$(FAST)/spare/spare_islands.png $(PICTURE_RUN) \
 	  flow/spare_picture.tcl > $(FAST)/spare/picture.log 2>&1
 	python3 scripts/spare_picture.py $(SPARE_CHECK)/islands.tsv $(FAST)/spare/spare_islands.png runs/spare_islands.png
+
+# Release 3.1 against release 3.0, from the two sign-offs' reports (make signoff's by default), our
+# clock and port reports on both final databases, and the routing logs. The record's copy is made
+# with SPARE_COMPARE_OUT=runs/spare_compare.rst.
+SPARE_COMPARE_REPORTS ?= build/signoff/cygnus_demod-fast/report.json build/signoff/cygnus_demod-spare/report.json
+SPARE_COMPARE_OUT ?= $(FAST)/spare/compare.rst
+.PHONY: spare-compare
+spare-compare: spare
+	FLOW_SETTINGS=flow/fast.tcl $(MAKE) --no-print-directory check-clock-report port-report CHECK_STAGE=fast/eco > $(FAST)/spare/compare_eco.log
+	FLOW_SETTINGS=flow/fast.tcl $(MAKE) --no-print-directory check-clock-report port-report CHECK_STAGE=fast/spare > $(FAST)/spare/compare_spare.log
+	python3 scripts/spare_compare.py --reports $(SPARE_COMPARE_REPORTS) \
+	  --clock build/checks/fast/eco/clock_report build/checks/fast/spare/clock_report \
+	  --ports build/checks/fast/eco/port_report build/checks/fast/spare/port_report \
+	  --route-logs $(FAST)/route/route.log $(FAST)/spare/spare.log --out $(SPARE_COMPARE_OUT)
