@@ -32,7 +32,7 @@ SPARE_VIEWS_RUN = $(foreach task,slow fast func shift,VIEW_TASK=$(task) VIEW_STA
   $(VIEWS_STAMP) $(addprefix $(FAST)/spare_views/cygnus_demod,.lef _slow.lib _fast.lib) && \
   cp $(FAST)/spare/cygnus_demod.gds $(FAST)/spare/cygnus_demod.def $(FAST)/spare_views/
 
-.PHONY: spare-views spare-handoff spare-checks spare-own-checks spare-chain-check-bad spare-port-report spare-eq
+.PHONY: spare-views spare-handoff spare-checks spare-own-checks spare-chain-check-bad spare-port-report spare-eq spare-net-diff
 
 spare-views: spare
 	$(call stage,fast/spare_views,$(SPARE_VIEWS_INPUTS),$(FAST)/spare_views/cygnus_demod_shift.sdc,$(SPARE_VIEWS_RUN))
@@ -46,7 +46,13 @@ spare-handoff: spare-views
 SPARE_CHECK_VARS = CHECK_STAGE=fast/spare CHECK_DESIGN=designs/fast.json \
   CHECK_FLOORPLAN=$(FAST)/floorplan/cygnus_demod.def CHECK_CHAINS=$(FAST)/place/scan_chains.txt
 
-spare-checks: spare-check spare-check-bad spare-own-checks spare-chain-check-bad spare-port-report spare-eq
+spare-checks: spare-check spare-check-bad spare-own-checks spare-chain-check-bad spare-port-report spare-eq spare-net-diff
+
+# Nets of release 3.0 that the spare stage rewired, read from the two DEFs (a report)
+spare-net-diff: spare
+	@python3 scripts/net_diff.py $(FAST)/eco/cygnus_demod.def $(FAST)/spare/cygnus_demod.def > $(FAST)/spare/net_diff.txt \
+	  || { cat $(FAST)/spare/net_diff.txt; exit 1; }
+	@head -1 $(FAST)/spare/net_diff.txt
 
 spare-own-checks: spare
 	FLOW_SETTINGS=flow/fast.tcl $(MAKE) --no-print-directory own-checks $(SPARE_CHECK_VARS)
