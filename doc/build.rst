@@ -7,7 +7,8 @@ files. ``build/`` is made by the flow and never committed. Release 1.0 is built 
 the committed flow. Release 1.1 is a patch set in ``eco/loop_range/`` that make applies to a copy in
 ``build/loop_range_src``. Release 2.0 lays out that copy's synthesized netlist afresh with the
 settings of ``flow/compact.tcl``, and release 3.0 synthesizes the copy again at 870 ps and lays it
-out with the settings of ``flow/fast.tcl``. The stage scripts are the same for every release.
+out with the settings of ``flow/fast.tcl``. Release 3.1 adds spare cells to release 3.0's final
+database in one more stage (``flow/spare.tcl``). The stage scripts are the same for every release.
 
 Tools
 -----
@@ -49,9 +50,13 @@ side, each in order, once release 1.1's patched sources are in place:
 Every sign-off that CI runs must end in SIGNOFF PARTIAL with every check that ran passing, and make
 stops on any other outcome, since the command's exit status then fails.
 
-Two faulty inputs run last, since they need results of other groups. Release 2.0's floorplan check
+Two faulty inputs run next, since they need results of other groups. Release 2.0's floorplan check
 reads release 1.0's floorplan and must fail, and the grade's timing loop check reads release 1.1's
-netlist, synthesized at 941 ps, and must fail at 870 ps.
+netlist, synthesized at 941 ps, and must fail at 870 ps. Release 3.1 comes last: ``signoff
+validate`` reads its configuration, release 3.0's layout is built on to its final database and the
+spare stage, and the spare check (with its faulty input, one island left out) and the chain cover's
+faulty input (one design register off its chain) run on release 3.1's database. Release 1.0's group
+runs the chain cover's faulty input on its placement too.
 
 Release 1.0's mutants run in ``make signoff`` only, because the mutants of both releases do not fit
 CI's twenty minutes. The longer formal tasks run with ``make formal-all`` and ``make
@@ -89,7 +94,10 @@ replay of release 1.1's stimulus on release 1.0 and the checks of releases 2.0 a
 run then adds ``signoff run <configuration> --release`` on the same build. The design is one flat
 level, so the sign-off's timing is the whole block's and there is no separate flat-timing run. Each
 release's sign-off must end in SIGNOFF PASS, and make stops on any other outcome. ``make signoff``
-ends with ``make clock-trace``, the trace of the core clock of releases 2.0 and 3.0.
+ends with release 3.1's checks (``make spare-checks``), its table against release 3.0 (``make
+spare-compare``) and ``make clock-trace``, the trace of the core clock of releases 2.0 and 3.0.
+``make release-hashes-check`` then holds the final DEF and GDS of all five releases to
+``runs/release_files.sha256``, which ``make release-hashes`` writes from a build.
 
 The replay on release 1.0 (``make loop-range-replay``) reads release 1.0's model and RTL from commit
 39cf76d, so it needs the history back to that commit. On a shallow clone it fails with a message
@@ -100,7 +108,7 @@ Make targets
 
 The stage targets build release 1.0. The targets of the other releases carry a prefix
 (``loop-range-`` for 1.1, ``compact-`` for 2.0, ``fast-`` for 3.0) and write under their own
-folder in ``build/``.
+folder in ``build/``; release 3.1's start ``spare``.
 
 ============================== ================================================================
 Target                         Result
@@ -161,6 +169,15 @@ Target                         Result
 ``make clock-trial``           the clock tree stage of releases 2.0 and 3.0 at 941 and 870 ps on
                                copies of their placements, each traced, in
                                ``build/clock_trial``
+``make spare``                 release 3.1: spare islands on release 3.0's final database, with
+                               DEF and GDS in ``build/fast/spare``
+``make spare-views``           release 3.1's hand-off views, ``spare-handoff`` commits them
+``make spare-checks``          the spare check and its faulty input, our checks, the chain
+                               cover's faulty input, the port report, equivalence and the rewired
+                               nets, on release 3.1
+``make spare-compare``         the table of release 3.1 against release 3.0 from both sign-offs
+``make spare-picture``         ``runs/spare_islands.png``, the layout with the islands boxed
+``make release-hashes-check``  the final DEF and GDS of every release against the committed list
 ============================== ================================================================
 
 Repository
@@ -181,7 +198,7 @@ Folder                       Content
                              ``compact_fallback.tcl`` for its fallback floorplan and
                              ``fast.tcl`` for release 3.0
 ``eco/loop_range/``          release 1.1's patches, design file and ECO scripts
-``designs/``                 release 3.0's design file
+``designs/``                 release 3.0's design file, which release 3.1 shares
 ``formal/``                  formal checks (``formal/README.rst``)
 ``views/``                   hand-off abstract and timing views of every release, generated
 ``tools/``                   tool command lines and the synthesis and equivalence scripts

@@ -33,6 +33,11 @@ place its 30-cycle stop of lane I at that period, and the probe check's
 ``meet_drop`` sweep lost three of its offsets. It has a row of its own (B1),
 and the specification's section on release 3.0 gives the cause and the fix.
 
+Release 3.1, which adds spare cells to release 3.0's routed layout for later
+metal-only changes, was reviewed in the same way before its work began. That
+review found five cases (H1 to H5); H5 concerns the metal-only release that
+will follow and is covered only when that release is made.
+
 The last column names what covers each case: a run of the top-level testbench
 (``+test=NAME``), a check of the reference model, an assertion in the RTL,
 one of the project's own scripts, or a layout run from the run records. It
@@ -627,3 +632,64 @@ marked so.
        release, run release-3.0b: the grade's whole sign-off and its
        ``--release`` run at 870 ps, and ``make signoff``'s period sweep and
        probe checks
+   * - H1
+     - The spare flip-flop could not be stitched into a chain. A DFFHQNx1
+       spare has only ``CLK``, ``D`` and ``QN``, so a register added with it
+       stays off every chain; an SDFH spare instead fails a chain check that
+       needs every scan flop on exactly one chain.
+     - serious
+     - The spare flip-flop is SDFHx1 with ``CLK``, ``D``, ``SE`` and ``SI``
+       tied low. The chain check needs every scan flop on exactly one chain
+       and exempts ``spare_*`` by name, with the reason; the proof of the hold
+       exceptions takes a spare flip-flop only with its ``SE`` held at 0 by a
+       tie cell. A change that uses one stitches it and writes a new chain
+       file.
+     - ``make spare-own-checks`` (the scan shift check on release 3.1's
+       database, 103 spares exempt) and ``make spare-chain-check-bad`` (one
+       design register left off its chain must fail) in run spare-1; the
+       chain cover's faulty input on release 1.0's placement in CI
+   * - H2
+     - Fractional-drive spares are slower than every logic gate around them:
+       at SS, LVT, 20 ps slew and 5.76 fF, NOR2xp33 rises in 93.6 ps against
+       38.8 ps for NOR2x1, and a metal-only change cannot upsize it.
+     - serious
+     - Every logic spare is an x1 or larger LVT cell: NAND2x1, NOR2x1,
+       AOI22x1, OAI22x1, XNOR2x1, INVx2 and BUFx4f.
+     - ``make spare-check``: the count by master and no ``*xp*`` master among
+       ``spare_*``, run spare-1
+   * - H3
+     - Island count, area and distance bound did not agree: 60 islands leave
+       about 39 tiles with cells without one, and a 15 um bound fails for any
+       island off its tile's centre, since a tile's corner is already 15 um
+       away along the wires.
+     - serious
+     - 13 cells an island, one island per 15 um tile with rows and four in
+       the register block (103 islands, 1,339 cells); the bound is the
+       Manhattan distance from each cell's centre to the nearest spare of
+       each kind, at most 20 um.
+     - ``make spare-check`` (counts by kind, worst distance per kind) and
+       ``make spare-check-bad`` (the north-west corner island left out must
+       fail), run spare-1
+   * - H4
+     - "The nearest leaf net of its domain" could be a gated clock. About 69
+       of the control registers' flip-flops sit behind clock gates, and a
+       spare flip-flop clocked from a gated leaf would miss updates.
+     - serious
+     - A spare flip-flop's clock comes from a leaf of the ungated
+       ``core_clk`` or ``reg_clk`` tree, or of a gate whose enable covers
+       every update of the new register (specification and integration
+       notes, release 3.1).
+     - ``make spare-check``: the distance from each register-block spare
+       flip-flop to the nearest pin of an ungated ``core_clk`` leaf net, run
+       spare-1 (0.3 to 5.8 um); it is a figure with no bound
+   * - H5
+     - The follow-on change reconnects existing cells too: setting bit 1 of
+       ``ID`` moves the ``D`` pin of the existing ``creg_rdata[1]`` register,
+       so a ``[frozen]`` that keeps ``logic`` with only ``spare_*`` excepted
+       fails on that end.
+     - minor
+     - The plan says that input pins of existing cells are reconnected; the
+       metal-only release keeps ``base_layers`` and ``clock_tree`` and lists
+       its changed register ends under ``except``, with the reason.
+     - not run: the metal-only release's ``frozen`` check, when that release
+       is made

@@ -30,7 +30,9 @@ in one slot without routing again. Everything else that the SoC sees is the
 grade's own: its Liberty (``views/fast/``), its SDC for both modes, and the
 core clock's mean arrival at its registers, which is 20.6 ps later at SS and
 12.9 ps later at FF than release 2.0's (see "Clocks"). Every port budget in
-picoseconds, the other clocks and the lane windows are release 2.0's.
+picoseconds, the other clocks and the lane windows are release 2.0's. Release
+3.1 is release 3.0 with spare cells for metal-only changes (see "Release 3.1
+and metal-only changes").
 
 Outline and pins
 ----------------
@@ -434,6 +436,37 @@ In the ``func`` mode ``scan_mode`` and ``scan_en`` are 0, ``scan_in`` is
 ignored and ``scan_out`` carries no data. The block is timed in ``func`` and
 ``shift`` only, so a capture cycle on ``scan_clk`` with ``scan_en`` low is not
 covered by its timing sign-off.
+
+Release 3.1 and metal-only changes
+----------------------------------
+
+Release 3.1 is release 3.0 with 103 islands of spare cells (1,339 cells) in
+its free sites (run spare-1). Every cell, wire end, pin, strap and the abstract
+are release 3.0's, and so is its timing: the worst slacks, the core clock's
+arrival and every port slack equal release 3.0's to 0.4 ps. The SoC takes it in
+release 3.0's slot with its own views (``views/spare/``: the LEF, equal to
+release 3.0's byte for byte, and Liberty at both corners) and release 3.0's
+SDC. Its netlist holds the spares; they have no port and no timing path.
+
+A later release that mends the block in the metal and via layers alone uses
+the spares so:
+
+- Each island's ``TIEHIx1`` and ``TIELOx1`` drive the nets
+  ``<island>_high`` and ``<island>_low``, which a change may use as constants.
+  A spare gate is taken into use by lifting its inputs off these nets.
+- A spare flip-flop (``spare_*_dff``, SDFHx1) has its ``CLK``, ``D``, ``SE``
+  and ``SI`` tied low. Its clock must come from a leaf net of the ungated
+  ``core_clk`` or ``reg_clk`` tree, or of a clock gate whose enable covers
+  every update of the new register; a gated leaf nearby (``read_clk``,
+  ``threshold_clk``, ``drop_clk`` in the control registers) would miss
+  updates. In the register block each spare flip-flop lies within 5.8 um of an
+  ungated ``core_clk`` leaf net.
+- A spare flip-flop that is used is stitched into a chain, with its ``SE`` on
+  ``scan_en``, and a new chain file is written; the chain check then needs it
+  on exactly one chain. Spares not used stay off the chains, which the chain
+  check allows by name.
+- The change is timed again in both modes at every corner, since a tap on a
+  clock leaf moves that leaf's load.
 
 What rests on estimates
 -----------------------

@@ -1266,3 +1266,57 @@ restart of lane I back on the word grid fails at 870 ps, where the 30-cycle
 stop is held for 29 cycles (``make period-sweep-bad``). The grade's sign-off
 runs ``clock_stop`` at 870 ps with every other bench run, in the bench,
 coverage, mutant and gate-level checks, which all passed in run fast-3.
+
+Release 3.1: spare cells
+------------------------
+
+Release 3.1 is release 3.0's routed layout with islands of spare cells in its
+free sites, so that a later functional fix can be made in the metal and via
+layers alone. It is an ECO on release 3.0's final database (``make spare``):
+no cell of release 3.0 moves, changes size or connection, and every target of
+release 3.0 stands (870 ps, release 2.0's die, pins and abstract, both modes,
+every corner). The RTL, bench, model and vectors are release 3.0's. The
+figures below come from run spare-1.
+
+Islands
+~~~~~~~
+
+An island holds 13 LVT cells: two INVx2, one BUFx4f, two NAND2x1, two
+NOR2x1, one AOI22x1, one OAI22x1, one XNOR2x1, one SDFHx1, one TIEHIx1 and
+one TIELOx1. No fractional-drive cell is used. The core is cut into tiles of
+15 um by 15 um from its south-west corner (12 by 9); each of the 99 tiles that
+hold standard-cell rows gets one island, outside the macros' halos and the
+lane capture cells, at the free sites nearest its centre. Four more islands
+stand beside the control registers and the register port. That is 103
+islands and 1,339 cells, 154.7 um2 of cell area. In the column of tiles under
+the buffer SRAMs the widest five cells of each island take the nearest free
+sites up to half a tile beyond the tile. Every standard cell of release 3.0
+lies within 20 um (Manhattan, centre to centre) of a spare of each kind.
+
+A spare is named ``spare_`` and its tile (``x<column>y<row>``, or
+``reg<k>`` for the register block), then its kind (``inv0``, ``inv1``,
+``buf``, ``nand0``, ``nand1``, ``nor0``, ``nor1``, ``aoi``, ``oai``,
+``xnor``, ``dff``, ``tiehi``, ``tielo``). Spares are fixed and marked
+do-not-touch.
+
+Tie-offs
+~~~~~~~~
+
+Every input of a spare is tied to its own island's tie cells, through the
+nets ``<island>_high`` and ``<island>_low``: the inverters' and the buffer's
+inputs high, every other input low, the flip-flop's ``CLK``, ``D``, ``SE``
+and ``SI`` among them. Outputs are open, so every output is static and no
+spare adds a timing path. A later ECO may use the tie nets as constants.
+
+Spare flip-flops
+~~~~~~~~~~~~~~~~
+
+A spare flip-flop is on no scan chain and in no clock tree. The chain check
+exempts ``spare_*`` by name and still needs every other scan flop on exactly
+one chain; the proof of the hold exceptions takes a spare flip-flop only with
+its ``SE`` held at 0 by a tie cell. A change that uses a spare flip-flop
+connects its clock to a leaf net of the ungated ``core_clk`` or ``reg_clk``
+tree, or of a clock gate whose enable covers every update of the new
+register, stitches it into a chain, writes a new chain file and times both
+modes again. The register block's four spare flip-flops lie 0.3 to 5.8 um
+from a pin of an ungated ``core_clk`` leaf net.
