@@ -1288,7 +1288,10 @@ one TIELOx1. No fractional-drive cell is used. The core is cut into tiles of
 hold standard-cell rows gets one island, outside the macros' halos and the
 lane capture cells, at the free sites nearest its centre. Four more islands
 stand beside the control registers and the register port. That is 103
-islands and 1,339 cells, 154.7 um2 of cell area. In the column of tiles under
+islands and 1,339 cells, 154.7 um2 of cell area, which moves the
+utilization (cell and SRAM area over the core) of the final layout from
+71.5% to 72.2%; the plan's 66.1% to 66.8% counted from the floorplan. In the
+column of tiles under
 the buffer SRAMs the widest five cells of each island take the nearest free
 sites up to half a tile beyond the tile. Every standard cell of release 3.0
 lies within 20 um (Manhattan, centre to centre) of a spare of each kind.
