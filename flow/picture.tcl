@@ -1,4 +1,6 @@
-# Picture of a saved stage, drawn from its DEF
+# Picture of a saved stage, drawn from its DEF, cells only. PICTURE_RESOLUTION sets the um per pixel
+# (0.2 by default), and PICTURE_DIE=1 draws the die alone, with no margin, so that a script can
+# mark places on it by their coordinates.
 
 source flow/settings.tcl
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
@@ -13,4 +15,12 @@ set options {}
 foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
   lappend options -display_option [list Layers/$layer false]
 }
-save_image -resolution 0.2 {*}$options $::env(PICTURE_PNG)
+set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.2}]
+set area {}
+if {[info exists ::env(PICTURE_DIE)] && $::env(PICTURE_DIE)} {
+  set die [[ord::get_db_block] getDieArea]
+  set um [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  set area [list -area [list [expr {[$die xMin] / $um}] [expr {[$die yMin] / $um}] \
+    [expr {[$die xMax] / $um}] [expr {[$die yMax] / $um}]]]
+}
+save_image -resolution $resolution {*}$area {*}$options $::env(PICTURE_PNG)

@@ -71,8 +71,8 @@ spare-eq: spare
 # The record's picture: release 3.1's cells with each island boxed (red: tile, blue: register block)
 .PHONY: spare-picture
 spare-picture: spare-check
-	PICTURE_DEF=$(FAST)/spare/cygnus_demod.def PICTURE_PNG=$(FAST)/spare/spare_islands.png $(PICTURE_RUN) \
-	  flow/spare_picture.tcl > $(FAST)/spare/picture.log 2>&1
+	PICTURE_DEF=$(FAST)/spare/cygnus_demod.def PICTURE_PNG=$(FAST)/spare/spare_islands.png PICTURE_DIE=1 \
+	  PICTURE_RESOLUTION=0.1 $(PICTURE_RUN) flow/picture.tcl > $(FAST)/spare/picture.log 2>&1
 	python3 scripts/spare_picture.py $(SPARE_CHECK)/islands.tsv $(FAST)/spare/spare_islands.png runs/spare_islands.png
 
 # Release 3.1 against release 3.0, from the two sign-offs' reports (make signoff's by default), our

@@ -2,7 +2,7 @@
 """Marks release 3.1's spare islands on a picture of its layout.
 
 Reads islands.tsv (written by scripts/spare_check.py) and a picture of the die drawn at a known
-scale with its south-west corner at the picture's bottom-left (flow/spare_picture.tcl), and draws a
+scale with its south-west corner at the picture's bottom-left (flow/picture.tcl with PICTURE_DIE=1), and draws a
 box round each island's cell centres, 1 um wider on every side: red for a tile island, blue for a
 register-block island. Writes the marked picture, resized and with a comment naming its generator."""
 
