@@ -412,3 +412,7 @@ include flow/fast.mk
 include flow/fast_checks.mk
 include formal/fast.mk
 include flow/spare.mk
+include eco/lanes_started/eco.mk
+include eco/lanes_started/bench.mk
+include eco/lanes_started/masks.mk
+include eco/lanes_started/checks.mk
