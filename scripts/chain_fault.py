@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
-"""Writes a copy of a chain file that leaves one design register off its chain.
+"""Writes a copy of a chain file that leaves one design register, or with --spare the first spare
+flip-flop on a chain, off its chain.
 
-The register at a given position of a chain is taken out and the chain's flop count lowered by one,
-so the copy still reads as a chain file; its time stamp is the original's, so the chain check takes
-it as of the same run. Only the check's chain cover can then find the fault."""
+The register is taken out and its chain's flop count lowered by one, so the copy still reads as a
+chain file; its time stamp is the original's, so the chain check takes it as of the same run. Only
+the check's chain cover can then find the fault."""
 
 import argparse
 import os
@@ -16,6 +17,7 @@ def main():
     parser.add_argument('output')
     parser.add_argument('--chain', type=int, default=3)
     parser.add_argument('--position', type=int, default=50)
+    parser.add_argument('--spare', action='store_true', help='leave the first spare flip-flop on a chain off instead')
     args = parser.parse_args()
 
     lines = open(args.chains).read().splitlines(keepends=True)
@@ -24,16 +26,23 @@ def main():
         words = line.split()
         if words[:1] == ['chain']:
             current, position = int(words[1]), 0
-            if current == args.chain:
+            if current == args.chain or args.spare:
                 header = number
-        elif current == args.chain and len(words) == 4 and words[3] != 'latch':
+        elif len(words) != 4 or words[3] == 'latch':
+            continue
+        elif args.spare:
+            if words[0].startswith('spare_'):
+                dropped, args.chain = number, current
+                break
+        elif current == args.chain:
             if position == args.position and not words[0].startswith('spare_'):
                 dropped = number
                 break
             position += 1
     if header is None or dropped is None:
-        print('FAIL chain_fault: no design register at position %d of chain %d in %s'
-              % (args.position, args.chain, args.chains))
+        wanted = 'spare flip-flop on any chain' if args.spare else 'design register at position %d of chain %d' % (
+            args.position, args.chain)
+        print('FAIL chain_fault: no %s in %s' % (wanted, args.chains))
         return 1
     words = lines[header].split()
     words[5] = str(int(words[5]) - 1)

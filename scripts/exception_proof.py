@@ -16,9 +16,11 @@ a scan flop. This script proves those three facts from the cell library and the 
 2. Every scan flop's SE pin is driven from the scan_en port through buffers and inverters only, with
    an even number of inversions. A buffer or an inverter is a cell whose one output's
    Liberty function is A or !A.
-   Spare flip-flops (instances named spare_*) are the one exception: their SE pin must instead be
-   held at 0 by a tie cell, through buffers and inverters, so they never shift and their SI is
-   never selected; their other inputs are tied too, so no path of either mode reaches them.
+   A spare flip-flop (an instance named spare_*) whose SE is not held by a tie cell is used, and
+   its SE must follow scan_en as any other's. One whose SE a tie cell holds, through buffers and
+   inverters, must be unused: SE held at 0, every other input held by a tie cell and its output
+   open, so it never shifts and no path of either mode reaches it. A spare with SE held but
+   another pin connected would take D while shifting, so it fails.
 3. Every edge-triggered flop of the netlist is a scan flop, except the reset synchronizers' stages,
    whose D pins are tied or driven, through buffers and inverters, by another stage of the same synchronizer, so no register
    port or crossing path reaches them.
@@ -40,8 +42,9 @@ FLOP_PATTERN = re.compile(r"DFF|SDF")
 # group), filled from the Liberty files
 KINDS = {}
 FLOPS = set()
-# Spare flip-flops whose SE a tie cell holds at 0
+# Spare flip-flops whose SE a tie cell holds at 0, and those whose SE follows scan_en
 HELD_SPARES = []
+USED_SPARES = []
 
 
 def fail(message):
@@ -246,6 +249,7 @@ def trace_to_port(net, instances, drivers, assigns, ports, port):
 
 
 SPARE_PREFIX = "spare_"
+SPARE_OUTPUTS = ("Q", "QN")
 
 
 def tied_value(net, instances, drivers, assigns):
@@ -282,11 +286,19 @@ def check_netlist(instances, drivers, assigns, ports, functions, scan_enable, re
             if "SE" not in pins:
                 fail(f"{name} ({master}) has no SE connection")
             net = pins["SE"]
-            if name.startswith(SPARE_PREFIX):
-                if tied_value(net, instances, drivers, assigns) != 0:
-                    fail(f"SE of spare {name} is not held at 0 by a tie cell")
+            held = tied_value(net, instances, drivers, assigns) if name.startswith(SPARE_PREFIX) else None
+            if held is not None:
+                connected = [pin for pin, other in sorted(pins.items()) if pin != "SE"
+                             and (pin in SPARE_OUTPUTS or tied_value(other, instances, drivers, assigns) is None)]
+                if connected:
+                    fail(f"SE of used spare {name} is held at {held} by a tie cell on {net}, but its "
+                         f"{' '.join(connected)} are connected; a used spare's SE must come from {scan_enable}")
+                if held != 0:
+                    fail(f"SE of spare {name} is held at 1 by a tie cell, not at 0")
                 HELD_SPARES.append(name)
                 continue
+            if name.startswith(SPARE_PREFIX):
+                USED_SPARES.append(name)
             if net not in traced:
                 try:
                     traced[net] = trace_to_port(net, instances, drivers, assigns, ports, scan_enable)
@@ -343,7 +355,8 @@ def main():
     count = check_netlist(instances, drivers, assigns, ports, functions, args.scan_enable, args.reset_pattern)
     print(f"PASS exception_proof: {len(functions)} scan flop cells ignore SI with SE = 0 and D with SE = 1; "
           f"{count} scan flops take SE from {args.scan_enable} uninverted"
-          + (f", {len(HELD_SPARES)} spare scan flops have SE held at 0 by a tie cell" if HELD_SPARES else "")
+          + (f", among them the used spares {' '.join(USED_SPARES)}" if USED_SPARES else "")
+          + (f", {len(HELD_SPARES)} unused spare scan flops have SE held at 0 by a tie cell" if HELD_SPARES else "")
           + f"; every other flop is a reset "
           f"synchronizer stage fed by a tie or by its own synchronizer ({args.netlist})")
 

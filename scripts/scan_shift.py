@@ -2,9 +2,11 @@
 """Scan shift simulation of a layout netlist through all 16 chains, checked at scan_out.
 
 Before it simulates, every scan flop (SDF*) of the netlist must be on exactly one chain of the chain
-file and every flop of the chain file must be a scan flop of the netlist. Spare flip-flops
-(instances named spare_*) are exempt by name: they stand outside the chains and the clock trees
-until a metal-only change stitches one in and writes a new chain file."""
+file and every flop of the chain file must be a scan flop of the netlist. A spare flip-flop (an
+instance named spare_*) whose SE a tie cell holds is unused and exempt. A used one, whose SE is not
+held, must sit between two rising-edge core_clk flops of the chain file, never next to a lockup
+latch, a chain port or a flop of another clock or edge, and its CLK net must reach rising-edge
+core_clk flops alone."""
 
 import argparse
 import collections
@@ -26,10 +28,10 @@ def read_chains(path):
             continue
         words = line.split()
         if words[0] == 'chain' and len(words) == 8 and words[4] == 'flops' and words[6] == 'latches':
-            chains.append({'index': int(words[1]), 'flops': int(words[5]), 'latches': int(words[7]), 'edges': [], 'names': []})
+            chains.append({'index': int(words[1]), 'flops': int(words[5]), 'latches': int(words[7]), 'edges': [], 'entries': []})
         elif chains and len(words) == 4 and words[3] in ('rise', 'fall', 'latch'):
             chains[-1]['edges'].append(words[3])
-            chains[-1]['names'].append((words[0], words[3]))
+            chains[-1]['entries'].append((words[0], words[2], words[3]))
         else:
             raise ValueError('line not understood: %s' % line.strip())
     if [chain['index'] for chain in chains] != list(range(CHAIN_COUNT)):
@@ -53,22 +55,81 @@ def shift_cycles(chain):
 
 
 SPARE_PREFIX = 'spare_'
-SPARE_REASON = 'spare flip-flops stand outside the chains until a metal-only change stitches one in'
+SPARE_REASON = 'a tie cell holds their SE, so they never shift'
+SPARE_GROUP = 'core_clk rise'
+INSTANCE = re.compile(r'^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\)\s*;', re.M | re.S)
+PIN = re.compile(r'\.(\w+)\s*\(\s*([^()]*?)\s*\)')
+
+
+def read_netlist(netlist):
+    """Scan flops with their pins, and the nets that tie cells drive."""
+    scan_flops, tie_nets = {}, set()
+    for match in INSTANCE.finditer(open(netlist).read()):
+        master, name, body = match.groups()
+        if master.startswith('SDF'):
+            scan_flops[name.lstrip('\\')] = dict(PIN.findall(body))
+        elif master.startswith(('TIEHI', 'TIELO')):
+            tie_nets.update(net for pin, net in PIN.findall(body))
+    return scan_flops, tie_nets
+
+
+def spare_place(spare, chain, position, scan_flops, groups):
+    """Faults of a used spare's neighbours on its chain and of its clock net, and a line that names them."""
+    entries = chain['entries']
+    faults = []
+    if groups[spare] != SPARE_GROUP:
+        faults.append('used spare %s is listed as %s, not %s' % (spare, groups[spare], SPARE_GROUP))
+    sides = []
+    for side, index, port in (('before', position - 1, 'scan_in'), ('after', position + 1, 'scan_out')):
+        name = entries[index][0] if 0 <= index < len(entries) else port
+        found = groups.get(name, 'the chain port')
+        if found != SPARE_GROUP:
+            faults.append('used spare %s on chain %d has %s it %s (%s), %snot a rising-edge core_clk flop'
+                          % (spare, chain['index'], side, name, found, 'a lockup latch, ' if found.endswith(' latch') else ''))
+        sides.append('%s (%s)' % (name, found))
+
+    # The other registers on its CLK net, by their group in the chain file
+    clock_net = scan_flops[spare].get('CLK')
+    sharing = collections.Counter(groups.get(name, 'no chain') for name, pins in scan_flops.items()
+                                  if name != spare and pins.get('CLK') == clock_net)
+    if set(sharing) != {SPARE_GROUP}:
+        faults.append('used spare %s has CLK on %s, which reaches %s' % (
+            spare, clock_net, ', '.join('%d flops of %s' % (count, key) for key, count in sorted(sharing.items()))
+            or 'no other scan flop'))
+    line = 'used spare %s on chain %d at %d of %d entries, between %s and %s; CLK on %s with %s' % (
+        spare, chain['index'], position + 1, len(entries), sides[0], sides[1], clock_net,
+        ', '.join('%d other flops of %s' % (count, key) for key, count in sorted(sharing.items())) or 'no other flop')
+    return faults, line
 
 
 def chain_cover(netlist, chains):
-    """Faults of the chain file against the netlist's scan flops, and the number of spares exempt."""
-    scan_flops = set()
-    for match in re.finditer(r'^\s*(SDF\w+)\s+\\?(\S+)\s*\(', open(netlist).read(), re.M):
-        scan_flops.add(match.group(2))
-    listed = collections.Counter(name for chain in chains for name, edge in chain['names'] if edge != 'latch')
+    """Faults of the chain file against the netlist's scan flops, a line on each used spare, and the
+    number of unused spares exempt."""
+    scan_flops, tie_nets = read_netlist(netlist)
+    listed = collections.Counter(name for chain in chains for name, clock, edge in chain['entries'] if edge != 'latch')
+    groups = {name: '%s %s' % (clock, edge) for chain in chains for name, clock, edge in chain['entries']}
+    places = {}
+    for chain in chains:
+        for position, entry in enumerate(chain['entries']):
+            places.setdefault(entry[0], (chain, position))
     spares = {name for name in scan_flops if name.startswith(SPARE_PREFIX)}
+    unused = {name for name in spares if scan_flops[name].get('SE') in tie_nets}
     faults = ['%s is on %d chains' % (name, count) for name, count in sorted(listed.items()) if count > 1]
-    faults += ['%s is on a chain but is no scan flop of the netlist' % name for name in sorted(set(listed) - scan_flops)]
-    faults += ['%s is on no chain' % name for name in sorted(scan_flops - spares - set(listed))]
+    faults += ['%s is on a chain but is no scan flop of the netlist' % name for name in sorted(set(listed) - set(scan_flops))]
+    faults += ['%s is on no chain' % name for name in sorted(set(scan_flops) - spares - set(listed))]
+    faults += ['spare %s is on a chain, but its SE is on the tie net %s, so it cannot shift' % (name, scan_flops[name]['SE'])
+               for name in sorted(unused & set(listed))]
+    lines = []
+    for name in sorted(spares - unused):
+        if name not in listed:
+            faults.append('used spare %s (SE on %s) is on no chain' % (name, scan_flops[name].get('SE', 'no net')))
+            continue
+        spare_faults, line = spare_place(name, *places[name], scan_flops, groups)
+        faults += spare_faults
+        lines.append(line)
     if not scan_flops:
         faults.append('no scan flop in %s' % netlist)
-    return faults, len(spares)
+    return faults, lines, len(unused)
 
 
 def latest_file(name):
@@ -99,12 +160,16 @@ def main():
     if missing or not srams:
         return check_common.verdict('scan_shift', False, 'missing %s' % (missing or 'SRAM models in tb/models'))
 
-    # The chains are stitched once, at placement, so a chain file newer than the database belongs to
-    # another run of the flow.
+    # The chains are stitched at placement, so a chain file newer than the database belongs to another
+    # run of the flow. A metal-only change stitches a spare in and writes its own chain file beside its
+    # database, so a chain file may be as new as the one there.
     if os.path.getmtime(netlist) < os.path.getmtime(database):
         return check_common.verdict('scan_shift', False, '%s is older than %s' % (netlist, database))
-    if os.path.getmtime(chain_file) > os.path.getmtime(database):
-        return check_common.verdict('scan_shift', False, '%s is newer than %s, so it is of another run' % (chain_file, database))
+    own_chains = os.path.join(os.path.dirname(database), 'scan_chains.txt')
+    newest = max(os.path.getmtime(path) for path in (database, own_chains) if os.path.isfile(path))
+    if os.path.getmtime(chain_file) > newest:
+        return check_common.verdict('scan_shift', False, '%s is newer than %s and any chain file beside it, so it is of '
+                                    'another run' % (chain_file, database))
 
     try:
         chains = read_chains(chain_file)
@@ -112,12 +177,14 @@ def main():
     except ValueError as error:
         return check_common.verdict('scan_shift', False, str(error))
 
-    faults, spares = chain_cover(netlist, chains)
+    faults, lines, unused = chain_cover(netlist, chains)
+    for line in lines:
+        print('scan_shift: %s' % line)
     if faults:
         return check_common.verdict('scan_shift', False, '%d faults of the chain file, first: %s (%s with %s)'
                                     % (len(faults), '; '.join(faults[:3]), netlist, chain_file))
-    if spares:
-        print('scan_shift: %d %s* scan flops exempt from the chains: %s' % (spares, SPARE_PREFIX, SPARE_REASON))
+    if unused:
+        print('scan_shift: %d unused %s* scan flops exempt from the chains: %s' % (unused, SPARE_PREFIX, SPARE_REASON))
 
     plusargs = ['+cycles%d=%d' % (chain['index'], count) for chain, count in zip(chains, cycles)]
     plusargs += ['+flops%d=%d' % (chain['index'], chain['flops']) for chain in chains]

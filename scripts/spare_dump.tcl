@@ -1,7 +1,8 @@
-# Writes every standard cell of a final database (name, master, centre in um) and, for each spare,
-# the net on each of its input pins, and the pins of every leaf net of the ungated core_clk tree,
-# for scripts/spare_check.py. Read-only.
-#   SPARE_DB: the database; SPARE_OUT: the folder for cells.tsv, spare_inputs.tsv and clock_leaves.tsv
+# Writes every standard cell of a final database (name, master, centre in um), for each spare the
+# net and its driver on each input pin and the net and its loads on each output pin, and the pins of
+# every leaf net of the ungated core_clk tree, for scripts/spare_check.py. Read-only.
+#   SPARE_DB: the database
+#   SPARE_OUT: the folder for cells.tsv, spare_inputs.tsv, spare_outputs.tsv and clock_leaves.tsv
 
 read_db $::env(SPARE_DB)
 set block [ord::get_db_block]
@@ -10,6 +11,7 @@ set out $::env(SPARE_OUT)
 file mkdir $out
 set cells [open $out/cells.tsv w]
 set inputs [open $out/spare_inputs.tsv w]
+set outputs [open $out/spare_outputs.tsv w]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master isFiller] || [string match TAPCELL* [$master getName]]} continue
@@ -18,24 +20,49 @@ foreach inst [$block getInsts] {
     [expr {([$b xMin] + [$b xMax]) / 2.0 / $dbu}] [expr {([$b yMin] + [$b yMax]) / 2.0 / $dbu}] \
     [$inst getPlacementStatus]]
   if {[string match spare_* [$inst getName]]} {
+    set island [regsub {_[^_]+$} [$inst getName] ""]
     foreach it [$inst getITerms] {
       set mterm [$it getMTerm]
-      if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} continue
+      if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
       set net [$it getNet]
-      set driver -
-      if {$net ne "NULL"} {
-        foreach other [$net getITerms] {
-          if {[[$other getMTerm] getIoType] eq "OUTPUT"} {
-            set driver [[$other getInst] getName]/[[$other getMTerm] getName]
+      set net_name [expr {$net eq "NULL" ? "-" : [$net getName]}]
+
+      # Inputs with their driver
+      if {[$mterm getIoType] eq "INPUT"} {
+        set driver -
+        if {$net ne "NULL"} {
+          foreach other [$net getITerms] {
+            if {[[$other getMTerm] getIoType] eq "OUTPUT"} {
+              set driver [[$other getInst] getName]/[[$other getMTerm] getName]
+            }
           }
         }
+        puts $inputs [format "%s\t%s\t%s\t%s" [$inst getName] [$mterm getName] $driver $net_name]
+        continue
       }
-      puts $inputs [format "%s\t%s\t%s" [$inst getName] [$mterm getName] $driver]
+
+      # Outputs with their loads, and those outside the spare's own island
+      set loads 0
+      set outside 0
+      if {$net ne "NULL"} {
+        foreach other [$net getITerms] {
+          if {[[$other getMTerm] getIoType] eq "OUTPUT"} continue
+          incr loads
+          if {![string match ${island}_* [[$other getInst] getName]]} {
+            incr outside
+          }
+        }
+        set ports [llength [$net getBTerms]]
+        incr loads $ports
+        incr outside $ports
+      }
+      puts $outputs [format "%s\t%s\t%s\t%d\t%d" [$inst getName] [$mterm getName] $net_name $loads $outside]
     }
   }
 }
 close $cells
 close $inputs
+close $outputs
 
 # Leaf nets of the ungated core_clk tree: walk from the port through every cell that passes the
 # clock on (buffers, inverters, the scan clock mux) and stop at clock gates (ICG*), registers and
