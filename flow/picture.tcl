@@ -1,6 +1,6 @@
 # Picture of a saved stage, drawn from its DEF, cells only. PICTURE_RESOLUTION sets the um per pixel
 # (0.2 by default), and PICTURE_DIE=1 draws the die alone, with no margin, so that a script can
-# mark places on it by their coordinates.
+# mark places on it by their coordinates; PICTURE_AREA (x0 y0 x1 y1 in um) draws that window instead.
 
 source flow/settings.tcl
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
@@ -22,5 +22,8 @@ if {[info exists ::env(PICTURE_DIE)] && $::env(PICTURE_DIE)} {
   set um [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
   set area [list -area [list [expr {[$die xMin] / $um}] [expr {[$die yMin] / $um}] \
     [expr {[$die xMax] / $um}] [expr {[$die yMax] / $um}]]]
+}
+if {[info exists ::env(PICTURE_AREA)]} {
+  set area [list -area $::env(PICTURE_AREA)]
 }
 save_image -resolution $resolution {*}$area {*}$options $::env(PICTURE_PNG)

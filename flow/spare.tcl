@@ -1,9 +1,4 @@
-# Release 3.1: islands of spare cells in release 3.0's routed layout, as an ECO on its final database
-#
-# Every cell of release 3.0 keeps its name, master, place and connections. Fill is taken out, the
-# islands go into the free sites nearest each tile's centre, their inputs are tied to the island's
-# own tie cells, the tie nets are routed incrementally, and fill goes back. The plan is the
-# architecture's section "Release 3.1: spare cells for metal-only changes".
+# Spare cells in release 3.0's routed layout
 
 source flow/settings.tcl
 set ::clock_tree_built 1

@@ -1,12 +1,10 @@
-# Fan-in cones of the control registers, from a database or a netlist
-#
-# CONE_DB or CONE_NETLIST names the input, CONE_ROOTS the register patterns (names without their
-# escapes, so creg_rdata?0?* for bit 0) and CONE_OUT the file.
-# Lines are as eco/loop_range/cone.tcl writes them, plus "place INSTANCE X Y" in um for a database.
+# Fan-in cones of registers, from a database or a netlist
 
 source flow/settings.tcl
 set_thread_count 4
 source flow/libraries.tcl
+
+# CONE_ROOTS matches names without their escapes, so creg_rdata?0?$* is bit 0
 if {[info exists ::env(CONE_DB)]} {
   read_db $::env(CONE_DB)
 } else {
@@ -49,6 +47,7 @@ set visited [dict create]
 set seen_nets [dict create]
 set queue {}
 
+# Lines as release 1.1's cone script writes them, and the cell's centre in um from a database
 proc place_line {out inst} {
   if {[info exists ::env(CONE_DB)]} {
     set box [$inst getBBox]

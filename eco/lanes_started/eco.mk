@@ -93,3 +93,53 @@ metal-views: metal
 metal-handoff: metal-views
 	mkdir -p views/metal
 	cp $(addprefix $(FAST)/metal_views/cygnus_demod,.lef _slow.lib _fast.lib) views/metal/
+
+# Equivalence of release 3.2's layout netlist with the patched RTL
+.PHONY: metal-eq
+metal-eq: metal
+	FLOW_SETTINGS=flow/fast.tcl $(MAKE) --no-print-directory build/checks/fast/metal/cygnus_demod.v CHECK_STAGE=fast/metal
+	$(METAL_EQ_RUN) build/checks/fast/metal/cygnus_demod.v
+
+# Checks of release 3.2: our own checks on its final database (the patched RTL for the reset check),
+# the spare check, the faulty inputs of the cone proof, the chain check and the hold-exception proof,
+# the mask list with its faulty inputs, the port report, equivalence and the rewired-net list
+.PHONY: metal-checks metal-own-checks metal-port-report metal-net-diff
+
+metal-checks: metal-own-checks metal-spare-check metal-cone-bad metal-chain-check-bad metal-exception-proof-bad \
+  metal-masks metal-masks-bad metal-port-report metal-eq metal-net-diff
+
+metal-own-checks: metal
+	FLOW_SETTINGS=flow/fast.tcl $(MAKE) --no-print-directory own-checks $(METAL_CHECK_VARS) CHECK_RTL_ROOT=$(LANES_STARTED_SRC)
+
+metal-port-report: metal
+	FLOW_SETTINGS=flow/fast.tcl $(MAKE) --no-print-directory port-report CHECK_STAGE=fast/metal
+
+# Nets of release 3.1 that the change rewired, read from the two DEFs (a report)
+metal-net-diff: metal
+	@python3 scripts/net_diff.py $(FAST)/spare/cygnus_demod.def $(METAL)/cygnus_demod.def > $(METAL)/net_diff.txt \
+	  || { cat $(METAL)/net_diff.txt; exit 1; }
+	@head -1 $(METAL)/net_diff.txt
+
+# Release 3.2 against release 3.1, as make spare-compare has it, with the flow timer's worst
+# register-to-register paths of both. The record's copy is made with METAL_COMPARE_OUT=runs/metal_compare.rst.
+METAL_COMPARE_REPORTS ?= build/signoff/cygnus_demod-spare/report.json build/signoff/cygnus_demod-metal/report.json
+METAL_COMPARE_OUT ?= $(METAL)/compare.rst
+.PHONY: metal-compare metal-picture
+metal-compare: metal
+	REG2REG_STAGE=spare REG2REG_OUT=reg2reg_spare $(FAST_RUN) eco/lanes_started/reg2reg.tcl > $(FAST)/reg2reg_spare.log
+	REG2REG_STAGE=metal REG2REG_OUT=reg2reg_metal $(FAST_RUN) eco/lanes_started/reg2reg.tcl > $(FAST)/reg2reg_metal.log
+	FLOW_SETTINGS=flow/fast.tcl $(MAKE) --no-print-directory check-clock-report port-report CHECK_STAGE=fast/spare > $(METAL)/compare_spare.log
+	FLOW_SETTINGS=flow/fast.tcl $(MAKE) --no-print-directory check-clock-report port-report CHECK_STAGE=fast/metal > $(METAL)/compare_metal.log
+	python3 scripts/spare_compare.py --reports $(METAL_COMPARE_REPORTS) --labels 'Release 3.1' 'Release 3.2' \
+	  --target 'make metal-compare' --clock build/checks/fast/spare/clock_report build/checks/fast/metal/clock_report \
+	  --ports build/checks/fast/spare/port_report build/checks/fast/metal/port_report \
+	  --reg2reg $(FAST)/reg2reg_spare/reg2reg.txt $(FAST)/reg2reg_metal/reg2reg.txt \
+	  --route-logs $(FAST)/spare/spare.log $(METAL)/metal.log --out $(METAL_COMPARE_OUT)
+
+# The record's picture: the register block with the used spares marked (red: flip-flops)
+METAL_PICTURE_AREA = 30 48 56 72
+metal-picture: metal-spare-check
+	PICTURE_DEF=$(METAL)/cygnus_demod.def PICTURE_PNG=$(METAL)/register_block.png PICTURE_AREA='$(METAL_PICTURE_AREA)' \
+	  PICTURE_RESOLUTION=0.02 $(PICTURE_RUN) flow/picture.tcl > $(METAL)/picture.log 2>&1
+	python3 eco/lanes_started/picture.py $(METAL_SPARE_CHECK)/cells.tsv $(METAL)/spares.tsv $(METAL)/register_block.png \
+	  runs/metal_spares.png --area $(METAL_PICTURE_AREA)
