@@ -40,9 +40,19 @@ grep -E '^(x|undriven|full_case|parallel_case) ' "$work/in/ref.findings" || true
 
 # Candidate
 # The stitched chains drive the scan outputs, which the RTL ties low, so they leave the netlist too.
-python3 - "$netlist" "$work/in/net.v" <<'EOF'
+# RENAME_MAP names a file of "INSTANCE REGISTER" lines: a spare flip-flop that an ECO took for a new
+# register gets the RTL's name in the copy, since the proof pairs registers by name.
+python3 - "$netlist" "$work/in/net.v" "${RENAME_MAP:-}" <<'EOF'
 import re, sys
 text = open(sys.argv[1]).read()
+if sys.argv[3]:
+    for line in open(sys.argv[3]):
+        if not line.strip() or line.startswith("#"):
+            continue
+        instance, register = line.split()[:2]
+        text, count = re.subn(r"(\n\s*\S+\s+)" + re.escape(instance) + r"(\s+\()", lambda m: m.group(1) + "\\" + register + " " + m.group(2), text)
+        if count != 1:
+            sys.exit("rename: %d instances %s in %s" % (count, instance, sys.argv[1]))
 head, body = text.split(");", 1)
 head = re.sub(r",\s*scan_out\b", "", head)
 body, count = re.subn(r"\boutput\s+\[15:0\]\s+scan_out\s*;", "wire [15:0] scan_out;", body, count=1)

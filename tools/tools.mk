@@ -45,6 +45,7 @@ FAST_SYNTH_COMMAND = SYNTH_LOOP_MARGIN_PS=$(FAST_LOOP_MARGIN_PS) $(call synth_at
 loop_report_at = CORE_PERIOD_PS=$(1) gatesyn tools/loop_report.tcl
 FAST_EQ_RUN = DESIGN_JSON=eco/loop_range/design.json tools/equivalence.sh build/fast_eq build/fast_synth/stages
 
-# Release 3.2: equivalence of its layout netlist with the patched RTL, guided by release 3.0's synthesis stages, since
-# every cell but the spares comes from that netlist
-METAL_EQ_RUN = DESIGN_JSON=eco/lanes_started/design.json tools/equivalence.sh build/metal_eq build/fast_synth/stages
+# Release 3.2: equivalence of its layout netlist with the patched RTL, guided by the patched copy's
+# synthesis stages, with the two spare flip-flops under the names of the registers that they hold
+METAL_EQ_RUN = DESIGN_JSON=eco/lanes_started/design.json RENAME_MAP=build/fast/metal/chains.tsv \
+  tools/equivalence.sh build/metal_eq build/lanes_started_synth/stages
