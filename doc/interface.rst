@@ -270,8 +270,8 @@ reset. A register port reset changes no register.
      - ``ID``
      - RO
      - [31:0]
-     - 32'h4347_4E31
-     - identifies the block
+     - by release, below
+     - identifies the block and its release
    * - 0x004
      - ``STATUS``
      - RO
@@ -281,7 +281,7 @@ reset. A register port reset changes no register.
    * - 0x008
      - ``EVENTS``
      - RO, write 1 to clear
-     - [5:0], see below
+     - [6:0], see below
      - 32'h0000_0020
      - sticky events, a written 1 clears its bit
    * - 0x00C
@@ -336,6 +336,19 @@ reset. A register port reset changes no register.
      - 0
      - staging register, ``STAGEn`` holds bits 32n + 31 to 32n of the
        256-bit word
+
+``ID`` is the one register whose value depends on the release.
+
+.. list-table:: ``ID`` by release
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Release
+     - ``ID``
+   * - 1.0 to 3.1
+     - 32'h4347_4E31
+   * - 3.2
+     - 32'h4347_4E32
 
 ``SF_INTERVALS``, ``THRESHOLD`` and ``LOOP_GAIN`` drive the datapath directly.
 ``THRESHOLD`` is compared at each pass result and each header check, so a new
@@ -407,6 +420,13 @@ change while the stream runs moves the symbol positions until the next lock.
      - ``core_reset``
      - a core reset. It is 1 after the reset, and software clears it by
        writing 1
+   * - 6
+     - ``lanes_started``
+     - a rise of ``lanes_running``, when both lanes have finished their
+       reset handshake after a core reset, a lane flush or a lane's own
+       reset. A core reset clears it, so ``EVENTS`` reads 32'h0000_0020
+       after the reset and 32'h0000_0060 once the lanes run. Release 3.2
+       only. Releases 1.0 to 3.1 read it as 0
 
 Loading a sequence bank
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -530,9 +550,12 @@ cycle of each.
      - ``meet_switch``, writes to nine addresses
    * - ``EVENTS`` clear of a bit in the same cycle as the event that sets it,
        or a ``DROP_COUNT`` clear in the same cycle as a drop
-     - the event stays set, and ``DROP_COUNT`` reads 1 after the clear
-     - ``meet_events`` (``lane_flush``, ``switch_ignored``), ``meet_drop``
-       (``words_dropped``, ``DROP_COUNT``)
+     - the event stays set, and ``DROP_COUNT`` reads 1 after the clear. The
+       event of ``lanes_started`` is the first cycle in which a ``STATUS``
+       read would return ``lanes_running`` as 1
+     - ``meet_events`` (``lane_flush``, ``switch_ignored``,
+       ``lanes_started``), ``meet_drop`` (``words_dropped``,
+       ``DROP_COUNT``)
    * - ``STATUS`` or ``EVENTS`` read in the same cycle as a change
      - the read returns the value before the change, and the next read
        shows it

@@ -71,3 +71,19 @@ built = "build/fast/metal_views/cygnus_demod_slow.lib"
 [[rebuilt]]
 committed = "views/metal/cygnus_demod_fast.lib"
 built = "build/fast/metal_views/cygnus_demod_fast.lib"
+
+# Faulty inputs of the bench, each run through make lanes-started-bench-runs: release 3.1's bench on release
+# 3.2's RTL must fail at ID, and release 3.2's bench on release 3.1's RTL at lanes_started
+[[fault]]
+name = "release_3_1_bench"
+build = "cp -r build/loop_range_src/tb/. build/lanes_started_src/tb/"
+command = "make --no-print-directory lanes-started-bench-runs"
+says = "ID after reset: register 0x000 reads 43474e32, expected 43474e31"
+needs = ["build/checks/models/asap7_cells.v"]
+
+[[fault]]
+name = "release_3_1_rtl"
+build = "cp build/loop_range_src/rtl/*.sv build/lanes_started_src/rtl/"
+command = "make --no-print-directory lanes-started-bench-runs"
+says = "lanes_started (EVENTS[6]) must be 1"
+needs = ["build/checks/models/asap7_cells.v"]
