@@ -674,8 +674,14 @@ def main():
             far = max([distance(layout.place[spare], layout.place[other]) for other in others if other in layout.place] or [0])
             handle.write('%s\t%s\t%s\t%s\t%.2f\n' % (spare, spare.rsplit('_', 1)[0], gate['kind'], gate['function'], far))
         for name, spare, leaf, enable, best in chain_plan:
-            handle.write('%s\t%s\tdff\t%s\t%.2f\n' % (spare, spare.rsplit('_', 1)[0], plain(name).split('.')[-1].split('$')[0],
-                                                      distance(layout.place[spare], layout.place[best[4]])))
+            here = layout.place[spare]
+            others = [best[3], best[4]] + [gate['spare'] for gate in patch.gates
+                                           if ('register', name) in gate['pins'].values() or roots[name] == ('new', gate['name'])]
+            far = max([distance(here, layout.place[other]) for other in others] +
+                      [min(distance(here, point) for point in leaves[leaf])] +
+                      [min(distance(here, layout.place[instance]) for instance, pin in layout.pins[enable]
+                           if instance in layout.place and instance != spare)])
+            handle.write('%s\t%s\tdff\t%s\t%.2f\n' % (spare, spare.rsplit('_', 1)[0], plain(name).split('.')[-1].split('$')[0], far))
 
     ties = {}
     for instance, pin, target in connections:
