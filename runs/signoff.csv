@@ -58,6 +58,21 @@ cygnus_demod-loop_range,setup_slack_ns,0
 cygnus_demod-loop_range,synth_cells,44317
 cygnus_demod-loop_range,timed_endpoints,42469
 cygnus_demod-loop_range,wire_length_um,329664
+cygnus_demod-metal,bench_lane_rate_ppm,500
+cygnus_demod-metal,bench_symbol_rate_msps,500
+cygnus_demod-metal,cell_area_um2,8950.69
+cygnus_demod-metal,core_area_um2,22558.6
+cygnus_demod-metal,die_area_um2,23221.6
+cygnus_demod-metal,excepted_endpoints,21251
+cygnus_demod-metal,exceptions,38
+cygnus_demod-metal,hold_slack_ns,0.009999
+cygnus_demod-metal,max_delays_ns,0.87
+cygnus_demod-metal,period_ns,0.87
+cygnus_demod-metal,power_mw,55.9561
+cygnus_demod-metal,setup_slack_ns,0
+cygnus_demod-metal,synth_cells,45075
+cygnus_demod-metal,timed_endpoints,42477
+cygnus_demod-metal,wire_length_um,331099
 cygnus_demod-spare,bench_lane_rate_ppm,500
 cygnus_demod-spare,bench_symbol_rate_msps,500
 cygnus_demod-spare,cell_area_um2,8950.69
