@@ -36,7 +36,10 @@ and the specification's section on release 3.0 gives the cause and the fix.
 Release 3.1, which adds spare cells to release 3.0's routed layout for later
 metal-only changes, was reviewed in the same way before its work began. That
 review found five cases (H1 to H5); H5 concerns the metal-only release that
-will follow and is covered only when that release is made.
+followed, and its row names that release's check.
+
+Release 3.2, the metal-only change on release 3.1's spares, was reviewed in the
+same way before its work began. That review found five cases (J1 to J5).
 
 The last column names what covers each case: a run of the top-level testbench
 (``+test=NAME``), a check of the reference model, an assertion in the RTL,
@@ -691,5 +694,63 @@ marked so.
      - The plan says that input pins of existing cells are reconnected; the
        metal-only release keeps ``base_layers`` and ``clock_tree`` and lists
        its changed register ends under ``except``, with the reason.
-     - not run: the metal-only release's ``frozen`` check, when that release
-       is made
+     - release 3.2's ``frozen`` check (``base_layers``, ``clock_tree`` and
+       the layers V4 to M7 kept, the two used spare flip-flops excepted), run
+       metal-1
+   * - J1
+     - The router cannot keep M5 to M7 as they are by adding a V4 via to an
+       existing wire. Every net that gains or loses a pin is ripped up whole
+       and routed again up to M7, and release 3.1 already rewired 86 nets
+       that kept their pins, a trunk on M5 and M6 among them, so a correct
+       change would fail ``[frozen]`` ``layers``.
+     - serious
+     - The change is routed on M2 to M4 alone, in a routing session where
+       every other net is held as special wiring. The layers of every net
+       that gains or loses a pin are read from release 3.1's DEF before the
+       mapping, and only nets routed wholly on M4 and below are tapped. Where
+       a register's ``D`` net has M5 wiring (read-data bit 0), the patch
+       drives the input of the single-load inverter in front of it. The
+       frozen layers are V4 to M7, and the mask list is what the GDS
+       comparison finds.
+     - ``make metal-masks`` (per-layer XOR of releases 3.1 and 3.2) and
+       ``make metal-masks-bad`` (a gate moved one site, an M5 wire moved one
+       track), the sign-off's ``frozen`` check with ``layers``, and the
+       record's table of tapped nets with their layers before the change, run
+       metal-1
+   * - J2
+     - A spare flip-flop could be stitched between two ``reg_clk`` registers,
+       with no lockup latch between the clock groups; in shift mode the hop
+       into the spare's ``SI`` would see the whole difference between the
+       two trees.
+     - serious
+     - The spare is stitched only between two rising-edge flip-flops of the
+       ``core_clk`` group, taken from the chain file.
+     - the chain check naming the clock group of each used spare's
+       neighbours and ``make metal-chain-check-bad`` (a used spare left off
+       its chain), scan shift simulation through every chain of release 3.2,
+       and hold in shift mode at FF in the sign-off, run metal-1
+   * - J3
+     - The hold-exception proof took a spare flip-flop only with its ``SE``
+       tied, so it failed on a correct release 3.2.
+     - minor
+     - A used spare whose ``SE`` comes from ``scan_en`` is an ordinary scan
+       flip-flop to the proof; an unused one must have its ``SE`` tied.
+     - ``make metal-own-checks`` (the proof on release 3.2's netlist) and
+       ``make metal-exception-proof-bad`` (a used spare's ``SE`` left on its
+       tie net), run metal-1
+   * - J4
+     - Rewiring stops on the do-not-touch marks that the spare stage set on
+       every spare and tie net.
+     - minor
+     - The stage lifts the marks of the used spares and their tie nets
+       first and sets them again after.
+     - the ECO stage's log in the run record, run metal-1
+   * - J5
+     - Release 1.1's net matching stops on a register found only in the new
+       cone, and uniform samples hit the ``ID`` decode with p = 2^-10 and the
+       clear of bit 6 with p = 2^-13.
+     - minor
+     - The two new registers map onto named spare flip-flops, and the
+       samples weight the ``ID`` and ``EVENTS`` words and the write strobe.
+     - the cone proof before the layout and ``make metal-cone-bad`` (two
+       outputs of the patched cone swapped), run metal-1

@@ -468,6 +468,31 @@ the spares so:
 - The change is timed again in both modes at every corner, since a tap on a
   clock leaf moves that leaf's load.
 
+Release 3.2
+-----------
+
+Release 3.2 is release 3.1 with a functional change made in the metal and via
+layers alone: ``ID`` reads 32'h4347_4E32, and ``EVENTS[6]``
+(``lanes_started``) is set when both lanes have started again after a core
+reset, a lane flush or a lane's own reset (interface description, section
+Registers). Every cell, its place and the fill are release 3.1's; 17 spares
+(15 gates and 2 flip-flops in the register block's islands) are wired in, and
+41 nets changed, all routed on M2 to M4. The SoC takes it in release 3.0's
+slot with its own views (``views/metal/``: the LEF, equal to release 3.0's
+byte for byte, and Liberty at both corners) and release 3.0's SDC. The two
+new registers are stitched into scan chains 6 and 7, each one flip-flop longer
+than in release 3.1, so the SoC's test patterns need release 3.2's chain file.
+
+Only the masks of V1, M2, V2, M3, V3 and M4 differ from release 3.1's
+(``make metal-masks``); every base layer, M1 and V4 to M7 are equal. A wafer
+started with release 3.1's base layers can therefore be finished as release
+3.2 with these six masks.
+
+Software tells the two releases apart by ``ID``. On release 3.2 ``EVENTS``
+still reads 32'h0000_0020 straight after a core reset and 32'h0000_0060 once
+the lanes run; software that checks for 32'h0000_0020 after a reset must read
+before the lanes start or mask bit 6.
+
 What rests on estimates
 -----------------------
 

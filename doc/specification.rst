@@ -1323,3 +1323,63 @@ tree, or of a clock gate whose enable covers every update of the new
 register, stitches it into a chain, writes a new chain file and times both
 modes again. The register block's four spare flip-flops lie 0.3 to 5.8 um
 from a pin of an ungated ``core_clk`` leaf net.
+
+Release 3.2: a metal-only change on release 3.1
+-----------------------------------------------
+
+Registers
+~~~~~~~~~
+
+Release 3.2 changes two things in the control registers, both in the core
+domain, as a patch on release 1.1's sources, from which releases 3.0 and 3.1
+are built. ``ID`` reads 32'h4347_4E32 in place of 32'h4347_4E31, so that
+software can tell the revision, and ``EVENTS`` gains bit 6, ``lanes_started``
+(interface description, section Registers). The reference model holds no
+registers, so the model and the vectors are release 3.1's.
+
+``lanes_started`` is set in the cycle in which ``lanes_running`` rises, which
+is when both lanes have finished their reset handshake after a core reset, a
+lane flush or a lane's own reset, so software learns that the stream can start
+again without polling ``STATUS``. The rise is taken from one register that
+holds the previous ``lanes_running``. It has no reset, because
+``lanes_running`` is 0 throughout a core reset and ``EVENTS`` is held in reset
+on the edges at which the old value could still be 1. ``lanes_running`` is
+made in the core domain from the two lanes' ready registers, so no new
+crossing appears.
+
+The bench reads ``ID`` at its new value wherever it read it before. It checks
+``lanes_started`` after every kind of lane start that it drives (power-on and
+core resets, a core reset while ``fwd_clk_q`` is stopped, the flushes of
+``lane_stop``, ``clock_stop`` and ``lane_restart``, and ``fwd_clk_q`` coming
+back after the final flush of ``reg_reset``), its rules on writes and on a
+register port reset in ``reg_reset``, which also reads and clears it in
+``scan_mode``, and its clear against its event in ``meet_events``. Release
+3.1's bench fails on release 3.2's RTL at ``ID``, and release 3.2's bench
+fails on release 3.1's RTL at ``lanes_started`` (``make
+lanes-started-bench-bad``).
+
+Layout
+~~~~~~
+
+The change is made on release 3.1's final routed database (``make metal``), in
+the metal and via layers alone: no cell is added, removed, moved or resized,
+fill included. The patched copy is synthesized with release 3.0's script and
+constraints, and its netlist is the reference for the five registers whose
+next state changed. We take every signal that the change needs from an old net
+that carries it, in either polarity, and build the rest from 15 spare gates of
+the register block's islands (seven INVx2, four NAND2x1, two NOR2x1, one
+AOI22x1 and one OAI22x1). ``events[6]`` and ``lanes_running_q`` go onto the
+spare flip-flops ``spare_reg1_dff`` and ``spare_reg3_dff``. Each has its
+``CLK`` on the nearest ungated ``core_clk`` leaf net, its ``SE`` on a
+``scan_en`` branch, and a place in chain 6 or 7 between two rising-edge
+``core_clk`` flip-flops, so those chains are one flip-flop longer.
+
+M5 to M7 carry the straps, the clock trunks, the return bus and the symbol
+crossings, so the change is routed on M2 to M4 only, and every net that gains
+or loses a pin must be routed on M4 and below in release 3.1. Read-data bit 0's ``D`` net has a
+short M5 jog, so the patch drives the input of the single-load inverter in
+front of it instead. The result needs new masks for V1, M2, V2, M3, V3 and M4
+only. The sign-off's ``[frozen]`` table keeps the ports, pins, outline, base
+layers, the clock tree and the layers V4 to M7, with the two new clock sinks
+excepted. The run record gives the spares, the tapped nets and the figures
+against release 3.1.
