@@ -153,7 +153,7 @@ check-scan-cover-bad: $(CHECK_NETLIST) $(CHECK_MODELS)
 # Four-state reset simulation of the RTL and the netlist
 check-reset-xcheck: $(CHECK_NETLIST) $(CHECK_MODELS)
 	@python3 scripts/reset_xcheck.py --design $(CHECK_DESIGN) --root $(CHECK_RTL_ROOT) --netlist $(CHECK_NETLIST) \
-	  --models $(CHECK_MODELS) --sim "$(CHECK_SIM_RUN)" --out build/checks/$(CHECK_STAGE)/reset_xcheck
+	  --models $(CHECK_MODELS) --sim "$(CHECK_SIM_RUN)" --out build/checks/$(CHECK_STAGE)/reset_xcheck $(if $(CHECK_ID),--id $(CHECK_ID))
 
 check-reset-xcheck-bad: $(CHECK_MODELS)
 	@mkdir -p $(CHECK_BAD)

@@ -11,9 +11,10 @@ import sys
 import check_common
 
 
-def simulate(sim, files, period, log, timeout):
-    status = check_common.run_tool(shlex.split(sim) + ['--top', 'reset_xcheck_tb'] + files + ['scripts/reset_xcheck_tb.sv',
-                                   '+period_ns=%s' % period], log, timeout)
+def simulate(sim, files, period, log, timeout, id_value=None):
+    plusargs = ['+period_ns=%s' % period] + (['+id_value=%s' % id_value] if id_value else [])
+    status = check_common.run_tool(shlex.split(sim) + ['--top', 'reset_xcheck_tb'] + files + ['scripts/reset_xcheck_tb.sv'] +
+                                   plusargs, log, timeout)
     line = check_common.verdict_line(log, 'reset_xcheck')
     if status is None:
         return False, 'no end after %d s' % timeout
@@ -32,6 +33,7 @@ def main():
     parser.add_argument('--sim', required=True, help="the simulator's command line")
     parser.add_argument('--out', default='build/checks/reset_xcheck')
     parser.add_argument('--timeout', type=int, default=1800)
+    parser.add_argument('--id', help="the ID register's value in hex, where it is not release 1.0's")
     args = parser.parse_args()
 
     design = json.load(open(args.design))
@@ -55,7 +57,7 @@ def main():
             results.append((name, False, 'missing %s' % (missing or 'SRAM models in tb/models')))
             continue
         log = os.path.join(args.out, '%s.log' % ('rtl' if name == 'RTL' else 'netlist'))
-        ok, detail = simulate(args.sim, [args.models] + srams + files, period, log, args.timeout)
+        ok, detail = simulate(args.sim, [args.models] + srams + files, period, log, args.timeout, args.id)
         results.append((name, ok, detail))
         print('reset_xcheck: %s %s: %s' % (name, 'passes' if ok else 'fails', detail))
 

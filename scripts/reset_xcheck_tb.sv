@@ -5,7 +5,10 @@ module reset_xcheck_tb;
 
   localparam logic [11:0] ADDR_ID        = 12'h000;
   localparam logic [11:0] ADDR_LOOP_GAIN = 12'h018;
-  localparam logic [31:0] ID_VALUE       = 32'h4347_4E31;
+
+  // ID by release, from +id_value (releases 1.0 to 3.1 by default)
+  logic [31:0] id_value = 32'h4347_4E31;
+  initial void'($value$plusargs("id_value=%h", id_value));
 
   // Reset has acted once every domain has seen a few edges with its reset asserted: 100 ns
   // are at least 106 core cycles, 50 lane cycles and 12 register cycles.
@@ -199,7 +202,7 @@ module reset_xcheck_tb;
   task automatic read_id(string when);
     logic [31:0] value;
     transfer(1'b0, ADDR_ID, 32'd0, value);
-    if (value !== ID_VALUE)
+    if (value !== id_value)
       fail($sformatf("ID reads %h %s", value, when));
   endtask
 

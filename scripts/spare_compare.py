@@ -122,7 +122,7 @@ def main():
             for corner in ('slow', 'fast'):
                 for side, kind in (('max', 'setup'), ('min', 'hold')):
                     row('worst register-to-register %s, func, %s, flow timer' % (kind, corner),
-                        ['%.1f (%s)' % p[(corner, side)] for p in paths], 'ps')
+                        ['%.1f' % p[(corner, side)][0] for p in paths], 'ps')
         ports = [port_groups(folder) for folder in args.ports]
         for key in sorted(ports[0]):
             if key not in ports[1]:

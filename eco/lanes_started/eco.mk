@@ -109,7 +109,7 @@ metal-checks: metal-own-checks metal-spare-check metal-cone-bad metal-chain-chec
   metal-masks metal-masks-bad metal-port-report metal-eq metal-net-diff
 
 metal-own-checks: metal
-	FLOW_SETTINGS=flow/fast.tcl $(MAKE) --no-print-directory own-checks $(METAL_CHECK_VARS)
+	FLOW_SETTINGS=flow/fast.tcl $(MAKE) --no-print-directory own-checks $(METAL_CHECK_VARS) CHECK_ID=43474e32
 
 metal-port-report: metal
 	FLOW_SETTINGS=flow/fast.tcl $(MAKE) --no-print-directory port-report CHECK_STAGE=fast/metal
