@@ -8,7 +8,10 @@ the committed flow. Release 1.1 is a patch set in ``eco/loop_range/`` that make 
 ``build/loop_range_src``. Release 2.0 lays out that copy's synthesized netlist afresh with the
 settings of ``flow/compact.tcl``, and release 3.0 synthesizes the copy again at 870 ps and lays it
 out with the settings of ``flow/fast.tcl``. Release 3.1 adds spare cells to release 3.0's final
-database in one more stage (``flow/spare.tcl``). The stage scripts are the same for every release.
+database in one more stage (``flow/spare.tcl``). Release 3.2 is a second patch set, in
+``eco/lanes_started/``, applied on top of release 1.1's in ``build/lanes_started_src``, and an ECO
+stage on release 3.1's final database that changes only connections and wires. The stage scripts are
+the same for every release.
 
 Tools
 -----
@@ -16,7 +19,9 @@ Tools
 The project needs the machine's sign-off command ``signoff``, which is the project's sign-off, and
 the synthesis, layout, simulation and equivalence tools named in ``tools/README.rst``, with the step
 that each one runs. Beside them it uses OpenROAD for the layout pictures, ImageMagick to scale the
-README's picture, KLayout for the GDS merge and the congestion maps, Verilator, SymbiYosys with Yosys
+README's picture and mark the record's pictures, KLayout for the GDS merge, the congestion maps and
+release 3.2's per-layer GDS comparison (its Python module, which ``.ci/run`` installs if python3
+lacks it), Verilator, SymbiYosys with Yosys
 and Yices for the formal checks, GNU Make, git, patch, and Python 3 with NumPy. ``tools/required.txt``
 lists every command that the build and the checks call, and CI stops before it starts when one is
 missing.
@@ -56,7 +61,12 @@ netlist, synthesized at 941 ps, and must fail at 870 ps. Release 3.1 comes last:
 validate`` reads its configuration, release 3.0's layout is built on to its final database and the
 spare stage, and the spare check (with its faulty input, one island left out) and the chain cover's
 faulty input (one design register off its chain) run on release 3.1's database. Release 1.0's group
-runs the chain cover's faulty input on its placement too.
+runs the chain cover's faulty input on its placement too. Release 3.2 follows: ``signoff validate``
+reads its configuration, its patches are applied, the sign-off command runs the patched bench on the
+patched RTL (``--only lock,design,bench``), the ECO stage runs on release 3.1's database, and four
+faulty inputs must fail there: the cone proof with two outputs swapped, a used spare left off its
+chain, a used spare's ``SE`` left on its tie net, and the GDS comparison with one gate moved one site
+and with one M5 wire moved one track.
 
 Release 1.0's mutants run in ``make signoff`` only, because the mutants of both releases do not fit
 CI's twenty minutes. The longer formal tasks run with ``make formal-all`` and ``make
@@ -99,8 +109,10 @@ run then adds ``signoff run <configuration> --release`` on the same build. The d
 level, so the sign-off's timing is the whole block's and there is no separate flat-timing run. Each
 release's sign-off must end in SIGNOFF PASS, and make stops on any other outcome. ``make signoff``
 ends with release 3.1's checks (``make spare-checks``), its table against release 3.0 (``make
-spare-compare``) and ``make clock-trace``, the trace of the core clock of releases 2.0 and 3.0.
-``make release-hashes-check`` then holds the final DEF and GDS of all five releases to
+spare-compare``), release 3.2's bench faulty inputs, checks and table against release 3.1
+(``make lanes-started-bench-bad metal-checks metal-compare``) and ``make clock-trace``, the trace
+of the core clock of releases 2.0 and 3.0. ``make release-hashes-check`` then holds the final DEF
+and GDS of all six releases to
 ``runs/release_files.sha256``, which ``make release-hashes`` writes from a build.
 
 The replay on release 1.0 (``make loop-range-replay``) reads release 1.0's model and RTL from commit
@@ -112,7 +124,8 @@ Make targets
 
 The stage targets build release 1.0. The targets of the other releases carry a prefix
 (``loop-range-`` for 1.1, ``compact-`` for 2.0, ``fast-`` for 3.0) and write under their own
-folder in ``build/``; release 3.1's start ``spare``.
+folder in ``build/``; release 3.1's start ``spare``, and release 3.2's ``lanes-started-`` for its
+sources and bench and ``metal`` for its layout.
 
 ============================== ================================================================
 Target                         Result
@@ -181,6 +194,22 @@ Target                         Result
                                nets, on release 3.1
 ``make spare-compare``         the table of release 3.1 against release 3.0 from both sign-offs
 ``make spare-picture``         ``runs/spare_islands.png``, the layout with the islands boxed
+``make lanes-started-src``     release 3.2's patched RTL and bench in ``build/lanes_started_src``
+                               (``eco/lanes_started/README.rst``), ``lanes-started-synth`` its
+                               synthesis at 870 ps
+``make lanes-started-bench``   the patched bench's runs on the patched RTL, and
+                               ``lanes-started-bench-bad`` its two faulty inputs
+``make metal``                 release 3.2: the metal-only ECO on release 3.1's final database,
+                               with DEF, GDS and chain file in ``build/fast/metal``
+``make metal-views``           release 3.2's hand-off views, ``metal-handoff`` commits them
+``make metal-checks``          our checks, the spare check, the cone proof's, chain check's and
+                               hold-exception proof's faulty inputs, the mask list with its
+                               faulty inputs, the port report, equivalence and the rewired nets,
+                               on release 3.2
+``make metal-masks``           the per-layer GDS comparison of releases 3.1 and 3.2, and the list
+                               of masks in ``build/fast/metal/masks.txt``
+``make metal-compare``         the table of release 3.2 against release 3.1 from both sign-offs
+``make metal-picture``         ``runs/metal_spares.png``, the register block with the used spares
 ``make release-hashes-check``  the final DEF and GDS of every release against the committed list
 ============================== ================================================================
 
@@ -202,6 +231,7 @@ Folder                       Content
                              ``compact_fallback.tcl`` for its fallback floorplan and
                              ``fast.tcl`` for release 3.0
 ``eco/loop_range/``          release 1.1's patches, design file and ECO scripts
+``eco/lanes_started/``       release 3.2's patches, design file and ECO scripts
 ``designs/``                 release 3.0's design file, which release 3.1 shares
 ``formal/``                  formal checks (``formal/README.rst``)
 ``views/``                   hand-off abstract and timing views of every release, generated
@@ -217,4 +247,5 @@ RTL freeze
 
 The RTL was frozen at commit 55b3a5c. A later RTL change needs a reason from a report, a review or a
 failing test, and its commit and run record say which. Release 1.1's change is a patch in
-``eco/loop_range/`` that make applies to a copy, so ``rtl/`` stays release 1.0's.
+``eco/loop_range/`` that make applies to a copy, so ``rtl/`` stays release 1.0's, and release 3.2's
+is a patch in ``eco/lanes_started/`` applied on top of it.
