@@ -484,7 +484,8 @@ new registers are stitched into scan chains 6 and 7, each one flip-flop longer
 than in release 3.1, so the SoC's test patterns need release 3.2's chain file.
 
 Only the masks of V1, M2, V2, M3, V3 and M4 differ from release 3.1's
-(``make metal-masks``); every base layer, M1 and V4 to M7 are equal. A wafer
+(``views/metal/masks.txt``, written by ``make metal-masks``); every base layer,
+M1 and V4 to M7 are equal. A wafer
 started with release 3.1's base layers can therefore be finished as release
 3.2 with these six masks.
 
