@@ -1,5 +1,4 @@
-# Release 3.2: the patched bench on the patched RTL, the two faulty inputs that must fail, and the sign-off's
-# function checks
+# Release 3.2's bench runs and their faulty inputs
 
 LANES_STARTED_DESIGN = eco/lanes_started/design.json
 LANES_STARTED_BENCH = build/lanes_started_bench

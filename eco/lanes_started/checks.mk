@@ -1,5 +1,4 @@
-# Release 3.2: the spare check, and the chain check's and the hold-exception proof's faulty inputs,
-# on the metal-only change's final database
+# Release 3.2's spare check and the faulty inputs of its chain check and hold-exception proof
 
 METAL_DB = $(METAL)/cygnus_demod.odb
 METAL_CHAINS = $(METAL)/scan_chains.txt

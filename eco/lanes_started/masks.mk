@@ -1,6 +1,4 @@
-# Release 3.2: the masks of the metal-only change, from a layer-by-layer XOR of its GDS with release 3.1's
-#
-# Every base layer and the layers that the sign-off's frozen table holds (V4 to M7) must be equal.
+# Release 3.2's masks, from a layer-by-layer XOR of its GDS with release 3.1's
 
 METAL_MASKS_BAD = $(FAST)/metal_masks_bad
 
