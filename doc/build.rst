@@ -77,9 +77,9 @@ We timed ``.ci/run`` on clean clones with an empty ``HOME``. Every trial below p
 last six have release 3.0's group, and only the last four its period sweep. The three trials from
 86d9855 to adccdf8 read the lock as a listed miss, while the bench, the model and release 1.1's bench
 patch differed from their locked copies. At b4ec800 every sign-off in CI ended in SIGNOFF PARTIAL
-with every check that ran passing, the lock among them. Only the last two have release 3.1's group;
-they ran on a faster machine than the trials before them, where release 3.0's layout stages took 2 to 3
-minutes in all.
+with every check that ran passing, the lock among them. The last three have release 3.1's group and
+the last one release 3.2's too; they ran on a faster machine than the trials before them, where
+release 3.0's layout stages took 2 to 3 minutes in all.
 
 ======== ======================================================== =========
 Commit   Other work on the machine                                Minutes
@@ -96,6 +96,7 @@ adccdf8  a whole ``make signoff``                                 20.2
 b4ec800  a whole ``make signoff`` of releases 1.0 to 3.0          13.2
 e90ae7c  a whole ``make signoff`` of releases 1.0 to 3.1          8.5
 43f3d67  nothing                                                  7.7
+5f6332c  a whole ``make signoff`` of releases 1.0 to 3.2              12.3
 ======== ======================================================== =========
 
 Whole sign-off
