@@ -213,5 +213,9 @@ What was not run or stays weak
   ``equiv`` and ``rtl`` checks and on ``make metal-eq``.
 - The spare placement is greedy, nearest pin first, and ``spare_reg0_nand1`` is 24.3 um from the
   lane ready bits; no other assignment was tried, since timing met.
+- The sign-off's DRC deck ran on 50 of the die's 247 windows, and which of them cover the 41
+  changed nets was not read. A second draw (``signoff run signoff/cygnus_demod_metal.toml --only
+  drc --seed 2``, own ``--out``) passed on 50 more, and the router's own check in the routing
+  session, with every other net held as special wiring, ended with no violation.
 - The stage's first two stops (the M5 jog and the missing ``lanes_running`` net) were seen in
   development runs whose logs were not kept.
