@@ -77,8 +77,8 @@ We timed ``.ci/run`` on clean clones with an empty ``HOME``. Every trial below p
 last six have release 3.0's group, and only the last four its period sweep. The three trials from
 86d9855 to adccdf8 read the lock as a listed miss, while the bench, the model and release 1.1's bench
 patch differed from their locked copies. At b4ec800 every sign-off in CI ended in SIGNOFF PARTIAL
-with every check that ran passing, the lock among them. The last three have release 3.1's group and
-the last one release 3.2's too; they ran on a faster machine than the trials before them, where
+with every check that ran passing, the lock among them. The last four have release 3.1's group and
+the last two release 3.2's too; they ran on a faster machine than the trials before them, where
 release 3.0's layout stages took 2 to 3 minutes in all.
 
 ======== ======================================================== =========
@@ -97,6 +97,7 @@ b4ec800  a whole ``make signoff`` of releases 1.0 to 3.0          13.2
 e90ae7c  a whole ``make signoff`` of releases 1.0 to 3.1          8.5
 43f3d67  nothing                                                  7.7
 5f6332c  a whole ``make signoff`` of releases 1.0 to 3.2              12.3
+80620a4  the same ``make signoff``                                14.9
 ======== ======================================================== =========
 
 Whole sign-off
