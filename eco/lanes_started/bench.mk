@@ -16,7 +16,7 @@ LANES_STARTED_RUN_OUT ?= $(LANES_STARTED_BENCH)/patched
 lanes-started-bench: lanes-started-src $(CHECK_MODELS)
 	@$(MAKE) --no-print-directory lanes-started-bench-runs
 
-lanes-started-bench-runs:
+lanes-started-bench-runs: $(CHECK_MODELS)
 	@mkdir -p $(LANES_STARTED_RUN_OUT)
 	@python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' \
 	  $(LANES_STARTED_DESIGN) > $(LANES_STARTED_RUN_OUT)/runs.txt
