@@ -49,3 +49,4 @@ spare-0,2026-12-22,spare,,,,,0,,"make spare spare-check spare-check-bad on relea
 spare-1,2026-12-22,spare,0.0,0.0,10.2,,0,,"the spare stage again with the flip-flops' CLK tied low and the tie nets named <island>_low and _high: spare check passed (2,575 inputs tied, worst distances 14.47 to 16.52 um, register-block flip-flops 0.34 to 5.82 um from an ungated core_clk leaf pin), spare-check-bad and the chain cover's faulty input failed as they must, own checks, port report and equivalence passed on release 3.1's database; signoff run signoff/cygnus_demod_spare.toml --record SIGNOFF PASS with 30 passed in 10.5 min: frozen 1,339 cells added, none moved, resized or removed, 292 nets rerouted; cell area 8,950.7 um2 (+154.7); power at TT 56.013 mW (+0.003)"
 release-3.1,2026-12-22,spare,0.0,0.0,10.2,,0,,"fresh clone of e90ae7c with an empty build and no HOME: make signoff passed in 83.8 min (first 8.5 min beside a CI trial); SIGNOFF PASS for releases 1.0 1.1 2.0 3.0 3.1 (30 31 30 31 31 passed); own checks on all five releases, probes, period sweep, equivalence, replay, floorplan, design file, formal, spare checks and clock trace passed; make release-hashes-check: final DEFs and GDS of all five releases equal runs/release_files.sha256; signoff run signoff/cygnus_demod_spare.toml --release SIGNOFF PASS with 31 passed in 10.8 min; CI trial of e90ae7c passed in 509 s"
 metal-1,2026-12-22,metal,0.0,0.0,10.0,,0,,"make metal on release 3.1's final database: patched cone proved equal to the new cone at 5 registers; 15 spare gates and 2 spare flip-flops of the register block; 41 nets changed (24 of release 3.1, 17 new), all routed on M2 to M4 with every other net held (router 16, 9, 3, 1, 0 violations); the targets of make metal-checks passed (the reset X-check once it read ID at release 3.2's value), masks V1 M2 V2 M3 V3 M4 with every base layer, M1 and V4 to M7 equal; make metal-eq passed once the spares carry their registers' names; signoff run signoff/cygnus_demod_metal.toml --record SIGNOFF PASS with 31 passed in 12.4 min: frozen 0 cells added, removed, resized or moved, 41 nets rerouted; power at TT 55.956 mW on the patched bench's workload"
+release-3.2,2026-12-23,metal,0.0,0.0,10.0,,0,,"fresh clone of 0be8bd6 with an empty build and no HOME: layouts of all six releases in 10 min; SIGNOFF PASS for releases 1.0 1.1 2.0 3.0 3.1 (30 31 30 31 31 passed); release 3.2's sign-off failed on faults after 79.3 min, since make lanes-started-bench-runs read cell models that a fresh build's copies lack (fixed in 7235cdc); make release-hashes-check passed for all six releases; with 7235cdc pulled, make lanes-started-bench-bad metal-checks metal-compare passed and signoff run signoff/cygnus_demod_metal.toml --release SIGNOFF PASS with 32 passed in 15.5 min"
