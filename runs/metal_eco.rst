@@ -169,7 +169,7 @@ Sign-off
 - Power at TT 55.956 mW (release 3.1 56.013 mW); the activity comes from the patched bench's
   workload run, which is not the same stimulus as release 3.1's. IR drop 0.82%.
 
-``runs/metal_compare.rst`` (``make metal-compare`` in run release-3.2) gives every figure beside
+``runs/metal_compare.rst`` (``make metal-compare`` in run release-3.2b) gives every figure beside
 release 3.1's, with the flow timer's worst register-to-register paths at both corners.
 
 Our own checks
