@@ -361,9 +361,17 @@ It runs one access at a time:
 #. Drop ``reg_req``.
 #. Wait for ``reg_ack`` to fall before the next request.
 
-An access normally takes a few ``reg_clk`` cycles, because the request and
-the acknowledge each cross a two-flop synchronizer. A write to ``SEQ_COMMIT``
-or ``SEQ_COMMAND`` while a beam switch is pending waits for the open dwell to
+The request and the acknowledge each cross a two-flop synchronizer. From the
+``reg_clk`` edge that first samples ``reg_req`` high, the core raises its
+acknowledge within seven core cycles (6.1 ns at 870 ps), even when the
+request's synchronizer resolves a cycle late, so the next ``reg_clk`` edge
+already samples it. ``reg_ack`` then rises at the third edge, or at the fourth
+when the acknowledge's synchronizer resolves late. ``reg_ack`` therefore rises
+at most four ``reg_clk`` cycles after the edge that first samples ``reg_req``
+high, except for the first access after a reset, an access that a reset
+interrupts, and a ``SEQ_COMMIT`` or ``SEQ_COMMAND`` that a pending switch or a
+``beam_switch`` edge holds. A write to ``SEQ_COMMIT`` or ``SEQ_COMMAND`` while
+a beam switch is pending waits for the open dwell to
 close, and the bridge must not time it out. ``reg_rst_n`` and ``core_rst_n``
 may be applied alone and at any time. A request that the bridge holds through
 a reset of either domain is taken again as a new access once the reset has

@@ -455,10 +455,13 @@ Beam switch and activate
 ------------------------
 
 A rising edge on ``beam_switch`` is accepted when the next bank is armed, in
-any state of the detector. The open dwell then closes at the next word
-boundary, its last word carries the dwell-end flag, and ``switch_pending``
-stays high until it has closed. The banks then swap, the new next bank is
-unarmed, lock drops and the search restarts on the new current bank. With no
+any state of the detector. The open dwell then closes at the first word
+boundary after the symbol that the buffer's writer holds when the pin register
+samples the edge, which is the symbol whose last sample reached the lane pins
+17 to 23 ns earlier (from the RTL's pipeline). Its last word carries the
+dwell-end flag, and ``switch_pending`` stays high until it has closed. The
+banks then swap, the new next bank is unarmed, lock drops and the search
+restarts on the new current bank. With no
 dwell open the banks swap at once. An activate command does the same when the
 detector is not locked, and no dwell is open then.
 
@@ -548,6 +551,16 @@ cycle of each.
      - order free. The write touches no state that the switch reads or
        changes, except the ``EVENTS`` case below
      - ``meet_switch``, writes to nine addresses
+   * - ``beam_switch`` edge accepted while a second missed header check is
+       decided
+     - whichever closes the dwell first decides. The switch does if the
+       writer holds position 266 of the superframe or an earlier one when
+       the pin register samples the edge (section Beam switch and activate).
+       The dwell then closes at the switch's word boundary, the banks swap
+       and ``lock_lost`` stays clear. Otherwise the loss closes the dwell
+       behind position 269, ``lock_lost`` is set, and the banks swap after
+       that
+     - none, because no bench run makes a header check miss
    * - ``EVENTS`` clear of a bit in the same cycle as the event that sets it,
        or a ``DROP_COUNT`` clear in the same cycle as a drop
      - the event stays set, and ``DROP_COUNT`` reads 1 after the clear. The

@@ -476,16 +476,20 @@ whole words.
 
 The dwell closes when the detector loses lock, when the stream restarts, or
 when a beam switch is accepted. A lost lock or a restart closes it at once, and
-a partly filled word is discarded. An accepted switch closes it at the next
+a partly filled word is discarded. At a flush the samples and symbols still on
+their way from the lane pins to the writer are lost as well, so the dwell ends
+up to 12 symbols before the last symbol that the samples with valid high could
+form (from the RTL's pipeline). An accepted switch closes it at the next
 word boundary, after the word in progress has been written. The dwell's last
 interval is the one in which it closed.
 
 The ring holds 1,536 words in six banks of 256 (bank = address div 256). If
 the ring is full when a word completes, the word is dropped, the drop count
 goes up by one, and the writer drops every further word until the next
-interval boundary. At that boundary it resumes if there is room, and otherwise
-drops the next interval too. The dropped words of an interval are therefore
-always its tail, and an interval is kept as its first n words. The writer also
+interval boundary. At that boundary it resumes if the ring has room for a
+word, and otherwise drops the next interval too. The dropped words of an
+interval are therefore always its tail, and an interval is kept as its first n
+words. The writer also
 keeps a record of up to eight intervals that wait to be read, and an interval
 that would be the ninth is dropped whole, in the same way. The first-word flag
 belongs to word 0 of the dwell, so if that word is dropped no output word
