@@ -3,26 +3,30 @@
 # A stage runs again only when the content of its inputs changes. build/STAGE/inputs.sha256 holds
 # the hash that the stage last ran on, and a later stage counts that file among its inputs.
 
+# Cygnus-DEMOD from RTL to the signed-off layout
+#
+# A stage runs again only when the content of its inputs changes. build/STAGE/inputs.sha256 holds
+# the hash that the stage last ran on, and a later stage counts that file among its inputs.
+
 include tools/tools.mk
 include flow/flow.mk
+include eco/lane_reset/sources.mk
 
 # The layout flow's platform files, where the machine keeps them
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
-.PHONY: all synth floorplan place cts route finish eco views handoff picture check-floorplan check-floorplan-bad
+# Every layout script and check reads the 870 ps grade's settings
+FLOW_SETTINGS ?= flow/fast.tcl
+export FLOW_SETTINGS
 
-all: place
+.PHONY: all views handoff picture
+
+all: spare
 
 ifndef PNR_RUN
 $(error tools/tools.mk must set PNR_RUN, the router's command line for one Tcl script)
 endif
-ifndef SYNTH_RUN
-$(error tools/tools.mk must set SYNTH_RUN, the command that writes $(SYNTH_RESULT))
-endif
-
-SYNTH_INPUTS ?= $(sort $(wildcard rtl/*.sv)) constraints/func.sdc tools/synth.tcl tools/tools.mk
-SYNTH_RESULT ?= build/synth/cygnus_demod.v
 
 # $(call stage,NAME,INPUTS,RESULT,COMMAND)
 define stage
@@ -41,49 +45,16 @@ define stage
 	fi
 endef
 
-# Stages
-synth:
-	$(call stage,synth,$(SYNTH_INPUTS),$(SYNTH_RESULT),$(SYNTH_RUN))
-
-floorplan: synth
-	$(call stage,floorplan,$(FLOORPLAN_INPUTS),$(FLOORPLAN_RESULT),$(PNR_RUN) flow/floorplan.tcl)
-
-place: floorplan
-	$(call stage,place,$(PLACE_INPUTS),$(PLACE_RESULT),$(PNR_RUN) flow/place.tcl)
-
-cts: place
-	$(call stage,cts,$(CTS_INPUTS),$(CTS_RESULT),$(PNR_RUN) flow/cts.tcl)
-
-route: cts
-	$(call stage,route,$(ROUTE_INPUTS),$(ROUTE_RESULT),$(PNR_RUN) flow/route.tcl)
-
-finish: route
-	$(call stage,finish,$(FINISH_INPUTS),$(FINISH_RESULT),$(FINISH_RUN))
-
-eco: finish
-	$(call stage,eco,$(ECO_INPUTS),$(ECO_RESULT),$(PNR_RUN) flow/eco.tcl && $(GDS_RUN) build/eco/cygnus_demod.def build/eco/cygnus_demod.gds)
-
 # Hand-off views: the abstract, the netlist, the parasitics, the constraints of each mode and a
-# timing view at each corner, each corner in a session of its own, beside the ECO round's GDS and
-# DEF. Release 1.1's set is built too (loop-range-views). `make handoff` copies the abstract and the
-# timing views of both releases into views/, where they are committed and the sign-off compares
-# them with the ones it finds built.
-views: eco loop-range-views compact-views fast-views spare-views metal-views
-	$(call stage,views,$(VIEWS_INPUTS),$(VIEWS_RESULT),$(foreach task,slow fast func shift,VIEW_TASK=$(task) $(PNR_RUN) flow/views.tcl &&) $(VIEWS_STAMP) build/views/cygnus_demod.lef build/views/cygnus_demod_slow.lib build/views/cygnus_demod_fast.lib && cp build/eco/cygnus_demod.gds build/eco/cygnus_demod.def build/views/)
+# timing view at each corner, each corner in a session of its own, beside the final GDS and DEF.
+# `make handoff` copies the abstract and the timing views into views/lane_reset/, where they are
+# committed and the sign-off compares them with the ones it finds built.
+views: spare-views
 
-handoff: views loop-range-handoff compact-handoff fast-handoff
-	mkdir -p views
-	cp build/views/cygnus_demod.lef build/views/cygnus_demod_slow.lib build/views/cygnus_demod_fast.lib views/
+handoff: spare-handoff
 
-# Picture and checks of the placed design
-picture: place
-	PICTURE_DEF=$(PLACE_RESULT) PICTURE_PNG=build/place/cygnus_demod.png $(PICTURE_RUN) flow/picture.tcl > build/place/picture.log 2>&1
-
-check-floorplan: place
-	python3 scripts/check_floorplan.py
-
-check-floorplan-bad: place
-	sh scripts/check_floorplan_bad.sh
+# Picture of the placed design
+picture: fast-picture
 
 # Checks of our own
 #
@@ -93,18 +64,19 @@ check-floorplan-bad: place
 # A -bad target gives its check a faulty copy of its input and passes only when the
 # check fails there, for the expected cause.
 
-CHECK_STAGE ?= $(lastword $(foreach stage,place cts route finish eco,$(if $(wildcard build/$(stage)/cygnus_demod.odb),$(stage))))
+CHECK_STAGE ?= $(lastword $(foreach stage,place cts route finish eco spare,$(if $(wildcard build/fast/$(stage)/cygnus_demod.odb),fast/$(stage))))
 CHECK_DB ?= build/$(CHECK_STAGE)/cygnus_demod.odb
 CHECK_DEF ?= build/$(CHECK_STAGE)/cygnus_demod.def
 CHECK_NETLIST ?= build/checks/$(CHECK_STAGE)/cygnus_demod.v
 CHECK_MODELS = build/checks/models/asap7_cells.v
 CHECK_RTL_ROOT ?= .
-CHECK_DESIGN ?= design.json
+CHECK_DESIGN ?= $(LANE_RESET_DESIGN)
+CHECK_ID ?= $(LANE_RESET_ID)
 CHECK_BAD = build/checks/bad
 OWN_CHECKS = check-scan-shift check-reset-xcheck check-clock-report check-lane-spread check-vt-share \
   check-exception-proof
 
-.PHONY: own-checks own-checks-bad $(OWN_CHECKS) $(OWN_CHECKS:=-bad) check-scan-cover-bad
+.PHONY: own-checks own-checks-bad $(OWN_CHECKS) $(OWN_CHECKS:=-bad) check-scan-cover-bad check-reset-xcheck-release-bad
 
 own-checks:
 	@failed=""; \
@@ -143,7 +115,7 @@ check-scan-shift-bad: $(CHECK_NETLIST) $(CHECK_MODELS)
 # One design register left off its chain: the chain cover fails before any simulation
 check-scan-cover-bad: $(CHECK_NETLIST) $(CHECK_MODELS)
 	@mkdir -p $(CHECK_BAD)
-	@python3 scripts/chain_fault.py $(or $(CHECK_CHAINS),$(lastword $(wildcard build/place/scan_chains.txt))) \
+	@python3 scripts/chain_fault.py $(or $(CHECK_CHAINS),$(FAST)/place/scan_chains.txt) \
 	  $(CHECK_BAD)/scan_chains_off.txt
 	@sh scripts/expect_fail.sh scan_shift 'is on no chain' $(CHECK_BAD)/scan_cover.log \
 	  python3 scripts/scan_shift.py --database $(CHECK_DB) --netlist $(CHECK_NETLIST) \
@@ -155,12 +127,27 @@ check-reset-xcheck: $(CHECK_NETLIST) $(CHECK_MODELS)
 	@python3 scripts/reset_xcheck.py --design $(CHECK_DESIGN) --root $(CHECK_RTL_ROOT) --netlist $(CHECK_NETLIST) \
 	  --models $(CHECK_MODELS) --sim "$(CHECK_SIM_RUN)" --out build/checks/$(CHECK_STAGE)/reset_xcheck $(if $(CHECK_ID),--id $(CHECK_ID))
 
-check-reset-xcheck-bad: $(CHECK_MODELS)
+# Faulty copies of release 3.3's RTL: the register port's reset cut, and a lane fault flag that
+# reaches lane_overflow before its lane is ready
+check-reset-xcheck-bad: lane-reset-src $(CHECK_MODELS)
 	@mkdir -p $(CHECK_BAD)
-	@python3 scripts/reset_fault.py rtl $(CHECK_BAD)/rtl
+	@python3 scripts/reset_fault.py $(LANE_RESET_SRC)/rtl $(CHECK_BAD)/rtl
 	@sh scripts/expect_fail.sh reset_xcheck 'reg_ack on [0-9]+ edges' $(CHECK_BAD)/reset_xcheck.log \
 	  python3 scripts/reset_xcheck.py --root $(CHECK_BAD) --no-netlist --models $(CHECK_MODELS) \
-	  --sim "$(CHECK_SIM_RUN)" --out $(CHECK_BAD)/reset_xcheck
+	  --sim "$(CHECK_SIM_RUN)" --out $(CHECK_BAD)/reset_xcheck --id $(LANE_RESET_ID)
+	@python3 scripts/reset_fault.py --fault overflow $(LANE_RESET_SRC)/rtl $(CHECK_BAD)/overflow/rtl
+	@sh scripts/expect_fail.sh reset_xcheck 'fwd_clk_i idle: unknown after reset acted: .*EVENTS in [0-9]+ reads' \
+	  $(CHECK_BAD)/reset_xcheck_overflow.log \
+	  python3 scripts/reset_xcheck.py --root $(CHECK_BAD)/overflow --no-netlist --models $(CHECK_MODELS) \
+	  --sim "$(CHECK_SIM_RUN)" --out $(CHECK_BAD)/reset_xcheck_overflow --id $(LANE_RESET_ID)
+
+# Release 3.2's RTL, whose lane write sides pass the reset handshake unclocked
+check-reset-xcheck-release-bad: lanes-started-src $(CHECK_MODELS)
+	@mkdir -p $(CHECK_BAD)
+	@sh scripts/expect_fail.sh reset_xcheck 'fwd_clk_i idle: unknown after reset acted: .*EVENTS in [0-9]+ reads, STATUS in [0-9]+ reads' \
+	  $(CHECK_BAD)/reset_xcheck_release_3_2.log \
+	  python3 scripts/reset_xcheck.py --root $(LANES_STARTED_SRC) --no-netlist --id 43474e32 --models $(CHECK_MODELS) \
+	  --sim "$(CHECK_SIM_RUN)" --out $(CHECK_BAD)/reset_xcheck_release_3_2
 
 # Core clock insertion, skew and port registers at SS and FF
 check-clock-report:
@@ -220,20 +207,19 @@ check-exception-proof-bad: $(CHECK_NETLIST)
 	  python3 scripts/exception_proof.py --netlist $(CHECK_BAD)/se_cut.v --liberty $(EXCEPTION_LIBS)
 
 # Bench runs with the white-box probes bound in: loop update and smoothing delay, and the covers of
-# tb/probe_covers.json. The sign-off's bench sees the ports alone.
-BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(p.split("=", 1)[1] for p in json.load(open("design.json"))["bench"]["plusargs"]))')
+# tb/probe_covers.json, on every run of the design file and the meet runs (fast-probes). The
+# sign-off's bench sees the ports alone.
 MEET_RUNS = meet_switch meet_events meet_drop meet_pending
 
 .PHONY: check-probes check-probes-bad
-check-probes: $(CHECK_MODELS)
-	@python3 scripts/probe_check.py --sim "$(SIM_RUN)" --models $(CHECK_MODELS) --runs $(BENCH_RUNS) $(MEET_RUNS) --out build/checks/probes
+check-probes: fast-probes
 
 # The workload's smoothing delay against a bound just under the one measured
-check-probes-bad: $(CHECK_MODELS)
+check-probes-bad: lane-reset-src $(CHECK_MODELS)
 	@mkdir -p $(CHECK_BAD)
 	@sh scripts/expect_fail.sh probes 'smoothing delay [0-9.]+ ns over 6000.0 ns' $(CHECK_BAD)/probes.log \
-	  python3 scripts/probe_check.py --sim "$(SIM_RUN)" --models $(CHECK_MODELS) --runs workload --out $(CHECK_BAD)/probes \
-	  --smoothing-bound-ns 6000
+	  python3 scripts/probe_check.py --design $(LANE_RESET_DESIGN) --sim "$(SIM_RUN)" --models $(CHECK_MODELS) --runs workload \
+	  --out $(CHECK_BAD)/probes --smoothing-bound-ns 6000
 
 # Formal checks with SymbiYosys (formal/README.rst): the interpolator's symbol queue under the NCO step's
 # bound, and the miters of the surviving mutants. Each task passes or fails as its .sby expects, and a
@@ -295,65 +281,45 @@ CONGESTION_RUN = python3 scripts/congestion.py measure --run "$(CHECK_PNR_RUN)"
 congestion_inputs = --database $(1)/2_repaired.odb --def $(1)/2_repaired.def --report $(1)/congestion.rpt
 
 .PHONY: congestion
-congestion: route
-	@$(CONGESTION_RUN) --release 1.0 $(call congestion_inputs,build/route) --out build/congestion
+congestion: fast-route
+	@$(CONGESTION_RUN) --release 3.3 --settings flow/fast.tcl $(call congestion_inputs,$(FAST)/route) --out build/congestion
 
 # Continuous integration
 #
-# The model's own checks, the bench with coverage (and mutants on release 1.1's patched RTL), the
-# probe and formal checks of both releases, the flow through placement with its checks, equivalence
-# of the placed netlist with the RTL, early sign-off on the placed DEF, the floorplan check and the
-# proof of the exceptions inside one clock on the placed netlist, and release 2.0's lock, placement,
-# early sign-off and floorplan check, and release 3.0's design file, lock, synthesis with its timing
-# loop check, placement, early sign-off and floorplan check. A warning that a constraint names
-# nothing fails the flow here. Release 1.0's mutants run in make signoff, since both releases'
-# mutants do not fit CI's time.
+# The model's own checks, the bench with coverage and mutants, the probe and formal checks, the
+# layout through placement with its checks (equivalence of the placed netlist with the RTL, the
+# early sign-off, the floorplan check, the proof of the exceptions inside one clock), and the
+# layout to its spare stage with the spare check, each with its faulty inputs. A warning that a
+# constraint names nothing fails the flow here.
 
-.PHONY: ci model-check vectors bench-signoff flow-log-check eq early-signoff signoff layout-picture
+.PHONY: ci ci-function ci-formal ci-flow ci-fast ci-spare model-check vectors bench-signoff flow-log-check \
+  eq early-signoff signoff layout-picture
 
-# The five groups run side by side, each in order, once release 1.1's sources are in place. The
-# compact floorplan check's faulty inputs need release 1.0's floorplan, and the grade's loop check's
-# faulty input needs release 1.1's netlist, so they run last.
-.PHONY: ci-function ci-formal ci-flow ci-compact ci-fast ci-spare ci-metal
-
-ci: loop-range-src
-	$(MAKE) -j5 --output-sync=recurse --no-print-directory ci-function ci-formal ci-flow ci-compact ci-fast
-	$(MAKE) --no-print-directory check-floorplan-compact-bad fast-loop-slack-bad
+# The groups run side by side, each in order, once the sources are in place. The spare stage needs
+# the whole layout, so its checks run last.
+ci: lane-reset-src loop-range-src
+	$(MAKE) -j4 --output-sync=recurse --no-print-directory ci-function ci-formal ci-flow ci-fast
 	$(MAKE) -j1 --no-print-directory ci-spare
-	$(MAKE) -j1 --no-print-directory ci-metal
 
 ci-function:
-	$(MAKE) -j1 --no-print-directory model-check loop-range-model-check bench-signoff loop-range-bench-signoff \
-	  check-probes check-probes-bad loop-range-probes
+	$(MAKE) -j1 --no-print-directory model-check lane-reset-model-check bench-signoff check-probes check-probes-bad \
+	  lane-reset-bench-bad
 
 ci-formal:
 	$(MAKE) -j1 --no-print-directory formal formal-loop-range-ci formal-fast-ci
 
 ci-flow:
-	$(MAKE) -j1 --no-print-directory place flow-log-check eq early-signoff check-floorplan check-floorplan-bad
-	$(MAKE) -j1 --no-print-directory check-exception-proof check-exception-proof-bad check-scan-cover-bad CHECK_STAGE=place
-
-ci-compact:
-	$(MAKE) -j1 --no-print-directory compact-lock compact-place compact-early-signoff check-floorplan-compact
-
-# Release 3.1: its configuration read, and the spare check's and the chain cover's faulty inputs on
-# its final database
-ci-spare:
-	signoff validate signoff/cygnus_demod_spare.toml
-	$(MAKE) -j1 --no-print-directory spare-check spare-check-bad spare-chain-check-bad
-
-# Release 3.2: its configuration read, its patches applied, the patched bench on the patched RTL, and
-# the faulty inputs of its cone proof, chain check, hold-exception proof and mask list
-ci-metal:
-	signoff validate signoff/cygnus_demod_metal.toml
-	$(MAKE) --no-print-directory lanes-started-src
-	signoff run signoff/cygnus_demod_metal.toml --only lock,design,bench --out build/signoff_ci_metal_bench
-	$(MAKE) -j1 --no-print-directory metal-cone-bad metal-chain-check-bad metal-exception-proof-bad metal-masks-bad
+	$(MAKE) -j1 --no-print-directory fast-place flow-log-check eq early-signoff check-floorplan-fast check-floorplan-fast-bad
+	$(MAKE) -j1 --no-print-directory check-exception-proof check-exception-proof-bad check-scan-cover-bad CHECK_STAGE=fast/place
 
 ci-fast:
-	$(MAKE) -j1 --no-print-directory fast-design-check fast-design-check-bad fast-cases fast-cases-bad fast-lock \
-	  fast-place fast-early-signoff check-floorplan-fast check-floorplan-fast-bad period-sweep-ci period-sweep-bad \
-	  fast-probes-listed-bad
+	$(MAKE) -j1 --no-print-directory fast-cases fast-cases-bad fast-lock period-sweep-ci period-sweep-bad \
+	  fast-probes-listed-bad fast-loop-slack-bad
+
+# The configuration read, and the spare check's and the chain cover's faulty inputs on the final database
+ci-spare:
+	signoff validate $(LANE_RESET_SIGNOFF)
+	$(MAKE) -j1 --no-print-directory spare-check spare-check-bad spare-chain-check-bad
 
 model-check:
 	python3 tests/model/search_coverage.py
@@ -366,65 +332,50 @@ model-check:
 vectors:
 	python3 tests/model/make_cases.py
 
-bench-signoff:
-	signoff run signoff/cygnus_demod.toml --only lock,design,bench,coverage --out build/signoff_ci
+bench-signoff: lane-reset-src
+	signoff run $(LANE_RESET_SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff_ci
 
-flow-log-check: place
-	@if grep -h -E 'STA-0366|not found' build/floorplan/floorplan.log build/place/place.log; then \
+flow-log-check: fast-place
+	@if grep -h -E 'STA-0366|not found' $(FAST)/floorplan/floorplan.log $(FAST)/place/place.log; then \
 	  echo "FAIL: the constraints name objects that do not exist"; exit 1; fi
 	@echo "PASS: every constraint matches"
 
-eq: place
-	$(EQ_RUN) build/place/cygnus_demod.v
+eq: fast-place
+	$(MAKE) --no-print-directory build/checks/fast/place/cygnus_demod.v CHECK_STAGE=fast/place
+	$(FAST_EQ_RUN) build/checks/fast/place/cygnus_demod.v
 
-early-signoff: place
-	signoff run signoff/cygnus_demod.toml --early build/place/cygnus_demod.def --out build/signoff_early
+early-signoff: fast-early-signoff
 
-# Whole sign-off from a clean checkout: every stage to GDS with its ECO round, release 1.1's ECO,
-# release 2.0's and release 3.0's layouts, release 3.1's spare cells, release 3.2's metal-only change,
-# the command on all six releases, and our own checks on each, with the tables of release 3.1 against
-# release 3.0 and of release 3.2 against release 3.1
+# Whole sign-off from a clean checkout: every stage to GDS with its ECO round and spare stage, the
+# hand-off views, the command on the final layout, and our own checks on the ECO round's and the
+# final database
 signoff: views
-	signoff run signoff/cygnus_demod.toml
-	signoff run signoff/cygnus_demod_loop_range.toml
-	signoff run signoff/cygnus_demod_compact.toml
-	signoff run signoff/cygnus_demod_fast.toml
-	signoff run signoff/cygnus_demod_spare.toml
-	signoff run signoff/cygnus_demod_metal.toml
-	$(MAKE) own-checks check-probes
-	$(MAKE) loop-range-checks
-	$(MAKE) compact-checks
+	signoff run $(LANE_RESET_SIGNOFF)
 	$(MAKE) fast-checks formal-fast
-	$(MAKE) spare-checks spare-compare
-	$(MAKE) lanes-started-bench-bad metal-checks metal-compare
-	$(MAKE) clock-trace
+	$(MAKE) spare-checks
+	$(MAKE) lane-reset-checks
 
-# The final DEF and GDS of each release, by content: release-hashes writes the committed list from a
-# build, and release-hashes-check fails unless a build's files equal it byte for byte
-RELEASE_FILES = $(foreach stage,eco loop_range_eco compact/eco fast/eco fast/spare fast/metal,$(addprefix build/$(stage)/cygnus_demod,.def .gds))
+# The final DEF and GDS by content: release-hashes writes the committed list from a build, and
+# release-hashes-check fails unless a build's files equal it byte for byte
+RELEASE_FILES = $(addprefix $(FAST)/spare/cygnus_demod,.def .gds)
 .PHONY: release-hashes release-hashes-check
 release-hashes: views
-	@{ echo "# generated by make release-hashes: the final DEF and GDS of releases 1.0, 1.1, 2.0, 3.0, 3.1 and 3.2"; \
+	@{ echo "# generated by make release-hashes: the final DEF and GDS of release 3.3"; \
 	  sha256sum $(RELEASE_FILES); } > runs/release_files.sha256
 
 release-hashes-check:
 	@grep -v '^#' runs/release_files.sha256 | sha256sum --strict -c - \
-	  && echo "PASS release-hashes: every final DEF and GDS equals runs/release_files.sha256" \
-	  || { echo "FAIL release-hashes: a final DEF or GDS differs from runs/release_files.sha256 or is missing"; exit 1; }
+	  && echo "PASS release-hashes: the final DEF and GDS equal runs/release_files.sha256" \
+	  || { echo "FAIL release-hashes: the final DEF or GDS differs from runs/release_files.sha256 or is missing"; exit 1; }
 
-# The README's picture, from the newest release's finished layout
+# The README's picture, from the finished layout
 layout-picture: fast-finish
 	convert $(FAST)/finish/cygnus_demod.png -resize 640x -colors 64 \
-	  -set comment "generated by make layout-picture from release 3.0's finished layout" doc/layout.png
+	  -set comment "generated by make layout-picture from release 3.3's finished layout" doc/layout.png
 
-# Release 1.1
-include eco/loop_range/eco.mk
-include flow/compact.mk
 include flow/fast.mk
 include flow/fast_checks.mk
 include formal/fast.mk
 include flow/spare.mk
-include eco/lanes_started/eco.mk
-include eco/lanes_started/bench.mk
-include eco/lanes_started/masks.mk
-include eco/lanes_started/checks.mk
+include eco/lane_reset/bench.mk
+include eco/lane_reset/checks.mk

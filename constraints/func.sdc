@@ -113,8 +113,8 @@ set_max_delay $core_period -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
 # Lane I crossings
-# Gray write pointer, reset report, clock-alive toggle and fault flag into the core, each into the first stage of a synchronizer.
-set lane_i_to_core [get_cells {u_lane_fifo_i.u_wr_gray_sync.meta* u_lane_fifo_i.u_in_reset_sync.meta* u_lane_fifo_i.u_alive_sync.meta* u_lane_fifo_i.u_fault_sync.meta*}]
+# Gray write pointer, lane reset release, clock-alive toggle and fault flag into the core, each into the first stage of a synchronizer.
+set lane_i_to_core [get_cells {u_lane_fifo_i.u_wr_gray_sync.meta* u_lane_fifo_i.u_release_sync.meta* u_lane_fifo_i.u_alive_sync.meta* u_lane_fifo_i.u_fault_sync.meta*}]
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks fwd_clk_i] -to $lane_i_to_core
 # Synchronizer input, no hold requirement.
 set_false_path -hold -from [get_clocks fwd_clk_i] -to $lane_i_to_core
@@ -135,8 +135,8 @@ set_max_delay $core_period -ignore_clock_latency -from [get_cells u_lane_fifo_i.
 set_false_path -hold -from [get_cells u_lane_fifo_i.lane_hold*] -to [get_cells u_lane_i_rst_sync.stage*]
 
 # Lane Q crossings
-# Gray write pointer, reset report, clock-alive toggle and fault flag into the core, as for lane I.
-set lane_q_to_core [get_cells {u_lane_fifo_q.u_wr_gray_sync.meta* u_lane_fifo_q.u_in_reset_sync.meta* u_lane_fifo_q.u_alive_sync.meta* u_lane_fifo_q.u_fault_sync.meta*}]
+# Gray write pointer, lane reset release, clock-alive toggle and fault flag into the core, as for lane I.
+set lane_q_to_core [get_cells {u_lane_fifo_q.u_wr_gray_sync.meta* u_lane_fifo_q.u_release_sync.meta* u_lane_fifo_q.u_alive_sync.meta* u_lane_fifo_q.u_fault_sync.meta*}]
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks fwd_clk_q] -to $lane_q_to_core
 # Synchronizer input, no hold requirement.
 set_false_path -hold -from [get_clocks fwd_clk_q] -to $lane_q_to_core

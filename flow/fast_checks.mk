@@ -1,6 +1,6 @@
-# Release 3.0's checks of our own
+# Checks of our own on the 870 ps grade's design
 
-FAST_DESIGN = designs/fast.json
+FAST_DESIGN = $(LANE_RESET_DESIGN)
 FAST_PROBE_RUNS = $(shell python3 -c 'import json; print(" ".join(p.split("=", 1)[1].split()[0] for p in json.load(open("$(FAST_DESIGN)"))["bench"]["plusargs"]))')
 
 .PHONY: fast-probes fast-probes-bad check-floorplan-fast check-floorplan-fast-bad
@@ -10,14 +10,14 @@ FAST_PROBE_RUNS = $(shell python3 -c 'import json; print(" ".join(p.split("=", 1
 # then still run and reported; none is listed now.
 FAST_PROBE_MISSES =
 
-fast-probes: loop-range-src $(CHECK_MODELS)
+fast-probes: lane-reset-src $(CHECK_MODELS)
 	@python3 scripts/probe_check.py --design $(FAST_DESIGN) --sim "$(SIM_RUN)" --models $(CHECK_MODELS) \
 	  --runs $(FAST_PROBE_RUNS) $(MEET_RUNS) $(if $(strip $(FAST_PROBE_MISSES)),--listed-misses $(FAST_PROBE_MISSES)) \
 	  --out build/checks/fast_probes
 
 # A run listed as a miss that passes must fail the check
 .PHONY: fast-probes-listed-bad
-fast-probes-listed-bad: loop-range-src $(CHECK_MODELS)
+fast-probes-listed-bad: lane-reset-src $(CHECK_MODELS)
 	@sh scripts/expect_fail.sh probes 'clock_stop: listed as a miss but passes now' $(CHECK_BAD)/fast_probes_listed/probes.log \
 	  python3 scripts/probe_check.py --design $(FAST_DESIGN) --sim "$(SIM_RUN)" --models $(CHECK_MODELS) \
 	  --runs clock_stop --listed-misses clock_stop --out $(CHECK_BAD)/fast_probes_listed
@@ -27,7 +27,7 @@ fast-probes-listed-bad: loop-range-src $(CHECK_MODELS)
 # bench ran at the file's period, and it must print the smoothing bound for 700 ps.
 FAST_PROBES_BAD = $(CHECK_BAD)/fast_probes
 
-fast-probes-bad: loop-range-src $(CHECK_MODELS)
+fast-probes-bad: lane-reset-src $(CHECK_MODELS)
 	@mkdir -p $(FAST_PROBES_BAD)
 	@sed 's/"period_ns": 0.87,/"period_ns": 0.7,/' $(FAST_DESIGN) > $(FAST_PROBES_BAD)/core_700ps.json
 	@if cmp -s $(FAST_DESIGN) $(FAST_PROBES_BAD)/core_700ps.json; then \
@@ -41,7 +41,7 @@ fast-probes-bad: loop-range-src $(CHECK_MODELS)
 # Floorplan check of the grade. Its settings name release 2.0's abstract in pin_place_lef, so every
 # pin of both DEFs is also held to that abstract's layer and rectangle.
 FAST_CHECK_BAD = $(FAST)/checks/bad
-FAST_FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --derivative flow/fast.tcl --signoff signoff/cygnus_demod_fast.toml \
+FAST_FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --derivative flow/fast.tcl --signoff $(LANE_RESET_SIGNOFF) \
   --placed $(FAST)/place/cygnus_demod.def --chains $(FAST)/place/scan_chains.txt
 
 check-floorplan-fast: fast-place
@@ -68,7 +68,7 @@ SWEEP_RUNS = clock_stop meet_drop
 
 .PHONY: period-sweep period-sweep-ci period-sweep-bad
 
-period-sweep: loop-range-src $(CHECK_MODELS)
+period-sweep: lane-reset-src $(CHECK_MODELS)
 	@mkdir -p $(PERIOD_SWEEP)
 	@for period in $(SWEEP_PERIODS); do \
 	  design=$(PERIOD_SWEEP)/core_$$period.json; \
@@ -86,9 +86,9 @@ period-sweep-ci:
 # wherever no whole number of words gives the stop length. At 870 ps the 30-cycle stop of lane I is
 # then held for a cycle too few, which the probe must report.
 SWEEP_BAD = $(CHECK_BAD)/period_sweep
-SWEEP_BENCH = $(LOOP_RANGE_SRC)/tb
+SWEEP_BENCH = $(LANE_RESET_SRC)/tb
 
-period-sweep-bad: loop-range-src $(CHECK_MODELS)
+period-sweep-bad: lane-reset-src $(CHECK_MODELS)
 	@rm -rf $(SWEEP_BAD) && mkdir -p $(SWEEP_BAD)/tb
 	@cp $(SWEEP_BENCH)/*.sv $(SWEEP_BENCH)/*.svh $(SWEEP_BENCH)/*.json $(SWEEP_BAD)/tb/
 	@sed 's|^\( *\)back_at\[0\] = edge_ps(first_edge_after(last_rise\[0\]) + cycles) + core_period_ps / 2;|&\n\1back_at[0] -= (back_at[0] - last_rise[0]) % 2000;|' \
@@ -104,21 +104,21 @@ period-sweep-bad: loop-range-src $(CHECK_MODELS)
 	  $(SWEEP_BAD)/clock_stop.log || { echo "FAIL period_sweep-bad: no short stop of lane I in $(SWEEP_BAD)/clock_stop.log"; exit 1; }
 
 # The grade's vectors from its own design file, which must equal those that the bench reads (made
-# from release 1.1's at 941 ps) but for the line that names the command
+# from release 1.1's design file at 941 ps) but for the line that names the command
 FAST_CASES = build/checks/fast_cases
 
 .PHONY: fast-cases fast-cases-bad
-fast-cases: loop-range-src
-	@sh scripts/compare_cases.sh $(FAST_DESIGN) $(FAST_CASES) $(LOOP_RANGE_SRC)/tests/cases
+fast-cases: lane-reset-src
+	@sh scripts/compare_cases.sh $(FAST_DESIGN) $(FAST_CASES) $(LANE_RESET_SRC)/tests/cases
 
 # A copy of the design file at 2.4 ns, where the 10-cycle stop of one clock lasts 12 words and
 # overflows the running lane, must give other clock_stop vectors
 FAST_CASES_BAD = $(CHECK_BAD)/fast_cases
 
-fast-cases-bad: loop-range-src
+fast-cases-bad: lane-reset-src
 	@mkdir -p $(FAST_CASES_BAD)
 	@sed 's/"period_ns": 0.87,/"period_ns": 2.4,/' $(FAST_DESIGN) > $(FAST_CASES_BAD)/core_2400ps.json
 	@sh scripts/expect_fail.sh fast_cases 'differ from the bench' $(FAST_CASES_BAD)/compare.log \
-	  sh scripts/compare_cases.sh $(FAST_CASES_BAD)/core_2400ps.json $(FAST_CASES_BAD)/cases $(LOOP_RANGE_SRC)/tests/cases
+	  sh scripts/compare_cases.sh $(FAST_CASES_BAD)/core_2400ps.json $(FAST_CASES_BAD)/cases $(LANE_RESET_SRC)/tests/cases
 	@grep -q 'clock_stop/params.hex' $(FAST_CASES_BAD)/cases.diff \
 	  || { echo "FAIL fast_cases-bad: clock_stop/params.hex is not among the differences"; exit 1; }

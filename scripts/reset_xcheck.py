@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Four-state reset simulation of the RTL and of a layout netlist: no control output unknown once reset has acted."""
+"""Four-state reset simulation of the RTL and of a layout netlist: no control output unknown once reset has acted,
+with every clock running and with forwarded clocks idle through the core reset."""
 
 import argparse
 import glob
@@ -11,8 +12,13 @@ import sys
 import check_common
 
 
-def simulate(sim, files, period, log, timeout, id_value=None):
-    plusargs = ['+period_ns=%s' % period] + (['+id_value=%s' % id_value] if id_value else [])
+# Runs by the forwarded clocks that stay idle from power-up until after the core reset
+RUNS = (('', 'clocks running'), ('i', 'fwd_clk_i idle'), ('q', 'fwd_clk_q idle'), ('iq', 'fwd_clk_i and fwd_clk_q idle'))
+
+
+def simulate(sim, files, period, log, timeout, id_value=None, idle=''):
+    plusargs = ['+period_ns=%s' % period] + (['+id_value=%s' % id_value] if id_value else []) + \
+        (['+idle_clocks=%s' % idle] if idle else [])
     status = check_common.run_tool(shlex.split(sim) + ['--top', 'reset_xcheck_tb'] + files + ['scripts/reset_xcheck_tb.sv'] +
                                    plusargs, log, timeout)
     line = check_common.verdict_line(log, 'reset_xcheck')
@@ -56,17 +62,21 @@ def main():
         if missing or not srams:
             results.append((name, False, 'missing %s' % (missing or 'SRAM models in tb/models')))
             continue
-        log = os.path.join(args.out, '%s.log' % ('rtl' if name == 'RTL' else 'netlist'))
-        ok, detail = simulate(args.sim, [args.models] + srams + files, period, log, args.timeout, args.id)
-        results.append((name, ok, detail))
-        print('reset_xcheck: %s %s: %s' % (name, 'passes' if ok else 'fails', detail))
+        for idle, run in RUNS:
+            log = os.path.join(args.out, '%s%s.log' % ('rtl' if name == 'RTL' else 'netlist', idle and '_idle_' + idle))
+            ok, detail = simulate(args.sim, [args.models] + srams + files, period, log, args.timeout, args.id, idle)
+            if not detail.startswith(run):
+                detail = '%s: %s' % (run, detail)
+            results.append((name, ok, detail))
+            print('reset_xcheck: %s %s: %s' % (name, 'passes' if ok else 'fails', detail))
 
     failed = [name for name, ok, _ in results if not ok]
-    names = ' and '.join(name for name, _, _ in results)
     if failed:
-        return check_common.verdict('reset_xcheck', False, '%s: %s' % (
-            ' and '.join(failed), '; '.join(detail for name, ok, detail in results if not ok)))
-    return check_common.verdict('reset_xcheck', True, '%s: %s' % (names, results[-1][2]))
+        return check_common.verdict('reset_xcheck', False, '%d of %d runs fail: %s' % (
+            len(failed), len(results), '; '.join('%s: %s' % (name, detail) for name, ok, detail in results if not ok)))
+    names = ' and '.join(name for name, _ in views)
+    return check_common.verdict('reset_xcheck', True, '%s, %d runs: %s' % (
+        names, len(results), ', '.join(run for _, run in RUNS)))
 
 
 if __name__ == '__main__':

@@ -1,4 +1,4 @@
-# Cygnus-DEMOD sign-off settings that every release shares
+# Cygnus-DEMOD sign-off settings that every release's configuration includes
 #
 # The modes are in each release's own file, since each sets the core period for its constraints.
 
@@ -26,8 +26,8 @@ reason = "lane FIFO words, loaded into the core only after their write pointer h
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_lane_fifo_i.wr_in_reset", "u_lane_fifo_q.wr_in_reset", "u_lane_fifo_i.wr_alive", "u_lane_fifo_q.wr_alive", "u_lane_fifo_i.wr_fault_flag", "u_lane_fifo_q.wr_fault_flag"]
-reason = "write side's reset report, clock-alive toggle and sticky fault flag, each a level"
+from = ["u_lane_i_rst_sync.stage", "u_lane_q_rst_sync.stage", "u_lane_fifo_i.wr_alive", "u_lane_fifo_q.wr_alive", "u_lane_fifo_i.wr_fault_flag", "u_lane_fifo_q.wr_fault_flag"]
+reason = "lane reset synchronizer's last stage, clock-alive toggle and sticky fault flag, each a level"
 
 [[crossing]]
 scheme = "synchroniser"
