@@ -75,11 +75,23 @@ marked so.
        pointer later jumps back to 0 in a step that is not a Gray step.
      - serious
      - A reset handshake per lane that only a running forwarded clock can
-       complete, a clock-alive bit checked over 64 core cycles, a flush of
-       both lanes with the ``lane_flush`` and ``lane_overflow`` events, and a
-       full FIFO that drops the incoming word and sets the overflow flag.
-     - ``lane_stop``, with a stop of 1 us alone and one with a core reset
-       pulse while the clock is stopped
+       complete: ``lane_hold`` clears the lane's reset synchronizer at once,
+       the core releases it once it reads it cleared, and trusts the write
+       side only after two forwarded edges have released it, so it takes
+       nothing that a forwarded edge has not made since the hold. A lane's
+       fault flag counts only while the lane is ready. A clock-alive bit
+       checked over 64 core cycles, a flush of both lanes with the
+       ``lane_flush`` and ``lane_overflow`` events, and a full FIFO that drops
+       the incoming word and sets the overflow flag.
+     - ``lane_stop``, with both forwarded clocks idle from power-up through
+       the core reset and started 1 to 4 us after it, a stop of 1 us alone,
+       one with a core reset pulse while the clock is stopped, and one in
+       which ``fwd_clk_q`` stops 1 to 8 edges after a fault and a core reset
+       follows; ``make lane-reset-power-up`` (the same run from drawn and from
+       two chosen write-side start states, with one or both clocks idle);
+       the four-state reset check with one or both forwarded clocks idle
+       through the core reset; ``make lane-reset-bench-bad`` and ``make
+       check-reset-xcheck-release-bad`` (release 3.2's RTL fails both)
    * - R3
      - Header passes of 270 + L symbols run back to back and move across the
        superframe by N mod (270 + L) each superframe. At L = 62 and
@@ -189,7 +201,7 @@ marked so.
      - serious
      - Valid is held low for at least 64 samples after a core reset and at
        every restart, counted from when both forwarded clocks run. The reset
-       handshake takes at most about 17 ns, so the margin is more than three
+       handshake takes at most about 13 ns, so the margin is more than four
        (raised from 16 samples after D5).
      - ``core_reset`` (exactly 64 samples at lane phases of 200, 1,000 and
        1,800 ps), and ``lane_stop`` (restart with 64 samples)

@@ -129,16 +129,16 @@ it starts with that pair. The converter must therefore keep these rules:
 
 The 64 samples come from the reset handshake of the write side, which the core
 runs after its own reset and after every flush. The write side cannot leave
-reset before four steps have run: the core leaves its own reset (three core
-edges), the write side reports that it is in reset (three edges of its
-forwarded clock), the core sees the report (two core cycles) and releases
-``lane_hold``, and the write side leaves reset (three more edges of its
-clock). With one synchronizer resolution time on each crossing this takes at
-most about 17 ns, and 64 samples last 64 ns, which leaves a margin of more
-than three. The steps on the forwarded clock need that clock, so the count
-starts only when both clocks run. If valid rose before a write side left
-reset, that lane would never arm, the other lane would overflow, and the
-flush would wait for the next restart of the converter.
+reset before three steps have run: the core leaves its own reset (three core
+edges), reads the lane's reset synchronizer cleared and releases ``lane_hold``
+(one core cycle), and the write side leaves reset at the third edge of its
+forwarded clock after the release. With one synchronizer resolution time and
+one forwarded period of phase this takes at most about 13 ns, and 64 samples
+last 64 ns, which leaves a margin of more than four. The steps on the
+forwarded clock need that clock, so the count starts only when both clocks
+run. If valid rose before a write side left reset, that lane would never arm,
+the other lane would overflow, and the flush would wait for the next restart
+of the converter.
 
 The block has no output that tells the converter of a flush, so the SoC
 restarts both lanes when it reads the ``lane_flush`` event. The converter
@@ -501,6 +501,29 @@ Software tells the two releases apart by ``ID``. On release 3.2 ``EVENTS``
 still reads 32'h0000_0020 straight after a core reset and 32'h0000_0060 once
 the lanes run; software that checks for 32'h0000_0020 after a reset must read
 before the lanes start or mask bit 6.
+
+Release 3.3
+-----------
+
+Release 3.3 mends the lane reset handshake. The core now takes nothing from a
+lane's write side that a forwarded edge has not made since the core last held
+the lane in reset, so the first stream after power-up and the lanes after a
+core reset are right in every order of the resets and the forwarded clocks
+(section Resets and start-up; specification, section Lane FIFO and reset
+handshake). ``ID`` reads 32'h4347_4E33. The registers, events and ports are
+release 3.2's.
+
+Release 3.3 is a new layout in release 3.0's slot. Its LEF equals release
+3.0's byte for byte, and the SoC takes it with its own views
+(``views/lane_reset/``: the LEF and Liberty at both corners) and release 3.0's
+SDC. Its cells, wires, scan chains and spare islands are new, so the test
+patterns need release 3.3's chain file, and no metal-only change made for
+release 3.1 or 3.2 applies to it.
+
+On releases 1.0 to 3.2 a write side that no forwarded edge has reset can pass
+the handshake. There the SoC must keep both forwarded clocks running through
+every core reset, from power-up on, so that each write side is reset before
+the core leaves reset.
 
 What rests on estimates
 -----------------------

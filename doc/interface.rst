@@ -349,6 +349,8 @@ reset. A register port reset changes no register.
      - 32'h4347_4E31
    * - 3.2
      - 32'h4347_4E32
+   * - 3.3
+     - 32'h4347_4E33
 
 ``SF_INTERVALS``, ``THRESHOLD`` and ``LOOP_GAIN`` drive the datapath directly.
 ``THRESHOLD`` is compared at each pass result and each header check, so a new
@@ -656,4 +658,7 @@ carries the dwell-end flag. Both lanes then repeat the reset handshake and
 wait for valid to fall and rise again (integration notes, section Converter).
 If a forwarded clock is stopped while the core leaves reset, that lane never
 becomes ready, ``lanes_running`` stays 0 and no flush is made. The stream
-starts once the clock runs and valid rises.
+starts once the clock runs and valid rises. A lane's fault flag reaches
+``lane_overflow`` only while the lane is ready, so neither the state that
+power-up leaves in a write side nor a fault that a stopped lane still holds
+through a core reset is reported.

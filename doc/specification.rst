@@ -149,14 +149,14 @@ A converter that pauses or restarts a lane thus always realigns both.
 The converter holds valid low on both lanes for at least 64 samples after
 ``core_rst_n`` rises and whenever it restarts the lanes (integration notes).
 The write side cannot leave reset before the reset handshake below has run:
-the core leaves its own reset (three core edges), the write side reports that
-it is in reset (three edges of its clock), the core sees the report (two core
-cycles) and releases ``lane_hold``, and the write side leaves reset (three
-more edges of its clock). With one synchronizer resolution time on each
-crossing this is at most about 17 ns, so 64 samples (64 ns) leave a margin of
-more than three. If valid rose before a write side left reset, that lane would
-never arm, the other lane would overflow, and the flush would wait for the next
-restart of the converter.
+the core leaves its own reset (three core edges), reads the lane reset
+synchronizer cleared and releases ``lane_hold`` (one core cycle, since the
+core's own synchronizer starts cleared), and the write side leaves reset at
+the third edge of its clock after the release. With one synchronizer
+resolution time and one forwarded period of phase this is at most about 13 ns,
+so 64 samples (64 ns) leave a margin of more than four. If valid rose before a
+write side left reset, that lane would never arm, the other lane would
+overflow, and the flush would wait for the next restart of the converter.
 
 Lane FIFO and reset handshake
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -167,18 +167,32 @@ the lane's overflow flag, which stays set until the lane is reset.
 
 The write side is reset from ``core_rst_n`` through a reset synchronizer in
 its own clock domain, and the core can hold it in reset with ``lane_hold``.
-A stopped forwarded clock keeps a synchronously reset write side as it was, so
-the core never trusts it until a handshake completes:
+Both clear the synchronizer at once, with or without a forwarded clock, and
+the capture and write side are reset synchronously on every forwarded edge
+while it is cleared. A stopped forwarded clock keeps a synchronously reset
+write side as it was, whatever power-up or the last stream left in it, so the
+core never trusts it until a handshake completes:
 
 #. The core raises ``lane_hold`` (it comes out of a core reset with it raised)
    and keeps its read side empty.
-#. The write side reports that it is in reset. The report reaches the core
-   through a synchronizer, and only a running forwarded clock can send it.
-#. The core drops ``lane_hold`` and waits until the write side reports that it
-   has left reset.
-#. The lane is ready, and its read side starts from pointer 0.
+#. The core reads the synchronizer's last stage through a two-flop
+   synchronizer of its own. Once it reads it cleared, it drops ``lane_hold``.
+#. The synchronizer is released by two edges of the forwarded clock, and the
+   first of them resets the write side once more. Only a running forwarded
+   clock can release it.
+#. Once the core reads the release, the lane is ready, its read side starts
+   from pointer 0, and the write side's fault flag counts towards
+   ``lane_overflow`` and the flush.
 
-Each write side also toggles a clock-alive bit on every rising edge. The core
+Everything that the core takes from the write side was therefore made by a
+forwarded edge after ``lane_hold`` rose. A lane whose forwarded clock has not
+run since then stays unready, so ``lanes_running`` stays 0 and no flush is
+made. A release that the core reads after reading the synchronizer cleared is
+at least one forwarded period later than the edge that last reset the
+pointers, which is longer than the two core cycles by which the pointer's
+synchronizer can lag the release's.
+
+Each write side also toggles a clock-alive bit on every rising edge out of reset. The core
 declares the lane dead when the synchronized bit has not changed for 64 core
 cycles.
 
@@ -614,7 +628,9 @@ test enable on ``scan_en``.
 ASAP7's scan flops have no asynchronous reset. Flops that need a reset have a
 synchronous one, and data registers that a valid bit qualifies have none. The
 reset synchronizers alone assert asynchronously, and ``scan_mode`` holds them
-inactive. Each unit registers its domain's synchronized reset once more.
+inactive. Each core and register unit registers its domain's synchronized
+reset once more. The lane capture and write sides take their synchronizer's
+output directly, so they are reset on the first forwarded edge after it falls.
 
 A synchronous reset acts only two edges after the reset pin falls, so the port
 handshakes are also gated by the synchronizer outputs, which fall at once:
@@ -1387,3 +1403,50 @@ only. The sign-off's ``[frozen]`` table keeps the ports, pins, outline, base
 layers, the clock tree and the layers V4 to M7, with the two new clock sinks
 excepted. The run record gives the spares, the tapped nets and the figures
 against release 3.1.
+
+Release 3.3: the lane reset handshake
+-------------------------------------
+
+RTL
+~~~
+
+Release 3.3 changes each lane's reset handshake to the one in section Lane FIFO
+and reset handshake, as a patch on release 3.2's sources, and ``ID`` reads
+32'h4347_4E33. Registers, events, ports and the reference model are release
+3.2's. Per lane the change is this:
+
+- The capture and the write side take the lane reset synchronizer's output as
+  their synchronous reset. Their own reset registers and the write side's
+  reset report are gone.
+- The synchronizer's last stage leaves it on a port of its own, without the
+  scan bypass, and the core reads it through a new two-flop synchronizer.
+- The core holds ``lane_hold`` until it reads the stage cleared and is ready
+  once it reads it released.
+- The fault flag reaches ``lane_overflow`` and the flush only while the lane
+  is ready.
+
+That is three flip-flops fewer per lane. No new clock domain or crossing kind
+appears: the stage crosses into the core as a level, as the report did.
+
+The bench's ``lane_stop`` run now starts with both forwarded clocks idle from
+power-up through the power-on reset. They start 1 to 4 us after it, up to
+5 ns apart, with valid low from their first edges, and the run checks
+``EVENTS`` and ``lanes_running`` while they are idle and every output word
+after. Its stop with a core reset pulse is followed by a second one, in which
+valid falls after 200 samples, ``fwd_clk_q`` stops 1 to 8 of its edges later
+(the seed picks the count), a core reset follows 300 ns after the stop, and
+``EVENTS`` must read 32'h0000_0020 and ``lanes_running`` 0 until the clock
+runs again. ``make lane-reset-power-up`` runs the same from drawn start
+states of the design and from two chosen states of lane I's write side, and
+the four-state reset check holds one or both forwarded clocks idle through
+the core reset.
+
+Layout
+~~~~~~
+
+Release 3.3 is laid out afresh with release 3.0's flow and settings: 870 ps,
+release 2.0's outline and every pin at release 2.0's abstract, the ECO round,
+and the spare islands of release 3.1 on the ECO round's database. Its abstract
+equals release 3.0's byte for byte, so it takes the same slot. Its timing,
+cells and figures are given in the README and in the run record.
+

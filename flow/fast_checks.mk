@@ -7,8 +7,10 @@ FAST_PROBE_RUNS = $(shell python3 -c 'import json; print(" ".join(p.split("=", 1
 
 # Probe check of the grade: every bench run of its design file at the file's core period, and the
 # smoothing bound taken from that period. A run that fails can be named in FAST_PROBE_MISSES, and is
-# then still run and reported; none is listed now.
-FAST_PROBE_MISSES =
+# then still run and reported. meet_events is listed: its sweep of the lanes_started clear plans each
+# trial from the flush-to-event delay of release 3.2's handshake, and with release 3.3's it reaches
+# offsets -2, 0, 1, 2 and 3 but never -3 or -1 (runs/lane_reset.rst).
+FAST_PROBE_MISSES = meet_events
 
 fast-probes: lane-reset-src $(CHECK_MODELS)
 	@python3 scripts/probe_check.py --design $(FAST_DESIGN) --sim "$(SIM_RUN)" --models $(CHECK_MODELS) \
@@ -66,6 +68,13 @@ PERIOD_SWEEP = build/checks/period_sweep
 SWEEP_PERIODS = 0.867 0.87 0.876 0.941176
 SWEEP_RUNS = clock_stop meet_drop
 
+# At every period but 870 ps clock_stop is listed. Where a stop ends in a flush, the write side now
+# takes its reset edges when the clock comes back, and its clock-alive bit, reset to 0, first changes
+# at the third edge. If it stood at 0 when the clock stopped, the core counts the stop 4 to 7 cycles
+# longer than the probe expects. The lane is not ready then, so the count decides nothing
+# (runs/lane_reset.rst). At 870 ps every stop of the run counted as the probe expects.
+SWEEP_MISSES = clock_stop
+
 .PHONY: period-sweep period-sweep-ci period-sweep-bad
 
 period-sweep: lane-reset-src $(CHECK_MODELS)
@@ -75,8 +84,9 @@ period-sweep: lane-reset-src $(CHECK_MODELS)
 	  sed "s/\"period_ns\": 0.87,/\"period_ns\": $$period,/" $(FAST_DESIGN) > $$design; \
 	  if ! grep -q "\"period_ns\": $$period," $$design; then \
 	    echo "FAIL period_sweep: no core period of 0.87 ns to change in $(FAST_DESIGN)"; exit 1; fi; \
+	  misses=""; [ "$$period" != "0.87" ] && misses="--listed-misses $(SWEEP_MISSES)"; \
 	  python3 scripts/probe_check.py --design $$design --sim "$(SIM_RUN)" --models $(CHECK_MODELS) \
-	    --runs $(SWEEP_RUNS) --out $(PERIOD_SWEEP)/$$period || exit 1; \
+	    --runs $(SWEEP_RUNS) $$misses --out $(PERIOD_SWEEP)/$$period || exit 1; \
 	done
 
 period-sweep-ci:

@@ -43,6 +43,21 @@ cygnus_demod-fast,setup_slack_ns,0
 cygnus_demod-fast,synth_cells,45073
 cygnus_demod-fast,timed_endpoints,42469
 cygnus_demod-fast,wire_length_um,329858
+cygnus_demod-lane_reset,bench_lane_rate_ppm,500
+cygnus_demod-lane_reset,bench_symbol_rate_msps,500
+cygnus_demod-lane_reset,cell_area_um2,8744.62
+cygnus_demod-lane_reset,core_area_um2,22558.6
+cygnus_demod-lane_reset,die_area_um2,23221.6
+cygnus_demod-lane_reset,excepted_endpoints,21239
+cygnus_demod-lane_reset,exceptions,38
+cygnus_demod-lane_reset,hold_slack_ns,0.001652
+cygnus_demod-lane_reset,max_delays_ns,0.87
+cygnus_demod-lane_reset,period_ns,0.87
+cygnus_demod-lane_reset,power_mw,55.6058
+cygnus_demod-lane_reset,setup_slack_ns,0
+cygnus_demod-lane_reset,synth_cells,43743
+cygnus_demod-lane_reset,timed_endpoints,42457
+cygnus_demod-lane_reset,wire_length_um,325021
 cygnus_demod-loop_range,bench_lane_rate_ppm,500
 cygnus_demod-loop_range,bench_symbol_rate_msps,500
 cygnus_demod-loop_range,cell_area_um2,8474.54

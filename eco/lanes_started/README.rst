@@ -5,8 +5,10 @@ Release 3.2 changes the control registers in the metal and via layers alone.
 ``ID`` reads 32'h4347_4E32, and ``EVENTS[6]`` (``lanes_started``) is set when
 ``STATUS.lanes_running`` rises. The change is made with release 3.1's spare
 cells on its final routed database, so every cell keeps its place, fill
-included, and only connections and wires below M5 change. Releases 1.0 to 3.1
-still build from their own sources and scripts.
+included, and only connections and wires below M5 change. Release 3.3 applies
+``rtl.patch`` and ``bench.patch`` and is laid out afresh, so the ECO scripts and
+their make files stay outside the build and CI; they run on release 3.1's
+database at commit 47a6cf9.
 
 Files
 -----

@@ -3,8 +3,10 @@ Loop range ECO (release 1.1)
 
 Release 1.1 narrows the timing loop's clamp so that the interpolator's symbol
 queue cannot overflow, and makes the change on release 1.0's routed layout.
-The frozen RTL and flow stay as they are, and ``make`` still builds release
-1.0 from them. The bench and the model have changed since, so that the clock
+Release 3.3 applies the three patches here and no longer needs the ECO
+scripts, which stay outside the build and CI: ``eco.mk``, the ECO stage, its
+views and its checks run at commit 47a6cf9, where ``make`` builds releases
+1.0 to 3.2. The bench and the model have changed since, so that the clock
 stops run at any core period, and ``bench.patch`` is rebased onto the new
 bench. ``model.patch`` applies unchanged, at other line numbers. The replay
 on release 1.0 (``replay.py``) unpacks release 1.0's model from its commit.
