@@ -152,6 +152,33 @@ stuck) is in the default draw and is caught; survivors 5, 98 and 102 are those o
 The layout stages took 3.7 minutes in all (synthesis 1.8 minutes before them), and the whole sign-off
 26.7 minutes beside other work. The flow ran with no change of script or setting.
 
+Release run
+-----------
+
+Run release-3.3: a fresh clone of commit aff8cf8 in ``/work/rel33``, with ``build/`` linked to an
+empty folder under ``/var/cache`` and ``HOME`` an empty folder, under ``env -i`` with only ``PATH``
+set. A CI trial of the same commit ran beside it for its first 12.8 minutes and passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Step
+     - Result
+     - Time from the start
+   * - ``make signoff``: layout, views, sign-off and every check of ours
+     - passed, SIGNOFF PASS with 32 passed
+     - 48.6 min
+   * - ``make release-hashes-check``: final DEF and GDS against the committed list
+     - passed, both equal byte for byte
+     - 48.6 min
+   * - ``signoff run signoff/cygnus_demod_lane_reset.toml --release``
+     - SIGNOFF PASS with 32 passed
+     - 70.5 min
+
+The final DEF and GDS of the release run equal run lane-reset-1's, so the figures above stand for
+both.
+
 What was not checked
 --------------------
 

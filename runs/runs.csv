@@ -52,3 +52,5 @@ metal-1,2026-12-22,metal,0.0,0.0,10.0,,0,,"make metal on release 3.1's final dat
 release-3.2,2026-12-23,metal,0.0,0.0,10.0,,0,,"fresh clone of 0be8bd6 with an empty build and no HOME: layouts of all six releases in 10 min; SIGNOFF PASS for releases 1.0 1.1 2.0 3.0 3.1 (30 31 30 31 31 passed); release 3.2's sign-off failed on faults after 79.3 min, since make lanes-started-bench-runs read cell models that a fresh build's copies lack (fixed in 7235cdc); make release-hashes-check passed for all six releases; with 7235cdc pulled, make lanes-started-bench-bad metal-checks metal-compare passed and signoff run signoff/cygnus_demod_metal.toml --release SIGNOFF PASS with 32 passed in 15.5 min"
 release-3.2b,2026-12-23,metal,0.0,0.0,10.0,,0,,"fresh clone of 7235cdc with an empty build and no HOME: make signoff passed in 100.8 min with SIGNOFF PASS for all six releases (30 31 30 31 31 32 passed) and every check of ours; make release-hashes-check passed for releases 1.0 to 3.2; signoff run signoff/cygnus_demod_metal.toml --release SIGNOFF PASS with 32 passed in 11.4 min"
 lane-reset-1,2026-12-23,spare,0.0,0.0,1.7,,0,8744.6,"release 3.3: release 3.2's sources with eco/lane_reset's patches, laid out afresh with the 870 ps grade's flow and the spare stage (synthesis 110 s, layout stages 220 s, no script or setting changed); abstract equal to release 3.0's byte for byte; signoff run signoff/cygnus_demod_lane_reset.toml --record SIGNOFF PASS with 31 passed in 26.7 min (hold +1.7 ps at FF into the buffer SRAMs' data pins, power 55.606 mW, IR drop 1.16%); make spare-checks, formal-fast and lane-reset-checks passed; lane-reset-power-up 12 of 12 on release 3.3, every run fails on release 3.2's RTL; fast-checks with meet_events and clock_stop off 870 ps as listed misses"
+ci-aff8cf8,2026-12-23,ci,,,,,,,"CI trial: .ci/run on a fresh clone of aff8cf8 with an empty build and HOME passed in 767 s (12.8 min), beside release run release-3.3; an earlier trial of dc40e2e stopped after 860 s on meet_events in the probe check and on clock_stop at 941.176 ps in the period sweep, which aff8cf8 lists as misses"
+release-3.3,2026-12-23,spare,0.0,0.0,1.7,,0,8744.6,"fresh clone of aff8cf8 with an empty build and no HOME: make signoff passed in 48.6 min with SIGNOFF PASS (32 passed) and every check of ours (fast-checks with two listed misses, formal-fast, spare-checks, lane-reset-checks); make release-hashes-check passed, final DEF and GDS equal to run lane-reset-1's; signoff run signoff/cygnus_demod_lane_reset.toml --release SIGNOFF PASS with 32 passed in 21.8 min"
