@@ -230,8 +230,7 @@ on the same ``reg_clk`` edge. The master drops ``reg_req`` after it has seen
 ``reg_ack``. ``reg_ack`` stays high until the first ``reg_clk`` edge that
 samples ``reg_req`` low and falls after that edge. The port takes the next
 request once ``reg_ack`` is low and the core's acknowledge has been seen low,
-which can take another ``reg_clk`` cycle or two, so the master may raise
-``reg_req`` again as soon as ``reg_ack`` has fallen. The port carries one
+so the master may raise ``reg_req`` again as soon as ``reg_ack`` has fallen. The port carries one
 access at a time, so two accesses never meet inside the block.
 
 ``reg_rdata`` is loaded at every access, write or read, and holds until the
@@ -406,8 +405,9 @@ change while the stream runs moves the symbol positions until the next lock.
    * - 1
      - ``lane_overflow``
      - either lane's fault flag, which an overflow or valid low on an armed
-       write side sets. The flag stays set until that lane is reset, so a
-       clear while it is set does not hold
+       write side sets. It counts only while that lane is ready, so a clear
+       holds once a flush or a reset has made the lane unready, and not
+       before
    * - 2
      - ``switch_ignored``
      - a ``beam_switch`` edge or an activate command that was ignored
