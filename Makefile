@@ -314,7 +314,7 @@ ci-flow:
 
 ci-fast:
 	$(MAKE) -j1 --no-print-directory fast-cases fast-cases-bad fast-lock period-sweep-ci period-sweep-bad \
-	  fast-probes-listed-bad fast-loop-slack-bad
+	  period-sweep-alive-bad fast-loop-slack-bad
 
 # The configuration read, and the spare check's and the chain cover's faulty inputs on the final database
 ci-spare:

@@ -50,9 +50,9 @@ side, each in order, once the patched sources are in place:
    placed netlist.
 #. Grade. The vectors from the design file with a faulty input, the lock of the configuration,
    ``clock_stop`` and ``meet_drop`` with the probes at 870 and 941.176 ps (``make
-   period-sweep-ci``), the bench copy that brings lane I back on the word grid and a listed miss
-   that passes, both of which must fail, and the timing loop's check on a netlist synthesized at
-   941 ps, which must fail at 870 ps.
+   period-sweep-ci``), the bench copy that brings lane I back on the word grid and the RTL copy
+   whose write sides reset their clock-alive bit to 1, both of which must fail, and the timing
+   loop's check on a netlist synthesized at 941 ps, which must fail at 870 ps.
 
 Every sign-off that CI runs must end in SIGNOFF PARTIAL with every check that ran passing, and make
 stops on any other outcome, since the command's exit status then fails.

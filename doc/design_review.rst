@@ -643,7 +643,7 @@ marked so.
      - ``+test=clock_stop`` at 870 ps in the grade's sign-off (bench,
        coverage, mutants, gatesim), ``make period-sweep`` (``clock_stop`` and
        ``meet_drop`` at 867, 870, 876 and 941.176 ps) and ``make
-       period-sweep-bad``, ``make fast-probes`` with no listed miss; at
+       period-sweep-bad``, ``make fast-probes``; at
        release, run release-3.0b: the grade's whole sign-off and its
        ``--release`` run at 870 ps, and ``make signoff``'s period sweep and
        probe checks

@@ -108,7 +108,7 @@ fast-early-signoff: fast-place
 .PHONY: fast-checks fast-own-checks fast-port-report fast-eq fast-clock-gates
 
 fast-checks: fast-own-checks fast-port-report fast-eq check-floorplan-fast check-floorplan-fast-bad fast-probes \
-  fast-probes-bad fast-probes-listed-bad fast-cases fast-cases-bad period-sweep period-sweep-bad fast-loop-slack-bad
+  fast-probes-bad fast-cases fast-cases-bad period-sweep period-sweep-bad period-sweep-alive-bad fast-loop-slack-bad
 
 fast-own-checks: fast-eco
 	FLOW_SETTINGS=flow/fast.tcl $(MAKE) --no-print-directory own-checks CHECK_STAGE=fast/eco \

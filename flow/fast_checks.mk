@@ -6,23 +6,10 @@ FAST_PROBE_RUNS = $(shell python3 -c 'import json; print(" ".join(p.split("=", 1
 .PHONY: fast-probes fast-probes-bad check-floorplan-fast check-floorplan-fast-bad
 
 # Probe check of the grade: every bench run of its design file at the file's core period, and the
-# smoothing bound taken from that period. A run that fails can be named in FAST_PROBE_MISSES, and is
-# then still run and reported. meet_events is listed: its sweep of the lanes_started clear plans each
-# trial from the flush-to-event delay of release 3.2's handshake, and with release 3.3's it reaches
-# offsets -2, 0, 1, 2 and 3 but never -3 or -1 (runs/lane_reset.rst).
-FAST_PROBE_MISSES = meet_events
-
+# smoothing bound taken from that period
 fast-probes: lane-reset-src $(CHECK_MODELS)
 	@python3 scripts/probe_check.py --design $(FAST_DESIGN) --sim "$(SIM_RUN)" --models $(CHECK_MODELS) \
-	  --runs $(FAST_PROBE_RUNS) $(MEET_RUNS) $(if $(strip $(FAST_PROBE_MISSES)),--listed-misses $(FAST_PROBE_MISSES)) \
-	  --out build/checks/fast_probes
-
-# A run listed as a miss that passes must fail the check
-.PHONY: fast-probes-listed-bad
-fast-probes-listed-bad: lane-reset-src $(CHECK_MODELS)
-	@sh scripts/expect_fail.sh probes 'clock_stop: listed as a miss but passes now' $(CHECK_BAD)/fast_probes_listed/probes.log \
-	  python3 scripts/probe_check.py --design $(FAST_DESIGN) --sim "$(SIM_RUN)" --models $(CHECK_MODELS) \
-	  --runs clock_stop --listed-misses clock_stop --out $(CHECK_BAD)/fast_probes_listed
+	  --runs $(FAST_PROBE_RUNS) $(MEET_RUNS) --out build/checks/fast_probes
 
 # The grade's design file with core_clk at 700 ps, where the workload run's NCO update comes 17
 # cycles after its sample. The check must fail on the loop's 16-cycle bound, which shows that the
@@ -68,14 +55,7 @@ PERIOD_SWEEP = build/checks/period_sweep
 SWEEP_PERIODS = 0.867 0.87 0.876 0.941176
 SWEEP_RUNS = clock_stop meet_drop
 
-# At every period but 870 ps clock_stop is listed. Where a stop ends in a flush, the write side now
-# takes its reset edges when the clock comes back, and its clock-alive bit, reset to 0, first changes
-# at the third edge. If it stood at 0 when the clock stopped, the core counts the stop 4 to 7 cycles
-# longer than the probe expects. The lane is not ready then, so the count decides nothing
-# (runs/lane_reset.rst). At 870 ps every stop of the run counted as the probe expects.
-SWEEP_MISSES = clock_stop
-
-.PHONY: period-sweep period-sweep-ci period-sweep-bad
+.PHONY: period-sweep period-sweep-ci period-sweep-bad period-sweep-alive-bad
 
 period-sweep: lane-reset-src $(CHECK_MODELS)
 	@mkdir -p $(PERIOD_SWEEP)
@@ -84,9 +64,8 @@ period-sweep: lane-reset-src $(CHECK_MODELS)
 	  sed "s/\"period_ns\": 0.87,/\"period_ns\": $$period,/" $(FAST_DESIGN) > $$design; \
 	  if ! grep -q "\"period_ns\": $$period," $$design; then \
 	    echo "FAIL period_sweep: no core period of 0.87 ns to change in $(FAST_DESIGN)"; exit 1; fi; \
-	  misses=""; [ "$$period" != "0.87" ] && misses="--listed-misses $(SWEEP_MISSES)"; \
 	  python3 scripts/probe_check.py --design $$design --sim "$(SIM_RUN)" --models $(CHECK_MODELS) \
-	    --runs $(SWEEP_RUNS) $$misses --out $(PERIOD_SWEEP)/$$period || exit 1; \
+	    --runs $(SWEEP_RUNS) --out $(PERIOD_SWEEP)/$$period || exit 1; \
 	done
 
 period-sweep-ci:
@@ -112,6 +91,29 @@ period-sweep-bad: lane-reset-src $(CHECK_MODELS)
 	  --runs clock_stop --out $(SWEEP_BAD)
 	@grep -E 'clock_stop_probe: fwd_clk_i stopped for (28|29) cycles as the core counted them on lane I, expected 30' \
 	  $(SWEEP_BAD)/clock_stop.log || { echo "FAIL period_sweep-bad: no short stop of lane I in $(SWEEP_BAD)/clock_stop.log"; exit 1; }
+
+# A copy of release 3.3's RTL whose write sides reset their clock-alive bit to 1. Where a flush has made
+# a stopped lane unready before its clock comes back, the first edge back then changes the bit when the
+# probe expects it to wait for the third edge with the hold low, or the other way round, so the probe
+# must report such a stop miscounted. The bench itself passes.
+SWEEP_ALIVE_BAD = $(CHECK_BAD)/period_sweep_alive
+
+period-sweep-alive-bad: lane-reset-src $(CHECK_MODELS)
+	@rm -rf $(SWEEP_ALIVE_BAD) && mkdir -p $(SWEEP_ALIVE_BAD)/rtl
+	@cp $(LANE_RESET_SRC)/rtl/*.sv $(SWEEP_ALIVE_BAD)/rtl/
+	@sed "/if (!wr_rst_n) begin/,/end else begin/s/wr_alive <= 1'b0;/wr_alive <= 1'b1;/" $(LANE_RESET_SRC)/rtl/lane_fifo.sv \
+	  > $(SWEEP_ALIVE_BAD)/rtl/lane_fifo.sv
+	@if cmp -s $(LANE_RESET_SRC)/rtl/lane_fifo.sv $(SWEEP_ALIVE_BAD)/rtl/lane_fifo.sv; then \
+	  echo "FAIL period_sweep-alive-bad: no reset of wr_alive to change in $(LANE_RESET_SRC)/rtl/lane_fifo.sv"; exit 1; fi
+	@python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); d["files"] = [f.replace(sys.argv[2], sys.argv[3]) for f in d["files"]]; json.dump(d, open(sys.argv[4], "w"), indent=1)' \
+	  $(FAST_DESIGN) $(LANE_RESET_SRC)/rtl/ $(SWEEP_ALIVE_BAD)/rtl/ $(SWEEP_ALIVE_BAD)/alive_one.json
+	@sh scripts/expect_fail.sh probes 'clock_stop: the run failed' $(SWEEP_ALIVE_BAD)/probes.log \
+	  python3 scripts/probe_check.py --design $(SWEEP_ALIVE_BAD)/alive_one.json --sim "$(SIM_RUN)" --models $(CHECK_MODELS) \
+	  --runs clock_stop --out $(SWEEP_ALIVE_BAD)
+	@grep -E 'clock_stop_probe: fwd_clk_. stopped for [0-9]+ cycles as the core counted them on lane ., expected [0-9]+, unready at its first edge back' \
+	  $(SWEEP_ALIVE_BAD)/clock_stop.log || { echo "FAIL period_sweep-alive-bad: no stop of an unready lane miscounted in $(SWEEP_ALIVE_BAD)/clock_stop.log"; exit 1; }
+	@grep -q '^BENCH PASS' $(SWEEP_ALIVE_BAD)/clock_stop.log \
+	  || { echo "FAIL period_sweep-alive-bad: the bench failed too, so the probe was not the only check to see it"; exit 1; }
 
 # The grade's vectors from its own design file, which must equal those that the bench reads (made
 # from release 1.1's design file at 941 ps) but for the line that names the command

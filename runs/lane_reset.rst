@@ -179,6 +179,62 @@ set. A CI trial of the same commit ran beside it for its first 12.8 minutes and 
 The final DEF and GDS of the release run equal run lane-reset-1's, so the figures above stand for
 both.
 
+Probe check and period sweep
+----------------------------
+
+Run probes-3.3, 2026-12-23, on release 3.3's RTL with the bench patch mended in two places. In runs
+lane-reset-1 and release-3.3 both checks had passed only because they named two runs as listed
+misses: ``meet_events`` in the probe check, and ``clock_stop`` at 867, 876 and 941.176 ps in the
+period sweep. The listing is gone, and ``scripts/probe_check.py`` no longer takes a list of misses.
+No RTL, constraint or layout changed.
+
+``clock_stop``. Where the stop's flush comes before the stopped clock is back, the lane is unready at
+its first edge back and its write side is in reset there. A clock-alive bit at 1 falls at that edge,
+so the core counts the stop as the vectors give it. A bit at 0 first rises at the third edge that
+finds the lane's hold low, after two edges have released the reset synchronizer. The probe now
+records, for each stopped lane, whether it was ready at its first edge back, the bit it held, and
+that third edge, and adds the core edges from the first edge back up to the third one to the
+expected count. A lane that was ready at its first edge back keeps the old expectation, as do the
+stops of both clocks and the 10-cycle stops, which end before their flush. Counts of the six stops
+whose lane was unready, against the vectors' length (``make period-sweep``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Period
+     - Lane, length from the vectors, count, and the bit held
+   * - 867 ps
+     - I 64: 64 (1); Q 30: 30 (1); I 30: 37 (0, third edge 6 ns after the first, since the hold was
+       still up at the first edge back); Q 63: 68 (0); I 63: 68 (0); Q 64: 69 (0)
+   * - 870 ps
+     - all six as the vectors give, each with the bit at 1
+   * - 876 ps
+     - I 64: 64 (1); Q 30: 30 (1); I 30: 35 (0); Q 63: 68 (0); I 63: 63 (1); Q 64: 64 (1)
+   * - 941.176 ps
+     - I 64: 69 (0); Q 30: 34 (0); I 30: 30 (1); Q 63: 67 (0); I 63: 67 (0); Q 64: 68 (0)
+
+Each count equals the probe's expectation, and all four periods pass with ``meet_drop``. At 870 ps,
+the period of the sign-off, no unready lane held a 0, so only the sweep's other periods use that
+branch. ``make period-sweep-alive-bad`` runs ``clock_stop`` at 870 ps on a copy of the RTL whose
+write sides reset their clock-alive bit to 1: the bench passes and the probe fails on all six stops
+(for example 30 counted where it expects 35). ``make period-sweep-bad`` still fails as before, with
+lane I's 30-cycle stop counted as 29.
+
+``meet_events``. The sweep of the ``lanes_started`` clear planned each trial from the last flush-to-
+rise delay seen at the same lag of lane Q. With release 3.3's handshake that delay depends on where
+the hold's fall lands between the forwarded edges, and it took 9, 10 and 11 cycles at one lag. The
+plan now predicts the rise from the handshake: the hold falls a whole number of core cycles after the
+flush, each lane is released by its second rising edge after that, and ``lanes_running`` rises a
+whole number of cycles after the first core edge that follows the later lane's release. The lane
+trials learn both numbers, keeping for each hold from 0 to 8 cycles the one rise delay that every
+trial agreed on, and the plan avoids a fall slot whose hold or release lies within 0.02 ns of a
+deciding edge. Every trial agreed on a hold of 4 cycles and a rise 2 cycles after that edge. At 870 ps
+the seven planned trials reached offsets -3 to 3 once each (``make fast-probes``, 16 runs, passed).
+The sweep also reached every offset at 876 and 941.176 ps. At 867 ps, which no check runs
+``meet_events`` at, the ``lanes_started`` sweep reached every offset but the unchanged ``STATUS``
+read sweep missed offset 3.
+
 What was not checked
 --------------------
 
@@ -187,12 +243,5 @@ What was not checked
   for it.
 - The power-up runs cover eight start states; the handshake's argument covers the rest
   (specification, section Lane FIFO and reset handshake).
-- ``meet_events`` is now a listed miss of the probe check. Its sweep of the ``lanes_started`` clear
-  plans each trial from a learned flush-to-event delay, and with release 3.3's handshake it hit
-  offsets -2 (7 times), 0, 1, 2 and 3, but never -3 or -1, in 18 trials. The planner was not changed.
-- ``clock_stop`` at 867, 876 and 941.176 ps is a listed miss of the period sweep. Where a stop ends in
-  a flush, the write side takes its reset edges when the clock comes back, and its clock-alive bit,
-  reset to 0, first changes at the third edge. If it stood at 0 when the clock stopped, the core
-  counts the stop 4 to 7 cycles longer than the probe expects (37 for 30, 68 for 63, 69 for 64).
-  The lane is not ready then, so the count decides nothing; at 870 ps every stop counted as
-  expected. The probe was not changed.
+- At 867 ps ``meet_events`` misses offset 3 of its ``STATUS`` read sweep (run probes-3.3). No check
+  runs ``meet_events`` at that period.

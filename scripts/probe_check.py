@@ -59,8 +59,6 @@ def main():
     parser.add_argument('--out', default='build/probes')
     parser.add_argument('--smoothing-bound-ns', type=float, help='bound on the smoothing delay (default: from the core period)')
     parser.add_argument('--timeout', type=int, default=600)
-    parser.add_argument('--listed-misses', nargs='+', default=[], metavar='RUN',
-                        help='runs known to fail, each still run and reported; one that passes fails the check')
     args = parser.parse_args()
 
     design = json.load(open(args.design))
@@ -165,18 +163,6 @@ def main():
     if args.design != 'design.json':
         figures.insert(0, 'design %s' % args.design)
 
-    # Listed misses stay in and are reported, and one that no longer fails must leave the list
-    misses = [problem for problem in problems if problem.split(':', 1)[0] in args.listed_misses]
-    problems = [problem for problem in problems if problem not in misses]
-    for miss in misses:
-        print('probes: listed miss, %s' % miss)
-    for run in args.listed_misses:
-        if run not in args.runs:
-            problems.append('%s: listed as a miss but not run' % run)
-        elif not any(miss.split(':', 1)[0] == run for miss in misses):
-            problems.append('%s: listed as a miss but passes now' % run)
-    if misses:
-        figures.append('listed misses %s' % ' '.join(args.listed_misses))
     if problems:
         return check_common.verdict('probes', False, '; '.join(problems))
     return check_common.verdict('probes', True, '%d runs; %s' % (len(args.runs), ', '.join(figures)))

@@ -23,7 +23,9 @@ Files
        ``ID`` value
    * - ``bench.patch``, ``bench.mk``
      - the bench's checks of the handshake and of ``ID``, its power-up runs
-       and their faulty input
+       and their faulty input; the clock-stop probe's count of a stop whose
+       lane a flush left unready, and the meet sweep's plan of the
+       ``lanes_started`` clear from the handshake's hold and release
    * - ``design.json``
      - the design file of release 3.3 at 870 ps, which names the patched copy
    * - ``sources.mk``

@@ -294,9 +294,304 @@
      check_reset_values("after reset");
  
      if (test_name == "reg_reset") begin
+--- a/tb/meet_runs.svh
++++ b/tb/meet_runs.svh
+@@ -129,10 +129,15 @@
+   int  meet_valid_edges = 3;
+   int  meet_running_delay = 2;
+ 
+-  // Cycles from a flush to the rise of lanes_running, for each lag of lane Q, since lane Q's reset handshake
+-  // runs on its own clock. meet_started_delay stands in for a lag that no trial has used yet.
+-  int  meet_started_delay = 20;
+-  int  meet_started_delays [MEET_LAGS] = '{default: -1};
++  // After a flush the core holds both write sides for a fixed number of core cycles, each lane is released by
++  // the second of its rising edges after the hold falls, and lanes_running rises a fixed number of cycles
++  // after the first core edge that follows the later lane's release. The trials learn the pair: for each
++  // hold length from 0 to MEET_HOLD_MAX, meet_hold_started keeps the cycles from that edge to the rise that
++  // every trial so far agreed on, -1 before the first trial and -2 once two trials disagreed.
++  // meet_started_delay is the calibration's cycles from the flush to the rise, for its note.
++  localparam int MEET_HOLD_MAX = 8;
++  int  meet_hold_started [MEET_HOLD_MAX + 1] = '{default: -1};
++  int  meet_started_delay = -1;
+   int  meet_started_rounds = 4;
+ 
+   task automatic meet_count_cycles();
+@@ -872,6 +877,56 @@
+       meet_flush_high = flush_edge - fall_time;
+   endfunction
+ 
++  // Time of the later lane's release after a flush whose cycle starts at flush_edge, for a hold of `hold` core
++  // cycles and lane Q lagging lane I by `lag`
++  function automatic realtime meet_lanes_released(realtime flush_edge, int hold, real lag);
++    realtime hold_fall = flush_edge + hold * core_period_ns;
++    realtime latest = 0.0;
++    for (int lane = 0; lane < 2; lane++) begin
++      realtime origin = LANE_ORIGIN + (lane == 0 ? lane_shift_ps / 1000.0 : lag);
++      realtime first = origin + 2.0 * lane_slot_ns * ($floor((hold_fall - origin) / (2.0 * lane_slot_ns)) + 1.0);
++      if (first + 2.0 * lane_slot_ns > latest)
++        latest = first + 2.0 * lane_slot_ns;
++    end
++    return latest;
++  endfunction
++
++  // Distance from `moment` to the nearest point of a grid of `period` through `origin`
++  function automatic real meet_grid_distance(realtime moment, realtime origin, real period);
++    real phase = moment - origin - period * $floor((moment - origin) / period);
++    return phase < period - phase ? phase : period - phase;
++  endfunction
++
++  // Learns the hold and release delays from a trial whose flush and lanes_running rise were seen
++  function automatic void meet_learn_started(longint flush, longint started, real lag);
++    for (int hold = 0; hold <= MEET_HOLD_MAX; hold++) begin
++      realtime released = meet_lanes_released(meet_time_of(flush), hold, lag);
++      int cycles = int'((meet_time_of(started) - meet_edge_after(released)) / core_period_ns);
++      if (meet_hold_started[hold] == -1)
++        meet_hold_started[hold] = cycles;
++      else if (meet_hold_started[hold] != cycles)
++        meet_hold_started[hold] = -2;
++    end
++  endfunction
++
++  // Start of the cycle in which lanes_running is predicted to rise after a flush cycle starting at flush_edge,
++  // with the shortest hold that every trial agreed on; `near` is set when the hold's fall or the release lies
++  // within 0.02 ns of an edge that decides it. 0.0 when no hold agrees with every trial.
++  function automatic realtime meet_started_time(realtime flush_edge, real lag, output bit near);
++    realtime released;
++    near = 1'b0;
++    for (int hold = 0; hold <= MEET_HOLD_MAX; hold++)
++      if (meet_hold_started[hold] >= 0) begin
++        realtime hold_fall = flush_edge + hold * core_period_ns;
++        released = meet_lanes_released(flush_edge, hold, lag);
++        near = meet_grid_distance(hold_fall, LANE_ORIGIN + lane_shift_ps / 1000.0, 2.0 * lane_slot_ns) < 0.02
++               || meet_grid_distance(hold_fall, LANE_ORIGIN + lag, 2.0 * lane_slot_ns) < 0.02
++               || meet_grid_distance(released, meet_edge_time, core_period_ns) < 0.02;
++        return meet_edge_after(released) + meet_hold_started[hold] * core_period_ns;
++      end
++    return 0.0;
++  endfunction
++
+   // Register start on either phase of reg_clk, lag of lane Q and even fall slot predicted to put the request
+   // `target` cycles after the flush, after the fall of lanes_running for a STATUS read, or after its rise for a
+   // lanes_started clear. The register and lane clocks share one 2 ns grid, so the lag of lane Q gives the
+@@ -881,21 +936,35 @@
+     realtime first = meet_reg_fall_after($realtime + 120.0);
+     real middle = (meet_flush_low + meet_flush_high) / 2.0;
+     real best_error = 1000.0;
++    bit near;
+     start = first;
+     fall_slot = 0;
+     lag = MEET_LAG_FIRST;
+     for (int choice = 0; choice < 2 * MEET_LAGS; choice++) begin
+       realtime candidate = first + 8.0 * (choice % 2);
+       real candidate_lag = MEET_LAG_FIRST + MEET_LAG_STEP * (choice / 2);
+-      int started = meet_started_delays[choice / 2] >= 0 ? meet_started_delays[choice / 2] : meet_started_delay;
+-      realtime wanted = meet_presented(candidate) - (target + (kind == 2 ? meet_running_delay : 0)
+-                                                     + (kind == 3 ? started : 0)) * core_period_ns;
+-      int center = 2 * int'($floor((wanted - middle - candidate_lag - LANE_ORIGIN + 0.5) / 2.0));
++      realtime wanted = meet_presented(candidate) - (target + (kind == 2 ? meet_running_delay : 0)) * core_period_ns;
++      realtime ahead = 0.0;
++      int center;
++      if (kind == 3) begin
++        ahead = meet_started_time(meet_edge_after($realtime), candidate_lag, near);
++        ahead = ahead == 0.0 ? MEET_HOLD_MAX * core_period_ns : ahead - meet_edge_after($realtime);
++      end
++      center = 2 * int'($floor((wanted - ahead - middle - candidate_lag - LANE_ORIGIN + 0.5) / 2.0));
+       for (int slot_number = center - 4; slot_number <= center + 4; slot_number += 2) begin
+         realtime fall_time = meet_slot_time(slot_number) + candidate_lag;
+-        real error = (meet_edge_after(fall_time + middle) - wanted) / core_period_ns;
++        realtime flush_edge = meet_edge_after(fall_time + middle);
++        realtime predicted = flush_edge;
++        real error;
++        if (kind == 3) begin
++          predicted = meet_started_time(flush_edge, candidate_lag, near);
++          if (predicted == 0.0)
++            predicted = flush_edge + MEET_HOLD_MAX * core_period_ns;
++        end
++        error = (predicted - wanted) / core_period_ns;
+         error = error < 0.0 ? -error : error;
+-        if (meet_edge_after(fall_time + meet_flush_low) != meet_edge_after(fall_time + meet_flush_high - 0.001))
++        if (meet_edge_after(fall_time + meet_flush_low) != meet_edge_after(fall_time + meet_flush_high - 0.001)
++            || (kind == 3 && near))
+           error += 0.5;
+         if (error < best_error) begin
+           best_error = error;
+@@ -951,8 +1020,7 @@
+       end
+     meet_learn_flush(meet_slot_time(fall_slot) + lag, flush);
+     if (meet_event_set[LANES_STARTED] > flush)
+-      meet_started_delays[int'((lag - MEET_LAG_FIRST) / MEET_LAG_STEP)] =
+-        int'(meet_event_set[LANES_STARTED] - flush);
++      meet_learn_started(flush, meet_event_set[LANES_STARTED], lag);
+     if (kind == 0) begin
+       meet_running_delay = fall < 0 ? 0 : int'(fall - flush);
+       if (meet_event_set[LANES_STARTED] > flush)
+@@ -1033,14 +1101,20 @@
+       meet_flush_trial(kind, start, fall_slot, lag);
+     end
+ 
+-    // The rise of lanes_running moves by a cycle with the lanes' phase against the core clock, which the plan
+-    // does not know, so an offset that both plans missed gets more tries
++    // An offset that both plans missed gets more tries
+     for (int round = 0; round < meet_started_rounds; round++)
+       for (position = 0; position < meet_span_count; position++)
+         if (meet_offsets[MEET_CLEAR_STARTED][position] == 0) begin
+           meet_plan_flush(3, position - MEET_SPAN, start, fall_slot, lag);
+           meet_flush_trial(3, start, fall_slot, lag);
+         end
++    for (int hold = 0; hold <= MEET_HOLD_MAX; hold++)
++      if (meet_hold_started[hold] >= 0) begin
++        note($sformatf({"lanes_running rose %0d cycles after the first core edge that followed both lanes' second ",
++                        "edges after a hold of %0d cycles from the flush, in every lane trial"}, meet_hold_started[hold],
++                       hold));
++        break;
++      end
+     meet_report(MEET_EVENTS_CASES, MEET_EVENTS_SWEPT);
+   endtask
+ 
 --- a/tb/probes.sv
 +++ b/tb/probes.sv
-@@ -330,7 +330,7 @@
+@@ -91,8 +91,20 @@
+ // after which the next change of a stopped lane's synchronized clock-alive bit ends the stop, and the time at
+ // which every stopped clock is back. The probe samples in the middle of every core cycle, as the lane FIFOs'
+ // monitors count on the rising edge.
++//
++// A stopped lane that a flush has made unready before its clock comes back holds its write side in reset.
++// The first edge back then resets the clock-alive bit to 0, which ends the stop as the core counts it if
++// the bit stood at 1. If it stood at 0, the bit first changes at the third edge that finds the lane's hold
++// low, once two edges have released the reset synchronizer, and the core counts the stop longer by the
++// core edges after the first edge back up to that third edge.
+ module clock_stop_probe (
+   input logic       core_clk,
++  input logic       fwd_clk_i,
++  input logic       fwd_clk_q,
++  input logic       hold_i,
++  input logic       hold_q,
++  input logic       ready_i,
++  input logic       ready_q,
+   input logic       alive_i,
+   input logic       alive_q,
+   input logic [6:0] still_i,
+@@ -122,6 +134,12 @@
+   int      still_before [2];
+   int      run_length [2];
+   int      held [2];
++  logic    held_value [2];
++  realtime first_back [2];
++  bit      ready_back [2];
++  int      released_edges [2];
++  realtime third_released [2];
++  realtime core_edges [$];
+   int      flushes;
+   realtime flush_time;
+   bit      flush_overflow;
+@@ -165,8 +183,10 @@
+       if (!changed) begin
+         run_length[lane]++;
+       end else begin
+-        if (held[lane] < 0 && counted_after_ps > watch_start_ps && $realtime * 1000.0 > counted_after_ps)
++        if (held[lane] < 0 && counted_after_ps > watch_start_ps && $realtime * 1000.0 > counted_after_ps) begin
+           held[lane] = run_length[lane];
++          held_value[lane] = alive_before[lane];
++        end
+         run_length[lane] = 0;
+       end
+       alive_before[lane] = alive[lane];
+@@ -197,6 +217,11 @@
+     still_before[1] = int'(still_q);
+     run_length = '{0, 0};
+     held = '{-1, -1};
++    first_back = '{-1.0, -1.0};
++    ready_back = '{1'b1, 1'b1};
++    released_edges = '{0, 0};
++    third_released = '{-1.0, -1.0};
++    core_edges.delete();
+     flushes = 0;
+     flush_overflow = 1'b0;
+     flush_dead = 1'b0;
+@@ -219,15 +244,31 @@
+ 
+     for (int lane = 0; lane < 2; lane++)
+       if ((lanes & (1 << lane)) != 0) begin
++        int    expected = cycles;
++        string reason = "";
++        if (held[lane] >= 0 && !ready_back[lane]) begin
++          if (held_value[lane] === 1'b1) begin
++            reason = ", unready at its first edge back, which reset the bit from 1";
++          end else if (third_released[lane] < 0.0) begin
++            expected = -1;
++            reason = ", unready at its first edge back with the bit at 0, and no third edge with its hold low seen";
++          end else begin
++            foreach (core_edges[i])
++              if (core_edges[i] > first_back[lane] && core_edges[i] <= third_released[lane])
++                expected++;
++            reason = $sformatf(", unready at its first edge back with the bit at 0, which changed at the third edge with its hold low, %0.3f ns later",
++                               third_released[lane] - first_back[lane]);
++          end
++        end
+         if (held[lane] < 0)
+           $error("clock_stop_probe: the clock-alive bit of %s did not change after the stop of %s",
+                  lane == 0 ? "lane I" : "lane Q", name);
+-        else if (held[lane] != cycles)
+-          $error("clock_stop_probe: %s stopped for %0d cycles as the core counted them on lane %s, expected %0d",
+-                 name, held[lane], lane == 0 ? "I" : "Q", cycles);
++        else if (held[lane] != expected)
++          $error("clock_stop_probe: %s stopped for %0d cycles as the core counted them on lane %s, expected %0d%s",
++                 name, held[lane], lane == 0 ? "I" : "Q", expected, reason);
+         else
+-          $display("%t  probe: the core saw the clock-alive bit of lane %s held for %0d cycles", $realtime,
+-                   lane == 0 ? "I" : "Q", held[lane]);
++          $display("%t  probe: the core saw the clock-alive bit of lane %s held for %0d cycles%s", $realtime,
++                   lane == 0 ? "I" : "Q", held[lane], reason);
+       end
+ 
+     if (flushes != 1) begin
+@@ -272,6 +313,32 @@
+              name, cycles, ALIVE_WINDOW);
+   endtask
+ 
++  // Edges after the stop: each stopped lane's first edge back, whether the lane was ready then, and its third
++  // edge with the hold low; and every core edge, to count those between
++  task automatic lane_edge(int lane, logic hold, logic ready);
++    if (!started || counted_after_ps <= watch_start_ps || $realtime * 1000.0 <= counted_after_ps)
++      return;
++    if (first_back[lane] < 0.0) begin
++      first_back[lane] = $realtime;
++      ready_back[lane] = ready === 1'b1;
++    end
++    if (hold !== 1'b1 && released_edges[lane] < 3) begin
++      released_edges[lane]++;
++      if (released_edges[lane] == 3)
++        third_released[lane] = $realtime;
++    end
++  endtask
++
++  always @(posedge fwd_clk_i)
++    lane_edge(0, hold_i, ready_i);
++
++  always @(posedge fwd_clk_q)
++    lane_edge(1, hold_q, ready_q);
++
++  always @(posedge core_clk)
++    if (started)
++      core_edges.push_back($realtime);
++
+   always @(negedge core_clk) begin
+     if (watching === 1'b1 && !started) begin
+       start();
+@@ -293,6 +360,12 @@
+ 
+ bind cygnus_demod_tb clock_stop_probe u_clock_stop_probe (
+   .core_clk         (core_clk),
++  .fwd_clk_i        (fwd_clk_i),
++  .fwd_clk_q        (fwd_clk_q),
++  .hold_i           (dut.lane_i_hold),
++  .hold_q           (dut.lane_q_hold),
++  .ready_i          (dut.lane_i_ready),
++  .ready_q          (dut.lane_q_ready),
+   .alive_i          (dut.u_lane_fifo_i.alive_rd),
+   .alive_q          (dut.u_lane_fifo_q.alive_rd),
+   .still_i          (dut.u_lane_fifo_i.still_cycles),
+@@ -330,7 +403,7 @@
    localparam logic [21:0] UPPER_LIMIT = 22'h07dfff;
  
    string   test_name = "";
