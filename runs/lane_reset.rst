@@ -177,7 +177,8 @@ set. A CI trial of the same commit ran beside it for its first 12.8 minutes and 
      - 70.5 min
 
 The final DEF and GDS of the release run equal run lane-reset-1's, so the figures above stand for
-both.
+both. Its probe check and period sweep passed only with ``meet_events`` and ``clock_stop`` (at 867,
+876 and 941.176 ps) listed as misses; run release-3.3b below passed them with nothing listed.
 
 Probe check and period sweep
 ----------------------------
@@ -234,6 +235,32 @@ the seven planned trials reached offsets -3 to 3 once each (``make fast-probes``
 The sweep also reached every offset at 876 and 941.176 ps. At 867 ps, which no check runs
 ``meet_events`` at, the ``lanes_started`` sweep reached every offset but the unchanged ``STATUS``
 read sweep missed offset 3.
+
+Release run with the mended probes
+----------------------------------
+
+Run release-3.3b: a fresh clone of commit 1cac4b3 in ``/work/rel33b``, set up as run release-3.3. A
+CI trial of the same commit ran beside it for its first 9.4 minutes and passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Step
+     - Result
+     - Time from the start
+   * - ``make signoff``: layout, views, sign-off and every check of ours, the probe check (16 runs)
+       and the period sweep at four periods with nothing listed
+     - passed, SIGNOFF PASS with 32 passed
+     - 32.0 min
+   * - ``make release-hashes-check``: final DEF and GDS against the committed list
+     - passed, both equal byte for byte
+     - 32.0 min
+   * - ``signoff run signoff/cygnus_demod_lane_reset.toml --release``
+     - SIGNOFF PASS with 32 passed
+     - 44.4 min
+
+The final DEF and GDS again equal run lane-reset-1's.
 
 What was not checked
 --------------------

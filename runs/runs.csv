@@ -55,3 +55,5 @@ lane-reset-1,2026-12-23,spare,0.0,0.0,1.7,,0,8744.6,"release 3.3: release 3.2's 
 ci-aff8cf8,2026-12-23,ci,,,,,,,"CI trial: .ci/run on a fresh clone of aff8cf8 with an empty build and HOME passed in 767 s (12.8 min), beside release run release-3.3; an earlier trial of dc40e2e stopped after 860 s on meet_events in the probe check and on clock_stop at 941.176 ps in the period sweep, which aff8cf8 lists as misses"
 release-3.3,2026-12-23,spare,0.0,0.0,1.7,,0,8744.6,"fresh clone of aff8cf8 with an empty build and no HOME: make signoff passed in 48.6 min with SIGNOFF PASS (32 passed) and every check of ours (fast-checks with two listed misses, formal-fast, spare-checks, lane-reset-checks); make release-hashes-check passed, final DEF and GDS equal to run lane-reset-1's; signoff run signoff/cygnus_demod_lane_reset.toml --release SIGNOFF PASS with 32 passed in 21.8 min"
 probes-3.3,2026-12-23,bench,,,,,,,"release 3.3's bench patch mended, nothing listed: make fast-probes passed (16 runs; meet_events reached lanes_started offsets -3 to 3 once each in 7 planned trials); make period-sweep passed at 867, 870, 876 and 941.176 ps, with stops of lanes unready at their first edge back counted as the probe now expects (for example 69 for 64 at 941.176 ps); period-sweep-alive-bad and period-sweep-bad failed as they must (runs/lane_reset.rst)"
+ci-1cac4b3,2026-12-23,ci,,,,,,,"CI trial: .ci/run on a fresh clone of 1cac4b3 with an empty build and HOME passed in 566 s (9.4 min), beside release run release-3.3b; the probe check and the period sweep at 870 and 941.176 ps passed with nothing listed, and period-sweep-alive-bad failed as it must"
+release-3.3b,2026-12-23,spare,0.0,0.0,1.7,,0,8744.6,"fresh clone of 1cac4b3 with an empty build and no HOME: make signoff passed in 32.0 min with SIGNOFF PASS (32 passed) and every check of ours, the probe check and period sweep with nothing listed; make release-hashes-check passed (final DEF and GDS equal run lane-reset-1's); signoff run signoff/cygnus_demod_lane_reset.toml --release SIGNOFF PASS with 32 passed in 12.4 min"
